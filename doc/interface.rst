@@ -1,0 +1,356 @@
+Interface
+=========
+
+This chapter gives what is seen at the ports and registers of both levels:
+``malatyar_bf`` (the block) and ``bf_partition`` (the hardened partition, four
+instances ``u_part0`` to ``u_part3``). The arithmetic behind the values is in
+the specification (:doc:`plan`), section "Arithmetic". All ports are active
+high unless the name ends in ``_n`` or ``resetn``. Every output is driven by a
+register unless the table says otherwise.
+
+Block ports
+-----------
+
+West edge
+~~~~~~~~~
+
+=====================  =====  ==========================================================
+Port                   Dir    Function
+=====================  =====  ==========================================================
+``adc0_data[95:0]``    in     Samples of elements 0 to 31, eight 12-bit samples a beat
+``adc1_data[95:0]``    in     Elements 32 to 63
+``adc2_data[95:0]``    in     Elements 64 to 95
+``adc3_data[95:0]``    in     Elements 96 to 127
+``adc0_valid`` ..      in     Beat valid, one per bus
+``adc3_valid``
+``tx_strobe``          in     Transmit strobe, high on the first beat of period 0
+=====================  =====  ==========================================================
+
+Every sample period of an ADC (25 MS/s) lasts six ``clk`` cycles and carries
+four beats, so ``adcN_valid`` is high in exactly four of every six cycles. The
+four valid cycles may stand anywhere in the period, but all four buses are
+valid in the same cycles. Beat ``v`` (0 to 3) of bus ``N`` carries elements
+``32N + 8v`` to ``32N + 8v + 7``; element ``32N + 8v + i`` is at bits
+``12i + 11`` to ``12i``, two's complement.
+
+``tx_strobe`` is high for one cycle, together with the valid of beat 0 of the
+first period of a transmit interval (period ``t = 0``). It therefore also
+marks the beat order: the beat that comes with the strobe is beat 0, and beats
+are counted modulo 4 from there. A strobe that comes with no valid, or on a
+beat other than the one that beat counting expects, is a protocol error: it
+sets ``STATUS.STROBE_ERR`` and restarts beat counting at that cycle (see
+"Resets" for the first strobe after a reset). Intervals are nominally 5,000
+periods (30,000 cycles) but the design accepts any spacing of at least 256
+periods.
+
+East edge
+~~~~~~~~~
+
+==================  =====  ==============================================================
+Port                Dir    Function
+==================  =====  ==============================================================
+``bf_data[31:0]``   out    ``{line[2:0], focal[8:0], sample[19:0]}``, sample two's complement
+``bf_valid``        out    Word valid; there is no back-pressure
+==================  =====  ==============================================================
+
+One word is sent for every (line, focal point) of every group. Words of a group
+come out in line order, and within a line in focal order. Every word of group
+``g`` of an interval comes before any word of group ``g + 1`` and before any
+word of the next interval. ``bf_data`` holds its last value while
+``bf_valid`` is low.
+
+North edge
+~~~~~~~~~~
+
+=======================  =====  ========================================================
+Port                     Dir    Function
+=======================  =====  ========================================================
+``clk``                  in     Core clock, 150 MHz
+``rst_n``                in     Core reset, asynchronous, active low
+``axi_aclk``             out    AXI4-Lite clock, 75 MHz, forwarded from the AXI clock gate;
+                                held low while ``test_mode`` is high
+``axi_aresetn``          in     AXI reset, asynchronous, active low
+``s_axi_awaddr[11:0]``   in     Write address
+``s_axi_awprot[2:0]``    in     Ignored
+``s_axi_awvalid``        in
+``s_axi_awready``        out
+``s_axi_wdata[31:0]``    in
+``s_axi_wstrb[3:0]``     in     Byte strobes, honoured for every writable register
+``s_axi_wvalid``         in
+``s_axi_wready``         out
+``s_axi_bresp[1:0]``     out    OKAY (00) or SLVERR (10)
+``s_axi_bvalid``         out
+``s_axi_bready``         in
+``s_axi_araddr[11:0]``   in     Read address
+``s_axi_arprot[2:0]``    in     Ignored
+``s_axi_arvalid``        in
+``s_axi_arready``        out
+``s_axi_rdata[31:0]``    out
+``s_axi_rresp[1:0]``     out    OKAY (00) or SLVERR (10)
+``s_axi_rvalid``         out
+``s_axi_rready``         in
+``test_clk``             in     Test clock, 50 MHz, asynchronous to ``clk``
+``test_mode``            in     Static; high for shift and capture
+``scan_en``              in     Shift enable
+``scan_in[35:0]``        in     Chain inputs: bit ``8p + i`` is chain ``i`` of ``u_partp``,
+                                bits 32 to 35 the top's four chains
+``scan_out[35:0]``       out    Chain outputs, same numbering; low while ``test_mode`` is low
+``test_phase[1:0]``      out    Phase counter of the shift clocks; low while ``test_mode``
+                                is low
+``bist_start``           in     Starts memory BIST on a rising edge (synchronized)
+``bist_done``            out    High once a BIST run has ended, until the next start
+``bist_fail``            out    High with ``bist_done`` if any macro failed
+=======================  =====  ========================================================
+
+The AXI4-Lite ports are timed against ``axi_aclk``. Addresses are byte
+addresses; bits 1 and 0 are ignored.
+
+AXI4-Lite transfers
+~~~~~~~~~~~~~~~~~~~
+
+The slave handles one transfer at a time. A write is taken when both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high; ``s_axi_awready`` and
+``s_axi_wready`` rise together for one cycle. A read is taken when
+``s_axi_arvalid`` is high. The response follows after a fixed number of cycles
+given in the table below, and the next transfer is taken only after the
+response handshake.
+
+=============================================  =========================================
+Case                                           Outcome
+=============================================  =========================================
+Write and read both valid in the same cycle    The write is taken first; the read is taken
+                                               after the write response, and returns the
+                                               value after the write
+Read or write of an address with no register   SLVERR; a write changes nothing, a read
+                                               returns 0
+Write to a read-only register                  SLVERR, nothing changes
+Write to ``ELEMENT_*`` while ``CTRL.ENABLE``   SLVERR, the entry is unchanged
+is 1
+Access while the core is in reset              SLVERR; a write is dropped, a read returns 0
+Core reset asserted while a transfer waits     SLVERR for that transfer; a write either
+for the core                                   completed before the reset or is dropped
+                                               as a whole
+AXI reset asserted during a transfer           All AXI outputs fall to their reset values
+                                               (ready and valid low) within the reset's
+                                               synchronizer delay; a write that had been
+                                               passed to the core completes, any other
+                                               write is dropped, and no response is sent
+=============================================  =========================================
+
+Response latency: a write response ``s_axi_bvalid`` rises at most 4
+``axi_aclk`` cycles after the address and data handshake, and a read's
+``s_axi_rvalid`` at most 4 cycles after the address handshake.
+
+Registers
+---------
+
+The register file lives in the core clock domain. Fields marked "shadowed" are
+written into a shadow copy and take effect at the next ``tx_strobe``; the line
+sequencer copies all shadowed fields together in the strobe cycle, so an
+interval never uses a mixture of old and new values. Other fields take effect
+when the write completes. Reset values are 0 unless given.
+
+==========  ===================  ====  =================================================
+Offset      Name                 Kind  Fields
+==========  ===================  ====  =================================================
+0x000       ``ID``               RO    [31:16] 0x4D42, [15:8] version 0x01, [3:0] ``LANES``
+0x004       ``CTRL``             RW    [0] ``ENABLE``; [1] ``BIST_START`` (write 1 to start
+                                       BIST, reads 0)
+0x008       ``STATUS``           RW1C  [3:0] ``OVERRUN`` per partition, [4] ``SEQ_OVERRUN``,
+                                       [5] ``STROBE_ERR``, [8] ``BIST_DONE`` (RO),
+                                       [9] ``BIST_FAIL`` (RO), [16] ``BUSY`` (RO)
+0x00C       ``BIST_RESULT``      RO    [27:0] fail bit per macro, see "Memory BIST"
+0x010       ``GROUPS``           RW    [6:0] focal groups per interval ``G`` (1 to 127),
+                                       shadowed, reset value 80
+0x014       ``FIRST_DEPTH``      RW    [13:0] first focal depth ``d0`` in distance units,
+                                       shadowed, reset value 256
+0x018       ``FOCAL_STEP``       RW    [3:0] focal step ``S`` (1 to 15), shadowed,
+                                       reset value 15
+0x01C       ``VSOURCE``          RW    [9:0] virtual source distance ``zv``, shadowed
+0x020       ``APERTURE``         RW    [8:0] aperture radius bound ``rmax``, shadowed,
+                                       reset value 255
+0x024       ``INTERVALS``        RO    [31:0] strobes seen since reset
+0x040+8l    ``LINE_XY_l``        RW    [11:0] ``ux``, [27:16] ``uy`` of line ``l``, shadowed
+0x044+8l    ``LINE_Z_l``         RW    [15:0] ``uz`` of line ``l``, shadowed, reset 0xFFFF
+0x200+4e    ``ELEMENT_e``        WO    [8:0] ``x``, [17:9] ``y``, [27:18] weight ``w`` of
+                                       element ``e`` (0 to 127); reads return 0
+==========  ===================  ====  =================================================
+
+``l`` runs from 0 to ``LINES - 1`` (``LINES = 2 x LANES``); line registers of
+higher ``l`` do not exist. ``STATUS`` bits of kind RW1C are set by the
+hardware and cleared by writing 1.
+
+``CTRL.ENABLE`` starts and stops beamforming at interval boundaries. It is
+sampled at each ``tx_strobe``: an interval whose strobe sees ``ENABLE`` = 1 is
+formed in full, even if ``ENABLE`` falls during it. ``STATUS.BUSY`` is high
+while any group of any interval is still being formed or sent.
+
+Configuration while lines are formed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writes to shadowed registers may come at any time. A write that completes in
+the strobe cycle itself counts for the next interval. Element entries can be
+written only while ``CTRL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0; a write at
+any other time is answered with SLVERR and changes nothing. An element write
+reaches its partition's table 4 cycles after the write response at the latest.
+
+Resets
+------
+
+================  ===========  ========================  ===============================
+Reset             Domain       Minimum low time          What it clears
+================  ===========  ========================  ===============================
+``rst_n``         core         16 ``clk`` cycles         every core register, the
+                                                         partitions, the test phase
+                                                         counter; the AXI clock keeps
+                                                         running
+``axi_aresetn``   AXI          8 ``axi_aclk`` cycles     the AXI slave only
+================  ===========  ========================  ===============================
+
+``rst_n`` is taken through two synchronizers in the core domain: one with
+asynchronous assertion and synchronous release, which clears the partitions,
+the data path and the BIST controller, and one of two flip-flops with no
+asynchronous clear, whose output is the synchronous clear of the register file.
+The first releases 2 cycles after ``rst_n`` rises, the second 2 cycles after,
+and it also asserts 2 cycles after ``rst_n`` falls. ``axi_aresetn`` passes two
+flip-flops with no asynchronous clear on ``axi_aclk``; the slave is cleared
+synchronously by their output. The minimum low times cover these
+synchronizers, the clear cycle and the deepest pipeline that a reset empties
+(the partial-sum path, 9 cycles), with margin. With ``test_mode`` high the
+synchronizers are bypassed and ``rst_n`` acts directly.
+
+The AXI clock gate's enable flip-flop is never cleared by ``axi_aresetn``. It
+toggles in every ``clk`` cycle, also during a core reset, and is cleared for
+one cycle when the core reset is released, so that ``axi_aclk`` has a fixed
+phase after every core reset: its first rising edge after the release is 2
+``clk`` cycles after the core's reset synchronizer releases.
+
+A core reset alone drops every interval, group and partial sum in flight,
+clears all registers to their reset values and answers AXI transfers with
+SLVERR while it lasts. After its release, samples are discarded until the
+first ``tx_strobe``. Beat counting, every partition's history position and the
+line sequencer's copy of it all start from that strobe, so all of them agree.
+An AXI reset alone leaves the core running; the register contents are kept.
+
+An access may start in the first ``axi_aclk`` cycle after either reset ends.
+After an AXI reset, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+stay low until the slave's synchronizer releases (2 cycles), so the access is
+taken then. After a core reset the access is taken at once and answered with
+SLVERR until the register file's clear ends.
+
+Memory BIST
+-----------
+
+BIST runs March C- over every word of all 28 macros at once, with solid
+backgrounds 0 and 1. It starts on a rising edge of ``bist_start`` or on a
+write of 1 to ``CTRL.BIST_START``, while the block is idle (``CTRL.ENABLE`` = 0
+and ``STATUS.BUSY`` = 0; a start at any other time is ignored). It takes
+about 6,000 cycles. ``bist_done`` and ``STATUS.BIST_DONE`` then rise;
+``bist_fail`` and ``STATUS.BIST_FAIL`` are the OR of ``BIST_RESULT``. Bit
+``7p + m`` of ``BIST_RESULT`` is macro ``m`` of partition ``p``: ``m`` = 0 to
+5 for the sample banks, 6 for the delay-state memory. BIST destroys the
+memories' contents; beamforming starts again cleanly at the next strobe.
+
+Partition ports
+---------------
+
+Every data port of ``bf_partition`` is registered inside the partition next to
+its pin; ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
+``scan_out`` are not registered. The top registers each data port at its own
+side, so every partition port path is register to register through the two
+levels' port registers.
+
+=======================  =====  ==============================================================
+Port                     Dir    Function
+=======================  =====  ==============================================================
+``clk``                  in     Partition clock (``clk`` or shift phase ``p`` in test)
+``rst_n``                in     Synchronized core reset
+``smp_valid``            in     Beat valid
+``smp_strobe``           in     Transmit strobe with beat 0
+``smp_data[95:0]``       in     The partition's 32 elements, as on the west bus
+``cmd_valid``            in     Command beat valid
+``cmd_line[2:0]``        in     Line of this beat
+``cmd_first``            in     Group 0 of an interval
+``cmd_group[6:0]``       in     Group index ``g``
+``cmd_base[7:0]``        in     Interval base ``b``: [7:3] ``b div 6``, [2:0] ``b mod 6``
+``cmd_depth[13:0]``      in     Depth of the group's first focal point, ``d(4g)``
+``cmd_step[3:0]``        in     Focal step ``S``
+``cmd_dir_x[11:0]``      in     ``ux`` of this line
+``cmd_dir_y[11:0]``      in     ``uy`` of this line
+``cmd_tx[55:0]``         in     Transmit distances of focal points ``4g + i``, ``i`` = 0 to 3,
+                                at bits ``14i + 13`` to ``14i``
+``cmd_free``             out    One-cycle pulse: a command buffer entry was freed
+``psum_valid``           out    Partial sum valid
+``psum_line[2:0]``       out
+``psum_focal[8:0]``      out
+``psum_data[26:0]``      out    Partial sum, two's complement
+``psum_credit``          in     One-cycle pulse: one more partial sum may be sent
+``cfg_valid``            in     Element table write
+``cfg_element[4:0]``     in     Element within the partition
+``cfg_data[27:0]``       in     ``{w[9:0], y[8:0], x[8:0]}``
+``bist_en``              in     Macros on their BIST ports
+``bist_men``             in     BIST memory enable
+``bist_wen``             in     BIST write
+``bist_ren``             in     BIST read
+``bist_addr[7:0]``       in
+``bist_bg``              in     Background: every data bit written or expected
+``bist_cmp``             in     Compare the read data of 2 cycles ago with the background
+``bist_clear``           in     Clear the fail bits
+``stat_overrun``         out    Sticky overrun flag, cleared by ``STATUS`` write through
+                                ``stat_clear``
+``stat_clear``           in     One-cycle pulse: clear ``stat_overrun``
+``stat_busy``            out    A command is held or a sum is unsent
+``stat_bist_fail[6:0]``  out    Sticky fail bit per macro
+``scan_in[7:0]``         in     Chain inputs
+``scan_out[7:0]``        out    Chain outputs
+``scan_en``              in     Shift enable
+``test_mode``            in     Test mode
+=======================  =====  ==============================================================
+
+Command transfer
+~~~~~~~~~~~~~~~~
+
+A command is one focal group, sent as ``LINES`` beats, one per line in line
+order, on consecutive cycles. Every beat repeats the group fields
+(``cmd_first``, ``cmd_group``, ``cmd_base``, ``cmd_depth``, ``cmd_step``). A
+partition holds two commands: the one being formed and one ahead. The top keeps
+a credit count of 2 for each partition after reset, sends a command only when
+all four partitions have a credit, and takes one credit from each for it.
+Each ``cmd_free`` pulse returns one credit. A partition frees a command once
+its engines have put every request of that group into their queues.
+
+Partial sums
+~~~~~~~~~~~~
+
+After reset each partition holds 8 credits. It sends one sum per credit, one
+per cycle at most, in the order of the east port, and each ``psum_credit``
+pulse returns one. The top's partial-sum adder keeps an 8-word FIFO for each
+partition and returns a credit when it pops a word. A partition that runs ahead
+of the others stops when its credits are used up; its second accumulator set
+then holds its next group, and its engines stop when both sets are full, so no
+sum is lost however far the partitions drift apart.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=============================================  ===========================================
+Case                                           Outcome
+=============================================  ===========================================
+Lanes ask for the same word in one cycle       One read serves them all
+Lanes ask for different words of one bank      The lowest lane is granted; the others
+                                               retry in the next cycle
+A read and a new sample write on one bank      The read is granted; the write waits one
+                                               cycle
+A read and a write that waited on one bank     The write is done; the read retries
+A new write and a write that waited, one bank  The waiting write is done; the new write
+                                               waits one cycle
+A read of the word being written               The read is not granted in that cycle
+Delay-state read and write of one entry        Never at once: the write-back of a pair
+                                               precedes its next read by a whole group
+Focal group released while the previous one    It waits in the command buffer; the
+runs                                           engines start it when they finish the
+                                               running group's requests
+=============================================  ===========================================
+
+No write waits more than one cycle, so every sample is written within one
+cycle of its beat reaching the bank.

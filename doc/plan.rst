@@ -1,0 +1,428 @@
+Malatyar-BF specification
+=========================
+
+Malatyar-BF is the receive beamformer of a 3D ultrasound probe with a
+128-element sparse spiral array. It takes 12-bit samples of all elements at
+25 MS/s, computes the focusing delay of every element for every focal point
+with incremental square-root engines, reads the delayed samples from an echo
+history, weights them with a per-element apodization and sums them into
+beamformed samples. At ``LANES`` = 4 it forms 8 receive lines of 320 focal
+points in every 30,000-cycle transmit interval and sends them east as tagged
+32-bit words. It is built in IHP SG13G2 at 150 MHz as a top level,
+``malatyar_bf``, with four instances of one hardened partition,
+``bf_partition``. Ports and registers are given in :doc:`interface`.
+
+Sizes
+-----
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Elements                       128, partition ``p`` holds elements ``32p`` to ``32p + 31``
+Lanes per partition            ``LANES``, 2 to 4 (the only sizing parameter)
+Lines                          ``LINES = 2 x LANES``; lane ``j`` owns lines ``j`` and
+                               ``j + LANES``
+Focal groups per interval      ``G`` (register), 4 focal points per line each
+Echo history                   192 sample periods of 32 elements per partition
+Sample banks                   6 x ``RM_IHPSG13_1P_256x48_c2_bm_bist`` per partition
+Delay-state memory             1 x ``RM_IHPSG13_2P_256x32_c2_bm_bist`` per partition
+Clock                          ``clk`` 150 MHz (6.667 ns), 6 cycles per ADC period
+=============================  ==================================================
+
+Distance unit
+~~~~~~~~~~~~~
+
+All distances are integers in one unit: half the path that sound travels in
+one ADC period, 1540 m/s x 40 ns / 2 = 30.8 um. A total path of ``P`` units
+is ``P / 2`` sample periods, and a focal point at depth ``d`` units on the
+axis is reached by its echo at about period ``d``.
+
+Arithmetic
+----------
+
+Every value below is exact integer arithmetic; ``>>>`` is an arithmetic shift
+(floor), ``isqrt(n)`` is the largest ``r`` with ``r * r <= n``.
+
+Inputs
+~~~~~~
+
+===========================  ===========  ====================================
+Quantity                     Width        Meaning
+===========================  ===========  ====================================
+``x(e)``, ``y(e)``           9, signed    element position, units
+``w(e)``                     10, unsigned apodization weight
+``ux(l)``, ``uy(l)``         12, signed   line direction, LSB 2^-14
+``uz(l)``                    16, unsigned line direction, LSB 2^-16
+``d0``                       14           first focal depth, units
+``S``                        4            focal step, 1 to 15 units
+``G``                        7            groups per interval, 1 to 127
+``zv``                       10           virtual source distance behind the array
+``rmax``                     9            bound on ``sqrt(x^2 + y^2)`` over elements
+===========================  ===========  ====================================
+
+The configuration is valid when ``d0 >= 256``, ``d0 + (4G - 1) S <= 8191``,
+``|ux| <= 2047``, ``|uy| <= 2047`` and ``rmax >= isqrt(x^2 + y^2) + 1`` for
+every element. An invalid configuration gives wrong sums but never stops the
+block.
+
+Focal points
+~~~~~~~~~~~~
+
+Focal point ``k`` (0 to ``4G - 1``) of every line is at depth
+``d(k) = d0 + k S``. Group ``g`` holds focal points ``4g`` to ``4g + 3`` of
+all lines.
+
+Receive distance
+~~~~~~~~~~~~~~~~
+
+For element ``e`` and line ``l``::
+
+    a(e,l) = (ux(l) * x(e) + uy(l) * y(e) + 8192) >>> 14        8 bits, signed
+    b(e)   = x(e)^2 + y(e)^2                                     17 bits
+    D(e,l,k) = d(k)^2 - 2 d(k) a(e,l) + b(e)                     27 bits
+    R(e,l,k) = isqrt(D(e,l,k))                                   14 bits
+
+``a`` is the projection of the element on the line and ``D`` the square of the
+distance from the focal point to the element. With ``d >= 256 >= 2 |a|``,
+``R`` never decreases from one focal point to the next, and it grows by at most
+``S`` per step.
+
+Transmit distance
+~~~~~~~~~~~~~~~~~
+
+The transmit is a diverging wave from a virtual source ``zv`` behind the
+array centre::
+
+    v(l)   = (zv * uz(l) + 32768) >> 16                          10 bits
+    Q(l,k) = d(k)^2 + 2 d(k) v(l) + zv^2                         27 bits
+    T(l,k) = isqrt(Q(l,k)) - zv                                  14 bits
+
+``0 <= T(l,k) <= d(k)``, and ``T`` differs from line to line, so every group
+carries ``LINES x 4`` transmit distances.
+
+Sample index and history address
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    t(e,l,k) = (T(l,k) + R(e,l,k) + 1) >> 1                      14 bits
+    h        = (b_int + t) mod 192
+    bank     = (h mod 6 + e div 4) mod 6
+    address  = 8 (h div 6) + (e mod 32) div 4
+    lane     = (e mod 4), bits 12 lane + 11 to 12 lane of the word
+
+``b_int`` is the interval base: the partition's history position at the
+interval's strobe. The sample read is that of element ``e`` at period ``t``
+counted from the interval's strobe, which may lie beyond the next strobe.
+
+Sums
+~~~~
+
+::
+
+    psum(p,l,k)   = sum over e in partition p of w(e) * s(e, t(e,l,k))     27 bits, signed
+    y(l,k)        = psum(0,l,k) + psum(1,l,k) + psum(2,l,k) + psum(3,l,k)  29 bits, signed
+    sample(l,k)   = (y(l,k) + 256) >>> 9                                   20 bits, signed
+    bf_data       = {l[2:0], k[8:0], sample(l,k)}
+
+The bounds 32 x 2048 x 1023 < 2^26 and 128 x 2048 x 1023 / 512 < 2^19 show that
+no sum overflows and the 20-bit result needs no saturation.
+
+Data flow
+---------
+
+Sample history
+~~~~~~~~~~~~~~
+
+``sample_writer`` registers the bus at the partition port and forms two 48-bit
+words a beat: word ``(h, g)`` holds elements ``4g`` to ``4g + 3`` (within the
+partition) of period ``h``. Beat ``v`` gives groups ``2v`` and ``2v + 1``,
+which land in two different banks. The history position ``h`` is kept in mixed
+radix (``h div 6`` from 0 to 31, ``h mod 6`` from 0 to 5), counts periods
+and is never reset by a strobe; its value at each strobe is latched as the
+interval base. Every word stays 192 periods before it is overwritten.
+
+After a reset the writer discards samples until the first strobe. That strobe
+sets ``h`` to 0 and starts beat counting, in every partition and in the line
+sequencer alike, so all copies of ``h`` agree however the reset was timed.
+
+Bank mapping
+~~~~~~~~~~~~
+
+Word ``(h, g)`` is in bank ``(h mod 6 + g) mod 6`` at address
+``8 (h div 6) + g``. Requests of one cycle lie a few periods apart (one focal
+point of one element on neighbouring lines): periods closer than six apart
+never share a bank, and equal periods share the word and are merged.
+
+Delay engines
+~~~~~~~~~~~~~
+
+Each of the ``LANES`` engines walks the same sequence of pairs in every group:
+for element 0 to 31, for the lane's line ``j`` and then ``j + LANES``, the
+four focal points of the group. For one (element, line) pair the engine reads
+the state ``(R, e)`` of the pair's last focal point (``e = D - R^2``, so
+``0 <= e <= 2R``) from the delay-state memory, steps four focal points and
+writes the new state back::
+
+    D1(k)  = 2 S (d(k) - a) + S^2                 D(k + 1) - D(k)
+    E(i)   = e + D1(k') + ... + D1(k' + i - 1)    k' = 4g - 1, i = 1 to 4
+    j(i)   = largest j with 2 j R + j^2 <= E(i)   adds and compares, j < 64
+    R(4g + i - 1) = R + j(i)
+
+In group 0 of an interval (``cmd_first``) no state is read: the engine starts
+from ``R = 0`` with ``E(i) = D(4g + i - 1)``, and the search then spans all 14
+bits. The state word is ``{e[14:0], R[13:0]}`` at address
+``{e[4:0], l[2:0]}``. Each lane owns one slot in four on each port of the
+memory: lane ``j`` reads on port A in cycles ``4n + j`` and writes on port B
+in cycles ``4n + j`` as well, a whole number of windows later, so each port
+serves at most one lane a cycle and no grant or stall moves a slot. An engine
+that has no room in its request queue for four more requests, or no command,
+skips its window.
+
+Each request carries the bank, address, element lane, line, focal index and
+the accumulator set. The engine computes ``t``, ``h``, bank and address in its
+last stage, from ``T`` of the command and ``b_int``.
+
+Gather crossbar
+~~~~~~~~~~~~~~~
+
+The crossbar issues the heads of all lane queues together once every lane has
+one. In each cycle it merges heads that ask for the same word, gives each bank
+to one word and retries the rest in the next cycle. The next issue waits until
+every head of the current one is served. Priorities on a bank, highest first:
+a sample write that waited one cycle, the lowest requesting lane, a new sample
+write. A new write that loses waits one cycle and then wins, so no write waits
+longer. The banks that the writer will use are known one cycle ahead, so the
+grant needs no result of the current cycle but the queue heads.
+
+Each bank's read data is registered at the macro pins. One cycle later every
+lane selects its bank's word and its element from the word, with no logic
+before the first register.
+
+Apodization and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``apodizer`` multiplies each sample by ``w(e)`` from ``element_table``.
+``line_accumulator`` holds two sets of ``LINES x 4`` 27-bit accumulators. A
+group accumulates into one set while ``psum_output`` sends the other set's
+sums, in line order and focal order, under credits. A group can start only on
+a free set, so a partition that runs ahead holds at most two finished groups.
+A partition frees a command entry when its engines have queued all of the
+group's requests (``cmd_free``), and buffers one command ahead.
+
+Overrun
+~~~~~~~
+
+A granted read of period ``h_req`` is safe when its age ``(h_now - h_req)
+mod 192``, with ``h_now`` the writer's current period, lies between 1 and
+190. Otherwise the sample is being written, not yet written or overwritten,
+and the partition sets its sticky ``stat_overrun`` flag. The sums are still
+formed and sent.
+
+Top units
+---------
+
+===================  ===========================================================
+Unit                 Function
+===================  ===========================================================
+``clock_reset_unit`` AXI clock gate and forwarded ``axi_aclk``, reset
+                     synchronizers, phase generator, five clock muxes
+``sample_input``     West input registers and one spine stage per bus, equal
+                     depth for all four buses
+``tx_delay_engine``  Two engines; engine ``m`` computes ``T(l,k)`` for lines
+                     ``l`` with ``l mod 2 = m``, one focal point at a time, by the
+                     same add-and-compare search as the receive engines
+``line_sequencer``   Copies the shadowed registers at each strobe, keeps the
+                     history position ``h``, releases groups, sends commands
+``psum_adder``       Four 8-word FIFOs, adds the four partial sums of one tag,
+                     rounds and drives the east port
+``axi_lite_slave``   AXI4-Lite slave in the AXI domain
+``register_file``    Registers, in the core domain
+``mbist_controller`` March C- over all 28 macros through the partitions' collars
+===================  ===========================================================
+
+Group release
+~~~~~~~~~~~~~
+
+The line sequencer counts periods ``q`` from the strobe of the interval that it
+is sequencing; this count runs on past the next strobe until the interval's last
+group is released. Group ``g`` is released when all of these hold:
+
+* its transmit distances are ready,
+* every partition has a command credit,
+* ``q >= ((Tmax(g) + d(4g + 3) + rmax + 1) >> 1) + 2``, with ``Tmax(g)`` the
+  largest ``T(l, 4g + 3)`` over the lines.
+
+Because ``R <= d + rmax``, every sample of the group has then been written for
+at least two periods. The interval's groups are released in order. If the
+strobe of interval ``N + 2`` comes before interval ``N`` has released its last
+group, the rest of interval ``N`` is dropped and ``STATUS.SEQ_OVERRUN`` is set.
+
+Latencies
+~~~~~~~~~
+
+===========================================  =========  =======
+Path                                         Edges      Limit
+===========================================  =========  =======
+West port to bank write                      4, +1 wait 6
+Last partial sum to east port                4          6
+===========================================  =========  =======
+
+West: ``sample_input`` input register, spine register, partition port register,
+SRAM write (bank select is combinational ahead of it), and at most one cycle of
+write wait. East: the adder's input register at the top side, the add stage,
+the round-and-tag stage with the output register. A FIFO that holds words adds
+no edge for the last of the four sums, because the adder reads the FIFOs'
+heads and the arriving word in the same cycle.
+
+Clocks and resets
+-----------------
+
+===========  ==========  ===========================================================
+Clock        Period      Source
+===========  ==========  ===========================================================
+``clk``      6.667 ns    Port, north edge
+``axi_clk``  13.334 ns   Clock gate on the top's core clock, enable toggling every
+                         cycle; forwarded as ``axi_aclk``
+``test_clk`` 20 ns       Port, asynchronous to ``clk``, defined in every mode
+``shift_phN``80 ns       Phase gate ``N`` on ``test_clk``, shift mode
+===========  ==========  ===========================================================
+
+``axi_clk`` is a gated branch of the core tree, so its crossings with ``clk``
+are timed as synchronous paths. The gate's enable flip-flop toggles in every
+cycle through both resets and is cleared for one cycle when the core reset is
+released (see "Resets" in :doc:`interface`).
+
+The register file and the AXI slave are cleared synchronously, by resets that
+pass both assertion and release through two flip-flops with no asynchronous
+clear. All other core registers use the asynchronously asserted, synchronously
+released core reset. The phase counter on ``test_clk`` has its own
+synchronizer on ``test_clk``. In ``test_mode`` every synchronizer is bypassed
+and ``rst_n`` acts directly.
+
+Test
+----
+
+The phase generator is a two-bit counter on ``test_clk`` and four
+``sg13g2_lgcp_1`` gates on ``test_clk``. Gate ``p`` is enabled when
+``scan_en`` is low or the count is ``p``: in shift it passes one pulse in four
+(``shift_ph0`` to ``shift_ph3``, 20 ns apart, 80 ns period), in capture every
+pulse. The gates have no test enable, since one would pass every pulse in
+shift. The counter is cleared while ``rst_n`` is low, so it is 0 at the first
+``test_clk`` edge after release, and drives ``test_phase[1:0]``.
+
+Partition ``p``'s clock is a mux of ``clk`` and phase ``p``, and the top's
+core clock a mux of ``clk`` and phase 0, all selected by the static
+``test_mode``. The AXI clock gate sits on the top's muxed core clock. Every
+flop is a scan flop except the phase counter's two, which clock nothing but the
+phase gates. Every functional clock gate has its test enable on ``scan_en``.
+Each partition has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
+the top four on bits 32 to 35; a chain holds flops of one phase only.
+
+The scan ports of partition ``p`` are timed against ``shift_ph<p>`` and the
+top's against ``shift_ph0``, with the 8 ns budget. A scan connection between
+two phases needs a lockup latch (``sg13g2_dllrq_1``), and chains are stitched
+so that none is needed. No chain ends on the first stage of a synchronizer.
+
+Budgets
+-------
+
+Throughput at ``LANES`` = 4, per partition and interval:
+
+==============================================  ==========  ===========  =======
+Resource                                        Demand      Capacity     Load
+==============================================  ==========  ===========  =======
+Lane issue slots (32 x 8 x 320 reads)           81,920      4 x 30,000   68%
+Bank writes (5,000 periods x 8 words)           40,000      6 x 30,000   22%
+Delay-state reads and writes, each              20,480      30,000       68%
+Echo history span of one group                  about 90    192 periods
+==============================================  ==========  ===========  =======
+
+One group needs at least 256 issue cycles (64 pairs a lane, four focal points
+each), so 80 groups need 20,480 cycles before any lost grant. A read meets a
+bank that is being written with probability 2/9, which takes most of the slack
+between 68% and 100% of issue. The cycle-accurate model of the queues and the
+crossbar gives the measured figures in :doc:`model_figures`.
+
+Bit widths follow from the configuration rules: ``d <= 8191`` and ``|a| <= 64``
+give ``D < 2^27`` and ``R < 2^14``, so the state word ``{e, R}`` takes 29 of
+the memory's 32 bits. ``t < 2^14`` covers every sample index of a valid
+configuration, and ``h`` needs 8 bits in mixed radix (5 + 3).
+
+The SRAMs read 5.32 ns after the clock at the slow corner, 5.59 ns with the 5%
+derate, and need 0.85 ns (address) to 1.08 ns (data) of input hold. Their
+clock pins are therefore clocked about 1.1 ns ahead of the partition's flops,
+from a short branch of the tree. A lead of 0.8 ns would leave the data-pin hold
+0.13 ns short at the slow corner for a 2.0 ns flop branch (``sg13g2_sdfrbpq_1``
+gives 0.376 ns clock-to-output), so that about 640 register-fed data pins
+would each need a delay cell. The 1.1 ns lead gives the read path about 1.8 ns
+of slack and leaves about 4.9 ns for the crossbar loop into the positive-setup
+pins ``A_MEN`` and ``A_WEN``.
+
+Floorplan
+---------
+
+=================  ===============================================================
+Object             Size or place
+=================  ===============================================================
+Die                about 3,120 x 1,960 um (1.59:1), set at RTL freeze from the cell
+                   areas at 64% utilization of the top's logic
+Partitions         about 1,500 x 880 um, set at RTL freeze at 62% utilization;
+                   ``u_part1`` north-west and ``u_part2`` north-east in R0,
+                   ``u_part0`` south-west and ``u_part3`` south-east in MX, so that
+                   every partition's pins face the spine
+Spine              horizontal band through the middle, full width, about 180 um tall
+                   at the west end, where the 389 west pins need Metal3 and Metal5
+                   at 0.84 um
+Stubs              a vertical band about 100 um wide between the two north
+                   partitions and another between the two south ones
+=================  ===============================================================
+
+The top's logic follows the data from west to east along the spine:
+``sample_input`` at the west end, then the partitions' sample pins, the
+``clock_reset_unit``, ``line_sequencer`` and ``tx_delay_engine`` at the centre,
+and ``psum_adder`` with the east port at the east end. The north stub holds the
+AXI slave, register file and test control next to the north pins, and the south
+stub the ``mbist_controller``. The stubs hold logic, so they are not plain
+channels. Every plain channel, gaps at the die edge included, is at most 30 um
+wide.
+
+A partition's pins lie on its spine-facing edge in data-flow order from west to
+east: sample bus, clock and test, commands, configuration and BIST, partial
+sums. Macros stand in R0 or MX only, with their pin edges facing logic: two
+banks on the far edge with pins inward, a back-to-back pair of rows (two banks
+facing up, two facing down) across the middle, and the delay-state memory on
+the spine edge beside the pin field, facing inward. The banks then face two
+logic bands, which meet in a side strip where ``gather_crossbar`` arbitrates.
+Its grant-and-retry loop reaches all six banks' address pins across the middle
+row on Metal5 or through the side strip.
+
+Partitions route on Metal1 to Metal5, the top up to TopMetal1.
+
+Power
+-----
+
+Partitions carry Metal5 straps, crossing the SRAMs' Metal4 supply pins, and
+TopMetal1 stripes at a pitch that divides the 1,600 um between the west and
+east partition origins, so that all four instances line up with one top-level
+stripe grid. The top's TopMetal1 stripes run the full die height and overlap
+the partitions' stripes, which are the partitions' supply pins. The chip's
+TopMetal2 ring feeds the block at five taps per rail on the north edge and five
+on the south edge, at 1/10, 3/10, 1/2, 7/10 and 9/10 of the die width, on the
+nearest stripe of that rail. These taps are the only supply sources in every IR
+analysis.
+
+Static IR must stay under 2% per rail at 1.25 times the power of the sustained
+workload and of shift, which is 1.6% at the measured power. The levels share
+it: 1.0% for the top grid down to the partition pins and 0.6% inside a
+partition.
+
+Verification
+------------
+
+The reference model (``model/``) is written from this specification and is the
+testbench's scoreboard. The self-checking testbench drives the block's ports
+only and compares every east-port word with the model; its runs are listed in
+:doc:`verification`. The partitions are tested where they stand, by the top's
+bench. Sign-off is the installed ``signoff`` command, configured in
+``signoff/`` for each level.
