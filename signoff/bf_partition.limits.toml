@@ -1,0 +1,29 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 50000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 6.667
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 80.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 20.0
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.05, 0.2]
