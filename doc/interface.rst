@@ -36,10 +36,12 @@ valid in the same cycles. Beat ``v`` (0 to 3) of bus ``N`` carries elements
 ``tx_strobe`` is high for one cycle, together with the valid of beat 0 of the
 first period of a transmit interval (period ``t = 0``). It therefore also
 marks the beat order: the beat that comes with the strobe is beat 0, and beats
-are counted modulo 4 from there. A strobe that comes with no valid, or on a
-beat other than the one that beat counting expects, is a protocol error: it
-sets ``STATUS.STROBE_ERR`` and restarts beat counting at that cycle (see
-"Resets" for the first strobe after a reset). Intervals are nominally 5,000
+are counted modulo 4 from there. Every strobe opens a new period: the history
+position advances by one (it starts at 0 with the first strobe after a reset)
+and the strobe's cycle is beat 0. A strobe that comes with no valid, or after a
+beat other than beat 3, is a protocol error: it sets ``STATUS.STROBE_ERR``, and
+beat counting restarts from it all the same (a strobe with no valid is a beat 0
+without data, so the next valid is beat 1). Intervals are nominally 5,000
 periods (30,000 cycles) but the design accepts any spacing of at least 256
 periods.
 
@@ -160,8 +162,8 @@ Offset      Name                 Kind  Fields
                                        [5] ``STROBE_ERR``, [8] ``BIST_DONE`` (RO),
                                        [9] ``BIST_FAIL`` (RO), [16] ``BUSY`` (RO)
 0x00C       ``BIST_RESULT``      RO    [27:0] fail bit per macro, see "Memory BIST"
-0x010       ``GROUPS``           RW    [6:0] focal groups per interval ``G`` (1 to 127),
-                                       shadowed, reset value 80
+0x010       ``GROUPS``           RW    [6:0] focal groups per interval ``G`` (1 to 127,
+                                       0 means 128), shadowed, reset value 80
 0x014       ``FIRST_DEPTH``      RW    [13:0] first focal depth ``d0`` in distance units,
                                        shadowed, reset value 256
 0x018       ``FOCAL_STEP``       RW    [3:0] focal step ``S`` (1 to 15), shadowed,
@@ -192,6 +194,8 @@ Writes to shadowed registers may come at any time. A write that completes in
 the strobe cycle itself counts for the next interval. Element entries can be
 written only while ``CTRL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0; a write at
 any other time is answered with SLVERR and changes nothing. An element write
+must set all four byte strobes: one with some strobes low gets SLVERR and
+changes nothing, and one with no strobe set gets OKAY and changes nothing. An element write
 reaches its partition's table 4 cycles after the write response at the latest.
 
 Resets
@@ -222,8 +226,9 @@ synchronizers are bypassed and ``rst_n`` acts directly.
 The AXI clock gate's enable flip-flop is never cleared by ``axi_aresetn``. It
 toggles in every ``clk`` cycle, also during a core reset, and is cleared for
 one cycle when the core reset is released, so that ``axi_aclk`` has a fixed
-phase after every core reset: its first rising edge after the release is 2
-``clk`` cycles after the core's reset synchronizer releases.
+phase after every core reset: its first rising edge after the release is 3
+``clk`` cycles after the core's reset synchronizer releases. The clear can
+stretch one low phase of ``axi_aclk`` and never shortens a period.
 
 A core reset alone drops every interval, group and partial sum in flight,
 clears all registers to their reset values and answers AXI transfers with
@@ -344,7 +349,9 @@ A read and a new sample write on one bank      The read is granted; the write wa
 A read and a write that waited on one bank     The write is done; the read retries
 A new write and a write that waited, one bank  The waiting write is done; the new write
                                                waits one cycle
-A read of the word being written               The read is not granted in that cycle
+A read of the word that a new write targets     The read is granted and returns the old
+                                               word; this happens only to a request that
+                                               has already overrun
 Delay-state read and write of one entry        Never at once: the write-back of a pair
                                                precedes its next read by a whole group
 Focal group released while the previous one    It waits in the command buffer; the

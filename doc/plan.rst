@@ -60,7 +60,7 @@ Quantity                     Width        Meaning
 ``rmax``                     9            bound on ``sqrt(x^2 + y^2)`` over elements
 ===========================  ===========  ====================================
 
-The configuration is valid when ``d0 >= 256``, ``d0 + (4G - 1) S <= 8191``,
+The configuration is valid when ``d0 >= 128``, ``d0 + (4G - 1) S <= 8191``,
 ``|ux| <= 2047``, ``|uy| <= 2047`` and ``rmax >= isqrt(x^2 + y^2) + 1`` for
 every element. An invalid configuration gives wrong sums but never stops the
 block.
@@ -83,7 +83,7 @@ For element ``e`` and line ``l``::
     R(e,l,k) = isqrt(D(e,l,k))                                   14 bits
 
 ``a`` is the projection of the element on the line and ``D`` the square of the
-distance from the focal point to the element. With ``d >= 256 >= 2 |a|``,
+distance from the focal point to the element. With ``d >= 128 >= 2 |a|``,
 ``R`` never decreases from one focal point to the next, and it grows by at most
 ``S`` per step.
 
@@ -107,7 +107,7 @@ Sample index and history address
 
     t(e,l,k) = (T(l,k) + R(e,l,k) + 1) >> 1                      14 bits
     h        = (b_int + t) mod 192
-    bank     = (h mod 6 + e div 4) mod 6
+    bank     = (h mod 6 + (e mod 32) div 4) mod 6
     address  = 8 (h div 6) + (e mod 32) div 4
     lane     = (e mod 4), bits 12 lane + 11 to 12 lane of the word
 
@@ -177,7 +177,9 @@ memory: lane ``j`` reads on port A in cycles ``4n + j`` and writes on port B
 in cycles ``4n + j`` as well, a whole number of windows later, so each port
 serves at most one lane a cycle and no grant or stall moves a slot. An engine
 that has no room in its request queue for four more requests, or no command,
-skips its window.
+skips its window. A lane's queue holds 12 requests, and the room check counts
+the requests still in the engine's pipeline, so that a lane whose requests
+wait for the other lanes' does not lose windows.
 
 Each request carries the bank, address, element lane, line, focal index and
 the accumulator set. The engine computes ``t``, ``h``, bank and address in its
@@ -250,13 +252,17 @@ group is released. Group ``g`` is released when all of these hold:
 
 * its transmit distances are ready,
 * every partition has a command credit,
-* ``q >= ((Tmax(g) + d(4g + 3) + rmax + 1) >> 1) + 2``, with ``Tmax(g)`` the
-  largest ``T(l, 4g + 3)`` over the lines.
+* ``q >= ((Tmax(g) + d(4g + 3) + M(g) + 1) >> 1) + 2``, with ``Tmax(g)`` the
+  largest ``T(l, 4g + 3)`` over the lines and the margin::
 
-Because ``R <= d + rmax``, every sample of the group has then been written for
-at least two periods. The interval's groups are released in order. If the
-strobe of interval ``N + 2`` comes before interval ``N`` has released its last
-group, the rest of interval ``N`` is dropped and ``STATUS.SEQ_OVERRUN`` is set.
+      A    = (max over l of (|ux(l)| + |uy(l)|) * rmax + 16383) >> 14
+      M(g) = A + ceil(rmax^2 / (2 d(4g + 3)))
+
+``A`` bounds ``|a|`` and ``rmax^2`` bounds ``b``, so ``R^2 <= d^2 + 2 d A +
+rmax^2 <= (d + M)^2`` and ``R <= d + M``: every sample of the group has then
+been written for at least two periods. The margin is a few periods for deep
+groups, where ``R`` is close to ``d``, which leaves most of the history's 192
+periods for the group to be formed.
 
 Latencies
 ~~~~~~~~~

@@ -14,6 +14,13 @@ module reset_sync_full (
     stage2 <= stage1;
   end
 
-  assign rst_n_out = bypass ? rst_n : stage2;
+  // an instantiated mux keeps synthesis from merging the bypass into
+  // gates that let the raw reset reach the flops behind it
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n),
+    .S  (bypass),
+    .X  (rst_n_out)
+  );
 
 endmodule
