@@ -97,6 +97,27 @@ module line_sequencer
   logic [DIST_BITS-1:0]      distance_max;
   logic [14:0]               last_depth;
   logic [PERIOD_BITS-1:0]    threshold;
+  logic [19:0]               threshold_sum;
+
+  // release margin
+  logic [LINES-1:0][12:0] line_span;
+  logic [LINES-1:0][12:0] line_span_reg;
+  logic [12:0]            span_max;
+  logic [12:0]            span_reg;
+  logic [7:0]             margin_a;
+  logic [17:0]            aperture_square;
+  logic [4:0]             divide_count;
+  logic                   divide_busy;
+  logic [17:0]            divide_dividend;
+  logic [15:0]            divide_divisor;
+  logic [16:0]            divide_remainder;
+  logic [16:0]            divide_trial;
+  logic [17:0]            divide_quotient;
+  logic [14:0]            divide_depth;
+  logic [14:0]            margin_depth;
+  logic [18:0]            margin_b;
+  logic                   margin_done;
+  logic                   margin_ok;
   logic [LINES-1:0][4*DIST_BITS-1:0] distance;
 
   // command credits
@@ -342,7 +363,85 @@ module line_sequencer
     end
   end
 
+  // release margin: a bounds the projection, b = ceil(rmax^2 / 2d) the rest
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      line_span[l] = 13'(active_dir_x[l][11] ? -active_dir_x[l] : active_dir_x[l])
+                   + 13'(active_dir_y[l][11] ? -active_dir_y[l] : active_dir_y[l]);
+    end
+    span_max = '0;
+    for (int l = 0; l < LINES; l++) begin
+      if (line_span_reg[l] > span_max) begin
+        span_max = line_span_reg[l];
+      end
+    end
+  end
+
+  assign divide_trial = {divide_remainder[15:0], divide_dividend[17]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_span_reg    <= '0;
+      span_reg         <= '0;
+      margin_a         <= '0;
+      aperture_square  <= '0;
+      divide_count     <= '0;
+      divide_busy      <= 1'b0;
+      divide_dividend  <= '0;
+      divide_divisor   <= '0;
+      divide_remainder <= '0;
+      divide_quotient  <= '0;
+      divide_depth     <= '0;
+      margin_depth     <= '0;
+      margin_b         <= '0;
+      margin_done      <= 1'b0;
+    end else begin
+      line_span_reg   <= line_span;
+      span_reg        <= span_max;
+      margin_a        <= 8'((22'(span_reg) * 22'(active_aperture) + 22'd16383) >> 14);
+      aperture_square <= 18'(active_aperture) * 18'(active_aperture);
+
+      // restarts whenever it is idle, so the result follows the current depth
+      if (!divide_busy) begin
+        divide_busy      <= 1'b1;
+        divide_count     <= 5'd17;
+        divide_dividend  <= aperture_square;
+        divide_divisor   <= {last_depth, 1'b0};
+        divide_remainder <= '0;
+        divide_quotient  <= '0;
+        divide_depth     <= last_depth;
+      end else begin
+        divide_dividend <= {divide_dividend[16:0], 1'b0};
+        if (divide_trial >= {1'b0, divide_divisor}) begin
+          divide_remainder <= divide_trial - {1'b0, divide_divisor};
+          divide_quotient  <= {divide_quotient[16:0], 1'b1};
+        end else begin
+          divide_remainder <= divide_trial;
+          divide_quotient  <= {divide_quotient[16:0], 1'b0};
+        end
+        divide_count <= divide_count - 5'd1;
+        if (divide_count == 5'd0) begin
+          divide_busy <= 1'b0;
+        end
+      end
+
+      if (divide_busy && divide_count == 5'd0) begin
+        margin_done  <= 1'b1;
+        margin_depth <= divide_depth;
+        if (divide_trial >= {1'b0, divide_divisor}) begin
+          margin_b <= {1'b0, divide_quotient[16:0], 1'b1} + 19'(divide_trial != {1'b0, divide_divisor});
+        end else begin
+          margin_b <= {1'b0, divide_quotient[16:0], 1'b0} + 19'(divide_trial != '0);
+        end
+      end
+    end
+  end
+
+  assign margin_ok = margin_done && (margin_depth == last_depth);
+
   // release threshold
+  assign threshold_sum = 20'(distance_max) + 20'(last_depth) + 20'(margin_a) + 20'(margin_b) + 20'd5;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_delay     <= '0;
@@ -353,14 +452,18 @@ module line_sequencer
     end else begin
       ready_delay[0]  <= distances_ready && !release_group && !promote;
       ready_delay[1]  <= ready_delay[0] && distances_ready && !release_group && !promote;
-      threshold_valid <= ready_delay[1] && distances_ready && !release_group && !promote;
+      threshold_valid <= ready_delay[1] && distances_ready && margin_ok && !release_group && !promote;
       if (last_distance_max[0] > last_distance_max[1]) begin
         distance_max <= last_distance_max[0];
       end else begin
         distance_max <= last_distance_max[1];
       end
       last_depth <= {1'b0, group_depth} + {9'd0, active_step, 1'b0} + {11'd0, active_step};
-      threshold  <= PERIOD_BITS'(({2'd0, distance_max} + {1'b0, last_depth} + {7'd0, active_aperture} + 16'd5) >> 1);
+      if (threshold_sum[19:PERIOD_BITS+1] != '0) begin
+        threshold <= PERIOD_MAX;
+      end else begin
+        threshold <= threshold_sum[PERIOD_BITS:1];
+      end
     end
   end
 
