@@ -226,8 +226,10 @@ synchronizers are bypassed and ``rst_n`` acts directly.
 The AXI clock gate's enable flip-flop is never cleared by ``axi_aresetn``. It
 toggles in every ``clk`` cycle, also during a core reset, and is cleared for
 one cycle when the core reset is released, so that ``axi_aclk`` has a fixed
-phase after every core reset: its first rising edge after the release is 3
-``clk`` cycles after the core's reset synchronizer releases. The clear can
+phase after every core reset. Counting ``clk`` rising edges from the release of
+``rst_n``, the synchronizer releases on edge 2 and ``axi_aclk`` rises on edges
+5, 7, 9 and so on after every core reset. It may also rise on edge 1, 2 or 3,
+in the phase that it had during the reset, and never on edge 4. The clear can
 stretch one low phase of ``axi_aclk`` and never shortens a period.
 
 A core reset alone drops every interval, group and partial sum in flight,

@@ -61,8 +61,9 @@ Quantity                     Width        Meaning
 ===========================  ===========  ====================================
 
 The configuration is valid when ``d0 >= 128``, ``d0 + (4G - 1) S <= 8191``,
-``|ux| <= 2047``, ``|uy| <= 2047`` and ``rmax >= isqrt(x^2 + y^2) + 1`` for
-every element. An invalid configuration gives wrong sums but never stops the
+``|ux| <= 2047``, ``|uy| <= 2047``, and ``rmax`` lies between
+``isqrt(x^2 + y^2) + 1`` and ``isqrt(x^2 + y^2) + 8`` for the outermost
+element. An invalid configuration gives wrong sums but never stops the
 block.
 
 Focal points
@@ -219,7 +220,10 @@ A granted read of period ``h_req`` is safe when its age ``(h_now - h_req)
 mod 192``, with ``h_now`` the writer's current period, lies between 1 and
 190. Otherwise the sample is being written, not yet written or overwritten,
 and the partition sets its sticky ``stat_overrun`` flag. The sums are still
-formed and sent.
+formed and sent. The age is known only modulo 192, so the check sees a group
+whose oldest samples age past 190 periods while it is formed, which is how an
+overrun builds up. A group released more than a history late would escape it;
+with a valid configuration the release rule never holds a group that long.
 
 Top units
 ---------

@@ -1,0 +1,94 @@
+Verification
+============
+
+The top-level testbench ``malatyar_bf_tb`` holds one instance ``dut`` of
+``malatyar_bf`` and checks it from its ports alone. It drives ``clk`` at the
+period given by ``+period_ns``, ``test_clk`` at 20 ns with no fixed phase to
+``clk``, the four ADC buses with ``tx_strobe``, and AXI4-Lite transfers timed
+on the block's own ``axi_aclk``. The bench's ADC source takes every sample
+from ``adc_sample`` of the reference model package ``bf_model_pkg``, and
+every word on the east port is compared with the model's ``east_word`` for
+the next (line, focal point) in the order given in :doc:`interface`, section
+"East edge". A missing, extra or out-of-order word fails the run. The
+configuration of each interval is decoded from the bench's copy of the
+registers as it stood at the interval's strobe, so a shadowed field that takes
+effect at the wrong time shows as a wrong word.
+
+A word may differ from the model only when one of its samples was more than
+190 periods old when the word left the block, since such a sample can have been
+overwritten (see :doc:`plan`, section "Overrun"). The tag must still match, and
+the run then requires a ``STATUS.OVERRUN`` bit. Every other difference fails.
+
+Each sample period lasts six ``clk`` cycles with four valid beats in the
+same slots on all buses. Runs use different slot patterns, several of which
+put the last beat of one period next to the first beat of the next.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``. ``+seed=N`` seeds the ADC samples
+and every random choice of the bench, and ``+valid=SLOTS`` overrides the
+run's valid pattern (six characters, slot 0 first).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 40 40
+
+   * - Run
+     - Slots
+     - Stimulus
+     - Checks
+   * - ``workload``
+     - 110110
+     - Workload geometry (128-element spiral, 4 x 2 lines 1 degree apart, step 15, ``G`` = 80, last group ending at ``t`` = 4999), three whole 30,000-cycle intervals
+     - Every word; east words between two strobes in steady state within one group of ``G`` x ``LINES`` x 4; no overrun; prints ``focal_points_per_interval``, ``lanes``, ``lane_issue_pct``, ``cycles`` and the steady window as ``steady_start_ns`` and ``steady_end_ns``
+   * - ``tight``
+     - 011110
+     - Tight geometry (step 12), two intervals
+     - No word lost; late words only with ``STATUS.OVERRUN``; prints the cycles per group while the engines are behind
+   * - ``collision``
+     - 100111
+     - Four geometries in a row: lanes spread in x and y, lanes spread in x with merged second lines, lanes in two pairs far apart, all lines on one direction
+     - Every word while the partitions drift apart; late words only with ``STATUS.OVERRUN``
+   * - ``overrun``
+     - 111001
+     - Strobes 256 periods apart on the workload geometry; an interval whose ``APERTURE`` bound of 340 delays every group until its oldest samples are overwritten; a clean interval after clearing ``STATUS``
+     - Intervals cut short only at the strobe two intervals later and at group boundaries; ``STATUS.SEQ_OVERRUN``; all four ``STATUS.OVERRUN`` bits for the late reads; clearing by writing 1; exact words afterwards
+   * - ``bist``
+     - 010111
+     - BIST from ``bist_start`` and from ``CTRL.BIST_START``; starts while ``CTRL.ENABLE`` is 1 and while ``STATUS.BUSY`` is 1; an interval after BIST
+     - ``bist_done`` high and ``bist_fail`` low, ``STATUS.BIST_DONE``, ``BIST_RESULT`` of 0, duration; ignored starts; a held ``bist_start`` starts one run; exact words around and after BIST
+   * - ``axi``
+     - 101101
+     - Every register: reset values, whole words, single bytes, zero strobes, address bits 1 and 0, unmapped and read-only addresses, element entries, write and read in one cycle, late data or address, slow response handshakes, strobes on a wrong beat and with no valid; then test mode
+     - Read values and responses against the register map; SLVERR with no change for unmapped and read-only addresses; write taken before a read of the same cycle; response latency; ``STATUS.STROBE_ERR`` and its clearing; ``INTERVALS``; ``test_phase`` counting and ``axi_aclk`` held low in test mode
+   * - ``config``
+     - 110011
+     - Shadowed fields and lines rewritten while an interval is formed; element writes while enabled and while busy; ``CTRL.ENABLE`` cleared inside an interval; a strobe with ``ENABLE`` low; new weights when idle
+     - Each interval formed with the values of its strobe; SLVERR and no change for element writes; an interval formed in full after ``ENABLE`` falls; no interval when disabled; ``STATUS.BUSY``
+   * - ``reset_core``
+     - 111100
+     - ``rst_n`` for 16 cycles in mid-traffic, released after the first valid beat of a period while the source streams on; an access in the first cycle after; 300 cycles with AXI transfers; ``rst_n`` swept over every core cycle of a write and of a read
+     - No word of the old intervals; every register and the element table at reset values; SLVERR during the reset; ``axi_aclk`` running, low on the fourth ``clk`` edge after the release and rising on the fifth, seventh and ninth; responses per the AXI table; exact words afterwards
+   * - ``reset_axi``
+     - 001111
+     - ``axi_aresetn`` for 8 ``axi_aclk`` cycles in mid-traffic with an access in the first cycle after; ``axi_aresetn`` swept over every core cycle of a write and of a read; both resets together
+     - Core undisturbed (every word exact, registers kept); AXI outputs low within the synchronizer delay; access taken once the synchronizer releases; the register holds exactly the old or the new value; no response after the reset
+   * - ``reset_both``
+     - random
+     - Random traffic from a random start state, both resets together at minimum length, then three rounds of random geometries with both resets at random points and skews, one during a write
+     - As ``reset_core`` after every reset; the slot pattern is drawn afresh for every period
+
+Every run also checks that ``bf_data`` holds while ``bf_valid`` is low, that
+``scan_out`` and ``test_phase`` stay low outside test mode, the AXI4-Lite
+handshake rules of :doc:`interface` (ready signals together and for one cycle,
+one transfer at a time, stable responses) and the final ``STATUS``. A
+watchdog ends every run. The last line is ``BENCH PASS`` only when every check
+passed and at least one ran.
+
+The signoff configuration runs ``workload``, ``tight``, ``collision``,
+``overrun``, ``bist``, ``axi``, ``config``, ``reset_core``, ``reset_axi``, and
+``reset_both`` twice: with ``+seed=3 +verilator+rand+reset+2
++verilator+seed+3`` (random initial state) and with ``+seed=4
++verilator+rand+reset+1`` (all ones). Together they take about 20 to 30
+seconds.
