@@ -63,7 +63,7 @@ Quantity                     Width        Meaning
 The configuration is valid when ``d0 >= 128``, ``d0 + (4G - 1) S <= 8191``,
 ``|ux| <= 2047``, ``|uy| <= 2047``, and ``rmax`` lies between
 ``isqrt(x^2 + y^2) + 1`` and ``isqrt(x^2 + y^2) + 8`` for the outermost
-element. An invalid configuration gives wrong sums but never stops the
+element, and ``rmax^2 <= 1022 (d0 - 64)``. An invalid configuration gives wrong sums but never stops the
 block.
 
 Focal points
@@ -170,21 +170,25 @@ writes the new state back::
     j(i)   = largest j with 2 j R + j^2 <= E(i)   adds and compares, j < 64
     R(4g + i - 1) = R + j(i)
 
-In group 0 of an interval (``cmd_first``) no state is read: the engine starts
-from ``R = 0`` with ``E(i) = D(4g + i - 1)``, and the search then spans all 14
-bits. The state word is ``{e[14:0], R[13:0]}`` at address
+In group 0 of an interval (``cmd_first``) no state is read. Because
+``D = (d - a)^2 + (b - a^2)``, the engine starts from ``R = d(k) - a`` with
+``E = b - a^2``. The last rule of a valid configuration keeps ``j`` below 512
+there, so the search spans 9 bits, against 6 in the other groups. The state word is ``{e[14:0], R[13:0]}`` at address
 ``{e[4:0], l[2:0]}``. Each lane owns one slot in four on each port of the
 memory: lane ``j`` reads on port A in cycles ``4n + j`` and writes on port B
 in cycles ``4n + j`` as well, a whole number of windows later, so each port
 serves at most one lane a cycle and no grant or stall moves a slot. An engine
 that has no room in its request queue for four more requests, or no command,
-skips its window. A lane's queue holds 12 requests, and the room check counts
-the requests still in the engine's pipeline, so that a lane whose requests
-wait for the other lanes' does not lose windows.
+skips its window. A lane's queue holds 33 requests (32 stored and the head),
+and a window is taken only while the queued requests and those still in the
+engine's pipeline number at most 29. The queue must cover the pipeline and the
+wait for the other lanes, whose windows come up to three cycles later.
 
-Each request carries the bank, address, element lane, line, focal index and
-the accumulator set. The engine computes ``t``, ``h``, bank and address in its
-last stage, from ``T`` of the command and ``b_int``.
+The engine computes ``t``, ``h``, bank and address in its last stage, from
+``T`` of the command and ``b_int``. A request holds only its bank and
+``h div 6``. Every lane queues the requests of a group in the same order, so
+the crossbar derives the element, line, focal point and accumulator set of
+issue ``n`` of a group from ``n``.
 
 Gather crossbar
 ~~~~~~~~~~~~~~~
