@@ -16,6 +16,7 @@
     "rtl/partition/element_table.sv",
     "rtl/partition/gather_crossbar.sv",
     "rtl/partition/line_accumulator.sv",
+    "rtl/partition/pair_geometry.sv",
     "rtl/partition/partition_control.sv",
     "rtl/partition/psum_output.sv",
     "rtl/partition/request_queue.sv",

@@ -36,7 +36,7 @@ First review
      - State accesses on fixed slots, independent of grants; request queues; a
        write may wait one cycle for a read; the model reports lost grants by
        cause.
-     - ``make model``; bench runs ``workload`` and ``stress``
+     - ``make model``; bench runs ``workload`` and ``collision``
    * - R3
      - Four transmit distances per group, where each line needs its own: a
        line 1.5 degrees off a 40 mm focus is 7 periods out on every element.
@@ -67,13 +67,13 @@ First review
      - The counter is cleared by ``rst_n`` and drives ``test_phase``; scan
        ports of group ``p`` are timed against ``shift_ph<p>``; ``test_clk`` is
        defined in every mode.
-     - bench run ``test_mode``; ``signoff run --early`` in CI (constrained)
+     - bench run ``axi`` (its test-mode part); ``signoff run --early`` in CI (constrained)
    * - R7
      - A test enable on the phase gates passes every pulse in shift, so the
        whole block shifts at once.
      - serious
      - Phase gates are ``sg13g2_lgcp_1``, which has no test enable.
-     - bench run ``test_mode``; ``rtl/lib/phase_gate.sv``
+     - bench run ``axi`` (its test-mode part); ``rtl/lib/phase_gate.sv``
    * - R8
      - An asynchronous clear across the synchronous AXI and core interface can
        land between the bits of one write.
@@ -131,7 +131,7 @@ Second review
      - A group is released only when every partition has a free command
        buffer. Each partition keeps two accumulator sets and sends sums under
        credits into 8-word FIFOs in ``psum_adder``.
-     - bench runs ``tight`` and ``stress``
+     - bench runs ``tight`` and ``collision``
    * - S3
      - With the AXI gate's enable flop cleared by a reset, the AXI clock stops
        during a core reset, so no SLVERR can be returned, and an AXI reset

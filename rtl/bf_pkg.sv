@@ -1,7 +1,7 @@
 package bf_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int LINES = 2 * LANES;
 
   // fixed sizes
