@@ -272,6 +272,10 @@ been written for at least two periods. The margin is a few periods for deep
 groups, where ``R`` is close to ``d``, which leaves most of the history's 192
 periods for the group to be formed.
 
+The interval's groups are released in order. If the strobe of interval
+``N + 2`` comes before interval ``N`` has released its last group, the rest of
+interval ``N`` is dropped and ``STATUS.SEQ_OVERRUN`` is set.
+
 Latencies
 ~~~~~~~~~
 

@@ -90,6 +90,25 @@ package bf_model_pkg;
     return (tx_distance(c, l, k) + rx_distance(c, e, l, k) + 1) >> 1;
   endfunction
 
+  function automatic int projection_bound(bf_config_t c);
+    int slope;
+    int largest;
+    largest = 0;
+    for (int l = 0; l < line_count(c); l++) begin
+      slope = ((c.ux[l] < 0) ? -c.ux[l] : c.ux[l]) + ((c.uy[l] < 0) ? -c.uy[l] : c.uy[l]);
+      if (slope > largest) begin
+        largest = slope;
+      end
+    end
+    return (largest * c.aperture + 16383) >> 14;
+  endfunction
+
+  function automatic int release_margin(bf_config_t c, int g);
+    int d;
+    d = depth(c, 4 * g + 3);
+    return projection_bound(c) + (c.aperture * c.aperture + 2 * d - 1) / (2 * d);
+  endfunction
+
   function automatic int release_period(bf_config_t c, int g);
     int k;
     int tmax;
@@ -102,7 +121,7 @@ package bf_model_pkg;
         tmax = t;
       end
     end
-    return ((tmax + depth(c, k) + c.aperture + 1) >> 1) + 2;
+    return ((tmax + depth(c, k) + release_margin(c, g) + 1) >> 1) + 2;
   endfunction
 
   function automatic int last_sample_index(bf_config_t c);

@@ -94,7 +94,7 @@ module crossbar_model;
   // interval counters
   int lost_lane[MAX_PARTS][INTERVALS];
   int lost_wait[MAX_PARTS][INTERVALS];
-  int lost_same[MAX_PARTS][INTERVALS];
+  int stale_reads[MAX_PARTS][INTERVALS];
   int write_after_read[MAX_PARTS][INTERVALS];
   int write_after_write[MAX_PARTS][INTERVALS];
   int lane_grants[MAX_PARTS][INTERVALS][MAX_LANES];
@@ -115,6 +115,13 @@ module crossbar_model;
   int result_starved;
   int result_min_window;
   int result_dropped;
+  int result_stale;
+  int part_busy[MAX_PARTS];
+  int part_longest[MAX_PARTS];
+  int part_lost_write[MAX_PARTS];
+  int part_skipped[MAX_PARTS];
+  int part_slack[MAX_PARTS];
+  int part_overrun[MAX_PARTS];
 
   int fd_groups;
 
@@ -187,7 +194,7 @@ module crossbar_model;
       for (int n = 0; n < INTERVALS; n++) begin
         lost_lane[p][n] = 0;
         lost_wait[p][n] = 0;
-        lost_same[p][n] = 0;
+        stale_reads[p][n] = 0;
         write_after_read[p][n] = 0;
         write_after_write[p][n] = 0;
         skipped_windows[p][n] = 0;
@@ -279,7 +286,7 @@ module crossbar_model;
     end
   endtask
 
-  task automatic grant_read(int p, int j, int cycle);
+  task automatic grant_read(int p, int j, int cycle, bit stale);
     int head;
     int gi;
     int interval;
@@ -288,6 +295,14 @@ module crossbar_model;
     gi = queue_group[p][j][head];
     interval = gi / groups;
     age = (cycle - beat_offset[0]) / 6 - queue_period[p][j][head];
+
+    // a read that beats a new write of its own word returns the old word, so its age must be out of range
+    if (stale) begin
+      stale_reads[p][interval]++;
+      if (age >= 1 && age <= HISTORY - 2) begin
+        $fatal(1, "partition %0d lane %0d cycle %0d: read of a word being written at age %0d", p, j, cycle, age);
+      end
+    end
     if (age < 1) begin
       early_reads[p][gi]++;
     end
@@ -315,7 +330,7 @@ module crossbar_model;
     int head;
     int gi;
     bit forced;
-    bit same;
+    bit stale[MAX_LANES];
     bit next_valid[BANKS];
     int next_addr[BANKS];
     bit next_late[BANKS];
@@ -349,6 +364,7 @@ module crossbar_model;
     // banks
     for (int j = 0; j < MAX_LANES; j++) begin
       served[j] = 0;
+      stale[j] = 0;
     end
     for (int b = 0; b < BANKS; b++) begin
       next_valid[b] = 0;
@@ -384,35 +400,25 @@ module crossbar_model;
         end
       end else if (winner >= 0) begin
         word = queue_addr[p][winner][queue_head[p][winner]];
-        same = (write_valid[b] && write_addr[b] == word) || (wait_valid[p][b] && wait_addr[p][b] == word);
         for (int j = 0; j < lanes; j++) begin
           head = queue_head[p][j];
           if (pending[p][j] && queue_bank[p][j][head] == b) begin
-            if (same) begin
-              lost_same[p][queue_group[p][j][head] / groups]++;
-            end else if (queue_addr[p][j][head] == word) begin
+            if (queue_addr[p][j][head] == word) begin
               served[j] = 1;
+              stale[j] = (write_valid[b] && write_addr[b] == word) || (wait_valid[p][b] && wait_addr[p][b] == word);
             end else begin
               lost_lane[p][queue_group[p][j][head] / groups]++;
             end
           end
         end
-        if (same) begin
-          if (wait_valid[p][b] && write_valid[b]) begin
-            next_valid[b] = 1;
-            next_addr[b] = write_addr[b];
-            write_after_write[p][interval]++;
-          end
-        end else begin
-          if (wait_valid[p][b]) begin
-            next_late[b] = 1;
-            write_after_read[p][interval]++;
-          end
-          if (write_valid[b]) begin
-            next_valid[b] = 1;
-            next_addr[b] = write_addr[b];
-            write_after_read[p][interval]++;
-          end
+        if (wait_valid[p][b]) begin
+          next_late[b] = 1;
+          write_after_read[p][interval]++;
+        end
+        if (write_valid[b]) begin
+          next_valid[b] = 1;
+          next_addr[b] = write_addr[b];
+          write_after_read[p][interval]++;
         end
       end else if (wait_valid[p][b] && write_valid[b]) begin
         next_valid[b] = 1;
@@ -429,7 +435,7 @@ module crossbar_model;
     // grants
     for (int j = 0; j < lanes; j++) begin
       if (served[j]) begin
-        grant_read(p, j, cycle);
+        grant_read(p, j, cycle, stale[j]);
       end
     end
     if (issue_active[p]) begin
@@ -638,6 +644,15 @@ module crossbar_model;
     result_skipped = 0;
     result_starved = 0;
     result_dropped = 0;
+    result_stale = 0;
+    for (int p = 0; p < MAX_PARTS; p++) begin
+      part_busy[p] = 0;
+      part_longest[p] = 0;
+      part_lost_write[p] = 0;
+      part_skipped[p] = 0;
+      part_slack[p] = NEVER;
+      part_overrun[p] = 0;
+    end
     for (int i = 0; i < RUN_GROUPS; i++) begin
       result_dropped += dropped[i] ? 1 : 0;
     end
@@ -684,8 +699,8 @@ module crossbar_model;
           pct = 100.0 * lane_grants[p][n][j] / INTERVAL_CYCLES;
           worst_pct = (pct < worst_pct) ? pct : worst_pct;
         end
-        $display("ROW %s p%0d i%0d busy %6d span %6d group %4d issue %6.2f lost_lane %5d lost_write %5d lost_same %4d write_wait %5d write_write %4d skipped %5d starved %5d window %4d slack %6d overrun %2d",
-                 padded(name, 28), p, n, sum, span, max_duration, worst_pct, lost_lane[p][n], lost_wait[p][n], lost_same[p][n],
+        $display("ROW %s p%0d i%0d busy %6d span %6d group %4d issue %6.2f lost_lane %5d lost_write %5d stale %4d write_wait %5d write_write %4d skipped %5d starved %5d window %4d slack %6d overrun %2d",
+                 padded(name, 28), p, n, sum, span, max_duration, worst_pct, lost_lane[p][n], lost_wait[p][n], stale_reads[p][n],
                  write_after_read[p][n], write_after_write[p][n], skipped_windows[p][n], starved_cycles[p][n],
                  min_window, min_slack, overrun_groups);
         result_span = (span > result_span) ? span : result_span;
@@ -700,6 +715,13 @@ module crossbar_model;
         result_max_duration = (max_duration > result_max_duration) ? max_duration : result_max_duration;
         result_skipped = (skipped_windows[p][n] > result_skipped) ? skipped_windows[p][n] : result_skipped;
         result_starved = (starved_cycles[p][n] > result_starved) ? starved_cycles[p][n] : result_starved;
+        result_stale = (stale_reads[p][n] > result_stale) ? stale_reads[p][n] : result_stale;
+        part_busy[p] = (sum > part_busy[p]) ? sum : part_busy[p];
+        part_longest[p] = (max_duration > part_longest[p]) ? max_duration : part_longest[p];
+        part_lost_write[p] = (lost_wait[p][n] > part_lost_write[p]) ? lost_wait[p][n] : part_lost_write[p];
+        part_skipped[p] = (skipped_windows[p][n] > part_skipped[p]) ? skipped_windows[p][n] : part_skipped[p];
+        part_slack[p] = (min_slack < part_slack[p]) ? min_slack : part_slack[p];
+        part_overrun[p] = (overrun_groups > part_overrun[p]) ? overrun_groups : part_overrun[p];
       end
     end
     $display("TABLE %s %6d %6d %5d %6.2f %6d %6d %6d %6d %6d %5d %7d %4d",
@@ -718,6 +740,17 @@ module crossbar_model;
     $display("FIGURE %s_writes_delayed %0d", prefix, result_write_wait);
     $display("FIGURE %s_min_slack_cycles %0d", prefix, result_min_slack);
     $display("FIGURE %s_overrun_groups %0d", prefix, result_overrun_groups + result_dropped);
+    $display("FIGURE %s_skipped_windows %0d", prefix, result_skipped);
+    $display("FIGURE %s_stale_reads %0d", prefix, result_stale);
+    $display("FIGURE %s_release_window_cycles %0d", prefix, result_min_window);
+    for (int p = 0; p < MAX_PARTS; p++) begin
+      $display("FIGURE %s_p%0d_busy_cycles %0d", prefix, p, part_busy[p]);
+      $display("FIGURE %s_p%0d_longest_group_cycles %0d", prefix, p, part_longest[p]);
+      $display("FIGURE %s_p%0d_lost_to_write %0d", prefix, p, part_lost_write[p]);
+      $display("FIGURE %s_p%0d_skipped_windows %0d", prefix, p, part_skipped[p]);
+      $display("FIGURE %s_p%0d_min_slack_cycles %0d", prefix, p, part_slack[p]);
+      $display("FIGURE %s_p%0d_overrun_groups %0d", prefix, p, part_overrun[p]);
+    end
   endtask
 
   task automatic set_pattern(int o0, int o1, int o2, int o3);
@@ -756,6 +789,11 @@ module crossbar_model;
     bf_config_t tight;
     string log_name;
     string label;
+    bf_config_t geometry;
+    int depth;
+    int run_depth;
+    int run_count;
+    bit sweep;
 
     if (!$value$plusargs("groups=%s", log_name)) begin
       log_name = "model_groups.txt";
@@ -764,68 +802,70 @@ module crossbar_model;
     if (fd_groups == 0) begin
       $fatal(1, "cannot open %s", log_name);
     end
+    if (!$value$plusargs("depth=%d", depth)) begin
+      depth = 12;
+    end
+    if (depth < 4 || depth > MAX_DEPTH) begin
+      $fatal(1, "queue depth %0d outside 4 to %0d", depth, MAX_DEPTH);
+    end
+    sweep = !$test$plusargs("nominal");
     workload = workload_config(4);
     tight = tight_config(4);
     $display("FIGURE model_workload_first_depth %0d", workload.first_depth);
     $display("FIGURE model_tight_first_depth %0d", tight.first_depth);
+    $display("FIGURE model_aperture %0d", workload.aperture);
+    $display("FIGURE model_projection_bound %0d", projection_bound(workload));
+    $display("FIGURE model_workload_first_release_margin %0d", release_margin(workload, 0));
+    $display("FIGURE model_workload_last_release_margin %0d", release_margin(workload, workload.groups - 1));
+    $display("FIGURE model_tight_first_release_margin %0d", release_margin(tight, 0));
+    $display("FIGURE model_tight_last_release_margin %0d", release_margin(tight, tight.groups - 1));
     $display("TABLE %s %6s %6s %5s %6s %6s %6s %6s %6s %6s %5s %7s %4s", padded("run", 28), "busy", "span", "group", "issue",
              "lane", "write", "wwait", "skip", "starve", "window", "slack", "over");
 
-    // queue depth
-    for (int depth = 8; depth <= 16; depth += 4) begin
+    // runs 0 and 1 are the nominal geometries, the others vary one setting
+    run_count = sweep ? 20 : 2;
+    for (int index = 0; index < run_count; index++) begin
       nominal();
-      run($sformatf("workload q%0d", depth), workload, depth, depth <= 12);
-      if (depth <= 12) begin
-        figures($sformatf("model_workload_q%0d", depth));
-      end
-      run($sformatf("tight q%0d", depth), tight, depth, depth <= 12);
-      if (depth <= 12) begin
-        figures($sformatf("model_tight_q%0d", depth));
-      end
-    end
-
-    // engine latency and push order
-    for (int depth = 8; depth <= 12; depth += 4) begin
-      for (int latency = 2; latency <= 6; latency += 4) begin
-        nominal();
-        engine_latency = latency;
-        run($sformatf("workload q%0d latency %0d", depth, latency), workload, depth, 0);
-      end
-      nominal();
-      push_together = 1;
-      run($sformatf("workload q%0d pushed together", depth), workload, depth, 0);
-    end
-
-    // valid patterns
-    for (int i = 0; i < 3; i++) begin
-      nominal();
-      case (i)
-        0: set_pattern(0, 1, 3, 4);
-        1: set_pattern(0, 2, 3, 5);
-        default: set_pattern(0, 1, 2, 5);
-      endcase
-      run($sformatf("workload q12 valid %0d%0d%0d%0d", beat_offset[0], beat_offset[1], beat_offset[2], beat_offset[3]), workload, 12, 0);
-      run($sformatf("tight q12 valid %0d%0d%0d%0d", beat_offset[0], beat_offset[1], beat_offset[2], beat_offset[3]), tight, 12, 0);
-    end
-
-    // other write priorities
-    for (int i = 1; i <= 2; i++) begin
-      nominal();
-      policy = i;
-      if (i == POLICY_WRITE_FIRST) begin
-        label = "writes first";
+      run_depth = depth;
+      if (index inside {1, 3, 8, 10, 12, 14, 16}) begin
+        geometry = tight;
+        label = "tight";
       end else begin
-        label = "two-cycle wait";
+        geometry = workload;
+        label = "workload";
       end
-      run({"workload q12 ", label}, workload, 12, 0);
-      run({"tight q12 ", label}, tight, 12, 0);
-    end
-
-    // other focal steps
-    for (int step = 11; step <= 14; step++) begin
-      if (step != 12) begin
-        nominal();
-        run($sformatf("step %0d q12", step), spiral_config(4, step), 12, 0);
+      case (index)
+        2, 3: run_depth = depth + 4;
+        4: engine_latency = 2;
+        5: engine_latency = 6;
+        6: push_together = 1;
+        7, 8: set_pattern(0, 1, 3, 4);
+        9, 10: set_pattern(0, 2, 3, 5);
+        11, 12: set_pattern(0, 1, 2, 5);
+        13, 14: policy = POLICY_WRITE_FIRST;
+        15, 16: policy = POLICY_WAIT_TWO;
+        17: geometry = spiral_config(4, 11);
+        18: geometry = spiral_config(4, 13);
+        19: geometry = spiral_config(4, 14);
+        default: ;
+      endcase
+      if (index >= 17) begin
+        label = $sformatf("step %0d", geometry.step);
+      end
+      label = $sformatf("%s q%0d", label, run_depth);
+      case (index)
+        4, 5: label = $sformatf("%s latency %0d", label, engine_latency);
+        6: label = {label, " pushed together"};
+        7, 8, 9, 10, 11, 12: label = $sformatf("%s valid %0d%0d%0d%0d", label, beat_offset[0], beat_offset[1], beat_offset[2], beat_offset[3]);
+        13, 14: label = {label, " writes first"};
+        15, 16: label = {label, " two-cycle wait"};
+        default: ;
+      endcase
+      if (run_depth <= MAX_DEPTH) begin
+        run(label, geometry, run_depth, index < 2);
+        if (index < 2) begin
+          figures($sformatf("model_%s_q%0d", (index == 0) ? "workload" : "tight", depth));
+        end
       end
     end
 

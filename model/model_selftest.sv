@@ -128,9 +128,32 @@ module model_selftest;
     end
   endtask
 
+  // every sample of a group written two periods before its release
+  task automatic check_release(bf_config_t c, string name);
+    int released;
+    int k;
+    int d;
+    for (int g = 0; g < c.groups; g++) begin
+      released = release_period(c, g);
+      d = depth(c, 4 * g + 3);
+      for (int e = 0; e < ARRAY_ELEMENTS; e++) begin
+        for (int l = 0; l < 2 * c.lanes; l++) begin
+          check(rx_distance(c, e, l, 4 * g + 3) <= d + release_margin(c, g),
+                $sformatf("%s margin at e %0d l %0d g %0d", name, e, l, g));
+          for (int i = 0; i < 4; i++) begin
+            k = 4 * g + i;
+            check(sample_index(c, e, l, k) + 2 <= released,
+                  $sformatf("%s release of g %0d at %0d before t %0d of e %0d l %0d", name, g, released, sample_index(c, e, l, k), e, l));
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic check_geometry(bf_config_t c, string name, int step);
     logic [31:0] word;
     check(c.step == step && c.groups == 80 && c.vsource == 325, $sformatf("%s fields", name));
+    check(c.first_depth >= 128, $sformatf("%s first depth %0d", name, c.first_depth));
     check(last_sample_index(c) == LAST_INDEX, $sformatf("%s last index %0d", name, last_sample_index(c)));
     check(c.first_depth + (4 * c.groups - 1) * c.step <= 8191, $sformatf("%s depth range", name));
     for (int e = 0; e < ARRAY_ELEMENTS; e++) begin
@@ -141,6 +164,7 @@ module model_selftest;
             $sformatf("%s element word %0d", name, e));
     end
     for (int l = 0; l < 2 * c.lanes; l++) begin
+      check(c.ux[l] >= -2047 && c.ux[l] <= 2047 && c.uy[l] >= -2047 && c.uy[l] <= 2047, $sformatf("%s direction %0d", name, l));
       word = line_xy_word(c, l);
       check(int'($signed(word[11:0])) == c.ux[l] && int'($signed(word[27:16])) == c.uy[l], $sformatf("%s line word %0d", name, l));
     end
@@ -177,6 +201,8 @@ module model_selftest;
     check_geometry(tight, "tight", 12);
     check_engine(workload, "workload");
     check_engine(tight, "tight");
+    check_release(workload, "workload");
+    check_release(tight, "tight");
 
     if (failures == 0) begin
       $display("model_selftest PASS (%0d checks)", checks);
