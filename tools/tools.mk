@@ -1,0 +1,35 @@
+# synthesis by gatesyn, placement by laypnr, pictures by OpenROAD's viewer
+THREADS ?= 6
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+VIEWER_TOOL := openroad
+SDC_HELPER_DIR ?= /opt/signoff
+
+TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1) $(shell $(PNR_TOOL) -version 2>/dev/null | head -1)
+
+# $(call synthesize,top,rtl files,sdc,liberty files,modules to keep,dont-use cells)
+define synthesize
+	@mkdir -p $(@D)
+	@echo "synthesis of $(1): $(@D)/synth.log"
+	@SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' \
+	  SYNTH_SDC_DIRS='$(SDC_HELPER_DIR) $(dir $(3))' SYNTH_LIBERTY='$(abspath $(4))' SYNTH_LEF='$(TECH_LEF) $(CELL_LEF)' \
+	  SYNTH_KEEP_MODULES='$(5)' SYNTH_DONT_USE='$(6)' SYNTH_THREADS=$(THREADS) \
+	  SYNTH_OUTPUT=$(abspath $@) SYNTH_REPORTS=$(abspath $(@D))/reports \
+	  /usr/bin/time -f '%e s, %M kB' -o $(@D)/synth.time \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+endef
+
+# $(call place_and_route,script,log name,stage variables)
+define place_and_route
+	@mkdir -p $(@D)
+	@echo "$(2) of $(notdir $(patsubst %/,%,$(dir $(patsubst %/,%,$(@D))))): $(@D)/$(2).log"
+	@$(3) /usr/bin/time -f '%e s, %M kB' -o $(@D)/$(2).time \
+	  $(PNR_TOOL) -exit $(abspath $(1)) > $(@D)/$(2).log 2>&1 || { tail -20 $(@D)/$(2).log; exit 1; }
+endef
+
+# $(call draw,script,variables,log); the viewer reads DEF, since it can't read the placer's database
+define draw
+	@mkdir -p $(@D)
+	@echo "picture: $@"
+	@$(2) QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -exit -no_init $(abspath $(1)) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
