@@ -1,0 +1,99 @@
+# outline from the partitions: stubs between them, the spine across the middle
+set edge_gap 30.0
+set stub_width 100.0
+# spine: auto until the RTL is frozen; the west pins need 163 um of it on two layers
+set spine_height auto
+set spine_least_height 180.0
+set logic_utilization 0.64
+
+# partitions by index: every partition's pin edge faces the spine
+set partition_cell bf_partition
+set partition_halo 5.0
+set partition_slots {
+  1 {west north R0}
+  2 {east north R0}
+  0 {west south MX}
+  3 {east south MX}
+}
+
+# pins, in order along each edge (west and east from south to north, north from west to east)
+set pin_edges {
+  left   {{adc0_*} {adc3_*} {tx_strobe} {adc2_*} {adc1_*}}
+  right  {{bf_valid} {bf_data*}}
+  top    {{s_axi_* axi_*} {clk rst_n} {test_* scan_en scan_in* scan_out*} {bist_*}}
+}
+# each edge alternates two layers, one track apart, so that each layer holds a pin every other track
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+set pin_steps {left 0.42 right 0.42 top 0.48}
+set pin_width 0.2
+set pin_length 0.72
+
+# units fenced along the data flow, each in a box sized to its cells; the sequencer and the
+# transmit engines are left free between the spine's ends, where their wires draw them
+set unit_density 0.65
+set region_least_length 40.0
+set unit_regions {
+  sample_input  {u_sample_input.*}                   spine_west
+  clock_reset   {u_clock_reset.*}                    spine_centre
+  psum_adder    {u_psum_adder.*}                     spine_east
+  registers     {u_axi_slave.* u_register_file.*}    stub_north
+  bist          {u_mbist_controller.*}               stub_south
+}
+
+# routing
+set signal_layers Metal2-TopMetal1
+set top_signal_layer TopMetal1
+
+# supply grid: the stripes lie on the partitions' own, and taps on both edges feed it
+set rail_width 0.44
+# rails meet the stripes through a few cuts only, which leaves the tracks under the stripes open
+set rail_via_columns 4
+set edge_margin 1.0
+set stripe_landing 4.0
+set inner_bar_width 9.0
+set tap_fractions {0.1 0.3 0.5 0.7 0.9}
+
+# the phase counter runs the shift clocks and is left out of the chains
+set scan_exclude {u_clock_reset.phase_count*}
+
+# placement
+set place_density 0.70
+# long nets get repeaters at this spacing
+set max_wire_length 500
+
+# early drop analysis: fed only at the taps, five a rail on each of the north and south edges,
+# on the stripe of that rail nearest each place
+set ir_activity 0.1
+set ir_supply 1.2
+set ir_limit_pct 1.0
+set partition_cell_pattern bf_partition
+proc ir_sources {net_name} {
+  global tap_fractions
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set width [dbu [$die xMax]]
+  set stripes {}
+  set bars {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      if {[$box getDY] > [$die yMax] / 2} {
+        lappend stripes [list [dbu [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu [$box getDX]]]
+      } elseif {[$box getDX] > [$die xMax] / 2} {
+        lappend bars [dbu [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  set bars [lsort -real $bars]
+  set sources {}
+  foreach fraction $tap_fractions {
+    set target [expr {$fraction * $width}]
+    set nearest [lindex [lsort -real -index 0 [lmap stripe $stripes {list [expr {abs([lindex $stripe 0] - $target)}] {*}$stripe}]] 0]
+    lassign $nearest distance x size
+    lappend sources [list $x [lindex $bars 0] $size] [list $x [lindex $bars end] $size]
+  }
+  return $sources
+}
