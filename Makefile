@@ -21,7 +21,7 @@ help:
 	@echo "make signoff          every level to GDS and the whole sign-off (later stages)"
 
 function:
-	signoff run signoff/malatyar_bf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/malatyar_bf.function
+	signoff run signoff/malatyar_bf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/malatyar_bf.function
 
 early-bf_partition: $(BUILD)/bf_partition/place/placed.def
 	signoff run signoff/bf_partition.toml --early $< --out $(SIGNOFF_OUT)/bf_partition.early

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# runs every CI step, prints one line per step and a closing count
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 30 "$log" | sed 's/^/    /'
+  fi
+}
+
+# the function checks run beside the flow, on their own cores
+( step function make function SIGNOFF_JOBS=6 ) > build/ci/function.result &
+function_pid=$!
+
+step flow make flow
+step check-floorplan make check-floorplan
+step early-bf_partition make early-bf_partition
+step early-malatyar_bf make early-malatyar_bf
+
+wait "$function_pid"
+cat build/ci/function.result
+if grep -q '^PASS function' build/ci/function.result; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
