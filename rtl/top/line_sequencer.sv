@@ -356,8 +356,13 @@ module line_sequencer
           last_distance_max[m] <= point_distance[m];
         end
 
-        if (point_valid[m] && !engine_issue) begin
-          distance[2 * point_line[m] + m][point_focal[m] * DIST_BITS +: DIST_BITS] <= point_distance[m];
+        // one decoded write per focal slot: a part-select at a variable offset
+        // comes out of the mutant flow's netlist as a negative start, which
+        // its simulator reads wrongly
+        for (int focal = 0; focal < 4; focal++) begin
+          if (point_valid[m] && !engine_issue && point_focal[m] == 2'(focal)) begin
+            distance[2 * point_line[m] + m][focal * DIST_BITS +: DIST_BITS] <= point_distance[m];
+          end
         end
       end
     end
