@@ -251,8 +251,11 @@ Memory BIST
 BIST runs March C- over every word of all 28 macros at once, with solid
 backgrounds 0 and 1. It starts on a rising edge of ``bist_start`` or on a
 write of 1 to ``CTRL.BIST_START``, while the block is idle (``CTRL.ENABLE`` = 0
-and ``STATUS.BUSY`` = 0; a start at any other time is ignored). It takes
-about 6,000 cycles. ``bist_done`` and ``STATUS.BIST_DONE`` then rise;
+and ``STATUS.BUSY`` = 0; a start at any other time is ignored). A run takes 5,144 ``clk`` cycles: ``bist_done`` rises on the
+5,144th rising edge of ``clk`` after ``bist_start`` rises, counting the first
+edge that samples it high as the first, and on the 5,143rd rising edge of
+``clk`` after the ``axi_aclk`` edge that takes the write of
+``CTRL.BIST_START``. ``bist_done`` and ``STATUS.BIST_DONE`` then rise;
 ``bist_fail`` and ``STATUS.BIST_FAIL`` are the OR of ``BIST_RESULT``. Bit
 ``7p + m`` of ``BIST_RESULT`` is macro ``m`` of partition ``p``: ``m`` = 0 to
 5 for the sample banks, 6 for the delay-state memory. BIST destroys the

@@ -57,19 +57,19 @@ run's valid pattern (six characters, slot 0 first).
    * - ``bist``
      - 010111
      - BIST from ``bist_start`` and from ``CTRL.BIST_START``; starts while ``CTRL.ENABLE`` is 1 and while ``STATUS.BUSY`` is 1; an interval after BIST
-     - ``bist_done`` high and ``bist_fail`` low, ``STATUS.BIST_DONE``, ``BIST_RESULT`` of 0, duration; ignored starts; a held ``bist_start`` starts one run; exact words around and after BIST
+     - ``bist_done`` high and ``bist_fail`` low, ``STATUS.BIST_DONE``, ``BIST_RESULT`` of 0; ``bist_done`` rising on the 5,144th ``clk`` edge after ``bist_start`` rises and on the 5,143rd after the ``axi_aclk`` edge that takes the ``CTRL`` write; ignored starts; a held ``bist_start`` starts one run; exact words around and after BIST
    * - ``axi``
      - 101101
      - Every register: reset values, whole words, single bytes, zero strobes, address bits 1 and 0, unmapped and read-only addresses, element entries, write and read in one cycle, late data or address, slow response handshakes, strobes on a wrong beat and with no valid; then test mode
      - Read values and responses against the register map; SLVERR with no change for unmapped and read-only addresses; write taken before a read of the same cycle; response latency; ``STATUS.STROBE_ERR`` and its clearing; ``INTERVALS``; ``test_phase`` counting and ``axi_aclk`` held low in test mode
    * - ``config``
      - 110011
-     - Shadowed fields and lines rewritten while an interval is formed; element writes while enabled and while busy; ``CTRL.ENABLE`` cleared inside an interval; a strobe with ``ENABLE`` low; new weights when idle
-     - Each interval formed with the values of its strobe; SLVERR and no change for element writes; an interval formed in full after ``ENABLE`` falls; no interval when disabled; ``STATUS.BUSY``
+     - Shadowed fields and lines rewritten while an interval is formed; element writes while enabled and while busy; ``CTRL.ENABLE`` cleared inside an interval; a strobe with ``ENABLE`` low; new weights when idle; then an extreme geometry (elements in the four corners of the position range, ``rmax`` = 363, the steepest line directions, ``d0`` = 400, ``zv`` = 950) and, in the next interval, ``zv`` = 0 with ``uz`` = 0 on the odd lines
+     - Each interval formed with the values of its strobe; SLVERR and no change for element writes; an interval formed in full after ``ENABLE`` falls; no interval when disabled; ``STATUS.BUSY``; every word of the extreme geometry exact, with no overrun
    * - ``reset_core``
      - 111100
-     - ``rst_n`` for 16 cycles in mid-traffic, released after the first valid beat of a period while the source streams on; an access in the first cycle after; 300 cycles with AXI transfers; ``rst_n`` swept over every core cycle of a write and of a read
-     - No word of the old intervals; every register and the element table at reset values; SLVERR during the reset; ``axi_aclk`` running, low on the fourth ``clk`` edge after the release and rising on the fifth, seventh and ninth; responses per the AXI table; exact words afterwards
+     - ``rst_n`` for 16 cycles in mid-traffic, released after the first valid beat of a period while the source streams on; an access in the first cycle after; a reset released in the cycle after a strobe; 300 cycles with AXI transfers; ``rst_n`` swept over every core cycle of a write and of a read
+     - No word of the old intervals; every register and the element table at reset values; SLVERR during the reset; ``axi_aclk`` running, low on the fourth ``clk`` edge after the release and rising on the fifth, seventh and ninth; a strobe inside the reset not counted in ``INTERVALS`` and the history started by the next one; responses per the AXI table; exact words afterwards
    * - ``reset_axi``
      - 001111
      - ``axi_aresetn`` for 8 ``axi_aclk`` cycles in mid-traffic with an access in the first cycle after; ``axi_aresetn`` swept over every core cycle of a write and of a read; both resets together
@@ -90,5 +90,5 @@ The signoff configuration runs ``workload``, ``tight``, ``collision``,
 ``overrun``, ``bist``, ``axi``, ``config``, ``reset_core``, ``reset_axi``, and
 ``reset_both`` twice: with ``+seed=3 +verilator+rand+reset+2
 +verilator+seed+3`` (random initial state) and with ``+seed=4
-+verilator+rand+reset+1`` (all ones). Together they take about 20 to 30
-seconds.
++verilator+rand+reset+1`` (all ones). Together they take about 18 seconds of
+simulation.

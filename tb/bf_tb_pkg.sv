@@ -145,6 +145,56 @@ package bf_tb_pkg;
     return c;
   endfunction
 
+  // elements in the four corners of the position range, the steepest line directions with neighbouring
+  // lines on neighbouring lanes, and a virtual source far behind the array or at it. At the lowest first
+  // depth that this aperture allows, the release margin alone nearly fills the history and the groups
+  // overrun, so the first depth is 400, where group 0 still needs 8 bits of the root search.
+  function automatic bf_config_t extreme_config(int lanes, int groups, int vsource);
+    bf_config_t c;
+    int corner;
+    int offset_x;
+    int offset_y;
+    int radius;
+    int largest;
+    int directions [8][2];
+    int direction;
+    directions = '{'{2047, 2047}, '{2047, 1847}, '{1847, 2047}, '{2047, 1647},
+                   '{-2047, -2047}, '{-2047, -1847}, '{-1847, -2047}, '{-2047, -1647}};
+    c.lanes = lanes;
+    largest = 0;
+    for (int e = 0; e < 128; e++) begin
+      corner = e % 4;
+      offset_x = (e / 4) % 6;
+      offset_y = (e / 4) / 6;
+      c.x[e] = (corner == 0 || corner == 3) ? 255 - offset_x : -256 + offset_x;
+      c.y[e] = (corner == 0 || corner == 2) ? 255 - offset_y : -256 + offset_y;
+      c.w[e] = (e * 389 + 77) % 1024;
+      radius = int'(isqrt(c.x[e] * c.x[e] + c.y[e] * c.y[e]));
+      if (radius > largest) begin
+        largest = radius;
+      end
+    end
+    for (int l = 0; l < MAX_LINES; l++) begin
+      if (l < 2 * lanes) begin
+        direction = (l < lanes) ? l : 4 + l - lanes;
+        set_line(c, l, directions[direction][0], directions[direction][1]);
+        if (vsource == 0 && l % 2 == 1) begin
+          c.uz[l] = 0;
+        end
+      end else begin
+        c.ux[l] = 0;
+        c.uy[l] = 0;
+        c.uz[l] = 65535;
+      end
+    end
+    c.aperture = largest + 1;
+    c.first_depth = 400;
+    c.step = 15;
+    c.groups = groups;
+    c.vsource = vsource;
+    return c;
+  endfunction
+
   function automatic int random_range(int low, int high);
     return low + int'($urandom % (high - low + 1));
   endfunction

@@ -620,6 +620,7 @@ module malatyar_bf_tb;
   // axi master
   int ready_delay_max = 0;
   longint write_taken_cycle = 0;
+  longint write_taken_clk = 0;
   longint write_response_cycle = 0;
   longint read_taken_cycle = 0;
   bit master_blind = 1'b0;
@@ -666,6 +667,8 @@ module malatyar_bf_tb;
       end
     end
     write_taken_cycle = axi_cycle + 1;
+    // axi_aclk falls with clk, and its next rising edge is the second clk edge from here
+    write_taken_clk = cycle + 2;
     delay = (ready_delay_max > 0) ? $urandom_range(ready_delay_max, 0) : 0;
     @(negedge axi_aclk);
     s_axi_awvalid = 1'b0;
@@ -1281,12 +1284,22 @@ module malatyar_bf_tb;
   endtask
 
   // memory BIST
+  localparam longint BIST_PORT_EDGES = 5144;
+  localparam longint BIST_WRITE_EDGES = 5143;
+
+  // sampled at falling edges, so that the count names the clk edge that raised bist_done
   task automatic wait_bist_done(input longint started, output longint duration);
-    while (!bist_done && cycle - started < 30000) begin
-      @(posedge clk);
+    @(negedge clk);
+    while (bist_done !== 1'b1 && cycle - started < 30000) begin
+      @(negedge clk);
     end
     duration = cycle - started;
     check(bist_done === 1'b1, "BIST did not finish");
+  endtask
+
+  task automatic check_bist_duration(longint duration, longint expected, string text);
+    check(duration == expected, $sformatf("%s: bist_done rose on clk edge %0d after the start, expected %0d", text,
+                                          duration, expected));
   endtask
 
   task automatic check_bist_pass(string text);
@@ -1330,7 +1343,7 @@ module malatyar_bf_tb;
     started = cycle;
     wait_bist_done(started, duration);
     note($sformatf("BIST from the port took %0d cycles", duration));
-    check(duration >= 2560 && duration <= 12000, $sformatf("BIST took %0d cycles", duration));
+    check_bist_duration(duration, BIST_PORT_EDGES, "BIST from the port");
     check_bist_pass("BIST from the port");
     check_bist_ignored(500, "bist_start held high");
     @(negedge clk);
@@ -1338,7 +1351,7 @@ module malatyar_bf_tb;
 
     // start from CTRL.BIST_START
     reg_write(ADDR_CTRL, CTRL_BIST_START);
-    started = cycle;
+    started = write_taken_clk;
     wait_cycles(20);
     check(bist_done === 1'b0, "bist_done still high after CTRL.BIST_START");
     reg_read(ADDR_CTRL, data);
@@ -1346,8 +1359,8 @@ module malatyar_bf_tb;
     read_status(status);
     check(!status[STATUS_BIST_DONE], "STATUS.BIST_DONE high during BIST");
     wait_bist_done(started, second);
-    note($sformatf("BIST from CTRL took %0d cycles", second));
-    check(second >= 2560 && second <= 12000, $sformatf("BIST took %0d cycles", second));
+    note($sformatf("BIST from CTRL took %0d cycles after the write handshake", second));
+    check_bist_duration(second, BIST_WRITE_EDGES, "BIST from CTRL");
     check_bist_pass("BIST from CTRL");
 
     // starts while enabled are ignored, and the interval is formed
@@ -1386,6 +1399,7 @@ module malatyar_bf_tb;
     wait_cycles(20);
     check(bist_done === 1'b0, "bist_done still high after the third start");
     wait_bist_done(started, duration);
+    check_bist_duration(duration, BIST_PORT_EDGES, "third BIST");
     check_bist_pass("third BIST");
     set_enable(1'b1);
     strobe_after(5);
@@ -1614,6 +1628,7 @@ module malatyar_bf_tb;
     bf_config_t first;
     bf_config_t second;
     bf_config_t third;
+    bf_config_t extreme;
     logic [31:0] status;
     longint mark;
     power_on();
@@ -1655,6 +1670,19 @@ module malatyar_bf_tb;
     set_enable(1'b0);
     drain();
     check(intervals_done == 3, $sformatf("%0d of 3 intervals complete", intervals_done));
+
+    // the extremes of a valid configuration, then a virtual source at the array
+    extreme = extreme_config(lanes, 6, 950);
+    configure(extreme);
+    set_enable(1'b1);
+    strobe_after(5);
+    wait_words_started();
+    configure(extreme_config(lanes, 4, 0), 1'b0);
+    strobe_following(interval_span(extreme));
+    set_enable(1'b0);
+    drain();
+    check(intervals_done == 5, $sformatf("%0d of 5 intervals complete", intervals_done));
+    check(late_words == 0, $sformatf("%0d words of valid configurations differ from the model", late_words));
     final_checks();
   endtask
 
@@ -1769,6 +1797,19 @@ module malatyar_bf_tb;
     core_reset(16);
   endtask
 
+  // a strobe on the last beat 0 before the release, so that it falls in the last cycles of the reset
+  task automatic core_reset_over_strobe();
+    int count;
+    assert_core_reset();
+    repeat (15) @(negedge clk);
+    count = strobe_total;
+    strobe_spacing = 0;
+    next_strobe = sample_period + 1;
+    wait (strobe_total > count);
+    @(negedge clk);
+    release_core_reset();
+  endtask
+
   // ends a core reset of a sweep at its minimum length
   task automatic finish_core_reset();
     if (!rst_n) begin
@@ -1844,6 +1885,18 @@ module malatyar_bf_tb;
     strobe_after(5);
     set_enable(1'b0);
     drain();
+
+    // a strobe and its beats in the last cycles of a core reset are discarded, and the first strobe
+    // after the release starts the history
+    core_reset_over_strobe();
+    wait_cycles(12);
+    check_all_registers();
+    configure(c);
+    set_enable(1'b1);
+    strobe_after(5);
+    set_enable(1'b0);
+    drain();
+    reg_check(ADDR_INTERVALS);
 
     // a long core reset with the AXI side running
     fork
