@@ -6,6 +6,8 @@ BUILD := build
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tools/eqcheck.mk
+include scripts/flat_timing.mk
 
 # sign-off runs, each with its own output folder
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -17,6 +19,8 @@ help:
 	@echo "make flow             both levels from RTL through placement and the partition views"
 	@echo "make model            reference model figures"
 	@echo "make function         sign-off's lock, design, bench and mutant checks"
+	@echo "make equiv            equivalence of each level's last netlist with the RTL"
+	@echo "make flat-timing      timing across the hierarchy, every mode and corner"
 	@echo "make ci               everything that CI runs"
 	@echo "make signoff          every level to GDS and the whole sign-off (later stages)"
 

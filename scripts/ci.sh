@@ -30,6 +30,7 @@ step flow make flow
 step check-floorplan make check-floorplan
 step early-bf_partition make early-bf_partition
 step early-malatyar_bf make early-malatyar_bf
+step equiv make equiv
 
 wait "$function_pid"
 cat build/ci/function.result
