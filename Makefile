@@ -6,7 +6,7 @@ BUILD := build
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include scripts/flat_timing.mk
 
 # sign-off runs, each with its own output folder

@@ -1,0 +1,57 @@
+ifndef NETLIST_RULES
+NETLIST_RULES := scripts/netlist.mk
+
+EQFLAT := $(BUILD)/eqflat
+OPENROAD ?= openroad
+NETLIST_THREADS ?= 3
+
+# layout whose netlist is final, place/placed until routing lands and route/final after
+NETLIST_STAGE ?= place/placed
+bf_partition_FINAL_DEF ?= $(BUILD)/bf_partition/$(NETLIST_STAGE).def
+malatyar_bf_FINAL_DEF ?= $(BUILD)/malatyar_bf/$(NETLIST_STAGE).def
+
+# outputs that the equivalence check leaves out, since the chains are stitched after synthesis
+SCAN_OUTPUT_PORTS := scan_out
+
+bf_partition_NETLIST_LEFS :=
+malatyar_bf_NETLIST_LEFS := $(PARTITION_LEF)
+bf_partition_NETLIST_LIBERTY :=
+malatyar_bf_NETLIST_LIBERTY := $(call PARTITION_LIBERTY,slow)
+
+# the flow's results are only read here, so a stamp of their content stands in for them
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; echo "missing input of $@ (make flow first)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE netlists
+FORCE:
+
+# $(1) level
+define netlist_level
+$(1)_NETLIST_DIR := $(EQFLAT)/$(1)/netlist
+
+$$($(1)_NETLIST_DIR)/inputs.sha256: FORCE
+	$$(call content_stamp,$$($(1)_FINAL_DEF) $$($(1)_NETLIST_LEFS) $$($(1)_NETLIST_LIBERTY) \
+	  scripts/write_netlist.tcl flow/kit.tcl,$$(shell $(OPENROAD) -version 2>/dev/null))
+
+$$($(1)_NETLIST_DIR)/netlist.v: $$($(1)_NETLIST_DIR)/inputs.sha256
+	@echo "netlist of $(1): $$(@D)/netlist.log"
+	@FLOW_HOME=$$(abspath flow) PDK_ROOT=$$(PDK_ROOT) FLOW_TECH_LEF=$$(TECH_LEF) \
+	  NETLIST_EXTRA_LEFS='$$(abspath $$($(1)_NETLIST_LEFS))' NETLIST_EXTRA_LIBERTY='$$(abspath $$($(1)_NETLIST_LIBERTY))' \
+	  NETLIST_DEF=$$(abspath $$($(1)_FINAL_DEF)) NETLIST_OUTPUT=$$(abspath $$@) \
+	  NETLIST_ESTIMATE=$$(abspath $$(@D))/estimate.spef \
+	  NETLIST_CUT_PORTS='$(SCAN_OUTPUT_PORTS)' NETLIST_CUT_OUTPUT=$$(abspath $$(@D))/scanless.v \
+	  /usr/bin/time -f '%e s, %M kB' -o $$(@D)/netlist.time \
+	  $(OPENROAD) -no_init -threads $(NETLIST_THREADS) -exit scripts/write_netlist.tcl > $$(@D)/netlist.log 2>&1 \
+	  || { tail -20 $$(@D)/netlist.log; rm -f $$@; exit 1; }
+$$($(1)_NETLIST_DIR)/scanless.v $$($(1)_NETLIST_DIR)/estimate.spef: $$($(1)_NETLIST_DIR)/netlist.v ;
+endef
+
+$(eval $(call netlist_level,$(PARTITION)))
+$(eval $(call netlist_level,$(TOP)))
+
+netlists: $(EQFLAT)/$(PARTITION)/netlist/netlist.v $(EQFLAT)/$(TOP)/netlist/netlist.v
+
+endif
