@@ -15,9 +15,11 @@ and memory BIST.
 ## Status
 
 Not signed off. The RTL, reference model, testbench and both levels through
-placement are done at full size; clock trees, routing, GDS and the whole
-sign-off runs are open. Figures below come from commit `a4ec903` and
-the runs named in the last column (records in `runs/`).
+placement are done at full size and checked in CI; scan stitching, clock
+trees, routing, GDS and the whole sign-off runs are open. The placement
+figures come from commit `a4ec903`, and the mutant, equivalence and flat
+timing figures from commit `c905191`, each from the run named in the last
+column (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -27,14 +29,16 @@ the runs named in the last column (records in `runs/`).
 | Cells per partition / top (synthesized) | 50,000 / 40,000 planned | 28,096 / 25,130 | `runs/cell_counts.rst` |
 | Setup slack, slow corner, partition | 0 (-0.33 at placement) | +0.421 ns placed; routed open | `runs/place_1.rst` |
 | Setup slack, slow corner, top | 0 (-0.33 at placement) | +0.984 ns placed; routed open | `runs/place_1.rst` |
-| Hold, slow and fast, every mode | 0 | open | |
+| Hold, slow and fast, every mode | 0 | -0.452 ns flat at placement, before clock tree and hold repair | `runs/flat_timing.rst` |
 | West port to bank write / last sum to east port | 6 cycles each | 5 / 3 by design; not measured | `doc/plan.rst` |
 | Utilization, partition / top logic | 62% / 64% | 62.0% / 63.1% at synthesis | `make check-floorplan` |
 | Static IR per rail, partition / top | 0.6% / 1.0% | 0.36% / 0.94% early estimate, uniform activity | `runs/*_ir.rpt` |
 | Scan chains | 8 per partition, 4 in the top, within 10% | flops swapped; chains open | |
 | Hold buffers | under 2% of cell area | open | |
 | Memory BIST on the final netlist | all 28 macros pass | passes on RTL; netlist open | bench `bist` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lock, design, bench, coverage pass; mutants open | `signoff/pending` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), 90% (18 of 20) | `make function` |
+| Equivalence of the placed netlists with the RTL | proved | proved at both levels | `make equiv` |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lock, design, bench, coverage pass; mutants open; the whole run not yet made | `signoff/pending` |
 
 ## Use
 
@@ -43,6 +47,9 @@ the runs named in the last column (records in `runs/`).
 | `make model` | reference model figures: cycles per interval, lane issue, lost grants |
 | `make function` | sign-off's lock, design, bench and mutant checks |
 | `make flow` | both levels from RTL through placement, with the partition's views |
+| `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
+| `make equiv` | proves each level's last netlist equal to the RTL |
+| `make flat-timing` | times the top with the four partitions as netlists, every mode and corner |
 | `make ci` | every CI step, as `.ci/run` calls it |
 
 Needed tools: the installed `signoff` command (the project's sign-off; only
