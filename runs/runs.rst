@@ -58,3 +58,23 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 
      - 592,933
      - :doc:`place_1`
+   * - mutants-1
+     - malatyar_bf
+     - RTL mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants_1`
+   * - flat-1
+     - both, flat
+     - placement
+     - +0.426
+     - 0.000
+     - -0.452 (ideal clocks)
+     - 
+     - 
+     - 
+     - :doc:`flat_timing`
