@@ -36,7 +36,7 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 
      - 
      - 
-     - 546,589 at LANES = 3
+     - 
      - :doc:`cell_counts`
    * - place-1
      - bf_partition
