@@ -4,7 +4,6 @@ Cell counts at first synthesis
 The partition was synthesized at each value of ``LANES`` from a copy of the package with only that
 value changed, at the slow corner and 150 MHz, with registers kept as written and the memories as
 macros. Logic cells are all standard cells but buffers and ties; registers are counted among them.
-The area includes the seven memories (521,366 um2).
 
 =====  ===========  ===========
 LANES  All cells    Logic cells
