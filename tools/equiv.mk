@@ -61,9 +61,9 @@ $$($(1)_EQUIV_DIR)/in/ref.v: $$($(1)_EQUIV_DIR)/synth/synth.v $$($(1)_NETLIST_DI
 .PHONY: equiv-$(1) equiv-broken-$(1)
 equiv-$(1): $$($(1)_EQUIV_DIR)/in/ref.v
 	@echo "equivalence of $(1), netlist of $$($(1)_FINAL_DEF): $$($(1)_EQUIV_DIR)/eqcheck.out"
-	@cd $$(call EQUIV_REAL_DIR,$(1),equiv) && rm -f report.json eqcheck.log && \
+	@cd $$(call EQUIV_REAL_DIR,$(1),equiv) && rm -f report.json eqcheck.log eqcheck.status && \
 	  /usr/bin/time -f '%e s, %M kB' -o eqcheck.time $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; \
-	  status=$$$$?; grep -h 'Verdict' eqcheck.out | sed 's/^.*Verdict/Verdict/' | cut -c1-400; \
+	  status=$$$$?; echo $$$$status > eqcheck.status; grep -h 'Verdict' eqcheck.out | sed 's/^.*Verdict/Verdict/' | cut -c1-400; \
 	  echo "time: $$$$(tail -1 eqcheck.time)"; exit $$$$status
 
 # the same proof against a copy whose first AND gate in a named unit is an OR, which has to end in 1

@@ -1,11 +1,18 @@
-# synthesis by gatesyn, placement by laypnr, pictures by OpenROAD's viewer
+# synthesis by gatesyn, placement and routing by laypnr, simulation by Poppy, pictures by OpenROAD's viewer,
+# GDS by KLayout
 THREADS ?= 6
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
 VIEWER_TOOL := openroad
+STREAM_TOOL := klayout
+PNR_HOOKS := tools/pnr_hooks.tcl
+# the scan shift bench, compiled and run from the file list that scripts/scan_shift.py writes
+SIM_TOOL := poppy
+SCAN_SIMULATOR := $(SIM_TOOL) sim --top scan_shift_tb
 SDC_HELPER_DIR ?= /opt/signoff
 
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1) $(shell $(PNR_TOOL) -version 2>/dev/null | head -1)
+STREAM_VERSION = $(shell $(STREAM_TOOL) -v 2>/dev/null | head -1)
 
 # $(call synthesize,top,rtl files,sdc,liberty files,modules to keep,dont-use cells)
 define synthesize
@@ -23,7 +30,7 @@ endef
 define place_and_route
 	@mkdir -p $(@D)
 	@echo "$(2) of $(notdir $(patsubst %/,%,$(dir $(patsubst %/,%,$(@D))))): $(@D)/$(2).log"
-	@$(3) /usr/bin/time -f '%e s, %M kB' -o $(@D)/$(2).time \
+	@$(3) FLOW_TOOL_HOOKS=$(abspath $(PNR_HOOKS)) /usr/bin/time -f '%e s, %M kB' -o $(@D)/$(2).time \
 	  $(PNR_TOOL) -exit $(abspath $(1)) > $(@D)/$(2).log 2>&1 || { tail -20 $(@D)/$(2).log; exit 1; }
 endef
 
@@ -32,4 +39,12 @@ define draw
 	@mkdir -p $(@D)
 	@echo "picture: $@"
 	@$(2) QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -exit -no_init $(abspath $(1)) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# $(call stream,script,variables,log)
+define stream
+	@mkdir -p $(@D)
+	@echo "gds: $@"
+	@$(2) /usr/bin/time -f '%e s, %M kB' -o $(@D)/gds.time \
+	  $(STREAM_TOOL) -zz -r $(abspath $(1)) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
