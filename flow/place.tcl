@@ -1,4 +1,5 @@
 source $::env(FLOW_HOME)/common.tcl
+source $::env(FLOW_HOME)/scan_stitch.tcl
 
 read_stage slow
 read_sdc $::env(FLOW_SDC)
@@ -11,11 +12,19 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 global_placement -timing_driven -density $place_density
+
+# chains by location, before repair buffers the chain nets and scan_en
+set report $stage_dir/scan_chains.rpt
+file delete $report
+stitch_scan_chains $stage_dir/scan_chains.txt $report
+# again, for the exceptions that the constraints give only to stitched chains
+read_sdc $::env(FLOW_SDC)
+
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length {*}[repair_design_extra]
 detailed_placement
 
-repair_timing -setup
+repair_timing -setup {*}$::setup_repair_options
 detailed_placement
 check_placement
 
@@ -23,3 +32,4 @@ estimate_parasitics -placement
 report_timing_summary $stage_dir/timing.rpt
 
 write_stage placed
+write_verilog $stage_dir/placed.v

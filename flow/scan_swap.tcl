@@ -1,4 +1,5 @@
 source $::env(FLOW_HOME)/common.tcl
+source $::env(FLOW_HOME)/scan_stitch.tcl
 
 read_stage slow
 
@@ -7,30 +8,12 @@ set db [ord::get_db]
 set report $stage_dir/scan.rpt
 file delete $report
 
-proc port_net {name} {
-  global block
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "no port $name for the scan enable"
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
 set scan_enable [port_net scan_en]
 
-# one tie for all scan data inputs until the chains are stitched; placement buffers it
-set tie_master [$db findMaster sg13g2_tielo]
-set tie [odb::dbInst_create $block $tie_master scan_data_tie]
-set tie_net [odb::dbNet_create $block scan_data_low]
-[$tie findITerm L_LO] connect $tie_net
-
+# scan data inputs stay open until the chains are stitched after global placement
 set swapped 0
 set kept {}
+set unclocked {}
 foreach inst [$block getInsts] {
   set old_name [[$inst getMaster] getName]
   if {![string match sg13g2_dfrbp* $old_name]} {
@@ -39,6 +22,11 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[excluded_from_scan [plain_name $inst]]} {
     lappend kept [plain_name $inst]
+    continue
+  }
+  set clock [flop_clock $inst]
+  if {![shifts_with_chains $clock]} {
+    lappend unclocked "[plain_name $inst] on $clock"
     continue
   }
   set master [$db findMaster [string map {sg13g2_dfrbp sg13g2_sdfrbp} $old_name]]
@@ -62,7 +50,6 @@ foreach inst [$block getInsts] {
     [$scan_inst findITerm $pin] connect $net
   }
   [$scan_inst findITerm SCE] connect $scan_enable
-  [$scan_inst findITerm SCD] connect $tie_net
   if {$group ne "NULL"} {
     $group addInst $scan_inst
   }
@@ -74,15 +61,18 @@ set plain 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_df* $master] || [string match sg13g2_dl* $master]} {
-    if {![excluded_from_scan [plain_name $inst]]} {
+    if {![excluded_from_scan [plain_name $inst]] && [shifts_with_chains [flop_clock $inst]]} {
       incr plain
       report_line $report "not swapped: [plain_name $inst] $master"
     }
   }
 }
-report_line $report "scan flops $swapped, excluded [llength $kept], other registers left $plain"
+report_line $report "scan flops $swapped, excluded [llength $kept], on no chain clock [llength $unclocked], other registers left $plain"
 foreach name $kept {
   report_line $report "excluded: $name"
+}
+foreach entry $unclocked {
+  report_line $report "no chain clock: $entry"
 }
 if {$plain > 0} {
   error "$plain registers have no scan twin"

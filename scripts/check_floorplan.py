@@ -25,6 +25,14 @@ ORIENTATIONS = {"N": "R0", "FS": "MX"}
 OUTLINE_TOLERANCE = 0.03
 REPAIR_HEADROOM = 0.12
 FILL_CELLS = ("sg13g2_fill_", "sg13g2_decap_")
+BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
+INVERTERS = ("sg13g2_inv_",)
+LATCHES = ("sg13g2_dll", "sg13g2_dlh")
+# the wrappers of rtl/lib that synchronize; their first stage is the register fed from no other
+SYNCHRONIZERS = ("reset_sync", "reset_sync_full", "sync_2ff")
+LENGTH_SPREAD = 0.10
+# the cells' default fanout limit binds the scan enable's tree
+SCAN_ENABLE_FANOUT = 8
 
 
 def read_settings(path):
@@ -48,6 +56,7 @@ def tcl_list(text):
 def read_lefs(paths):
     layers = []
     sizes = {}
+    directions = {}
     for path in paths:
         with open(path) as lef:
             text = lef.read()
@@ -56,7 +65,11 @@ def read_lefs(paths):
                 layers.append(name)
         for name, width, height in re.findall(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
             sizes.setdefault(name, (float(width), float(height)))
-    return layers, sizes
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            pins = directions.setdefault(name, {})
+            for pin, direction in re.findall(r"^\s*PIN (\S+).*?DIRECTION (\w+)", body, re.S | re.M):
+                pins.setdefault(pin, direction)
+    return layers, sizes, directions
 
 
 def def_statements(path, section):
@@ -77,7 +90,8 @@ def def_statements(path, section):
 
 
 def read_def(path):
-    design = {"units": 1000, "die": None, "rows": [], "components": [], "pins": [], "wire_layers": set()}
+    design = {"units": 1000, "die": None, "rows": [], "components": [], "pins": [], "wire_layers": set(),
+              "nets": {}}
     with open(path) as text:
         for line in text:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -110,15 +124,357 @@ def read_def(path):
         match = re.match(r"- (\S+)", statement)
         layer = re.search(r"\+ LAYER (\S+)", statement)
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
         design["pins"].append({
             "name": match.group(1),
+            "direction": direction.group(1) if direction else None,
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(2)) if place else None,
             "y": int(place.group(3)) if place else None,
         })
     for statement in def_statements(path, "NETS"):
         design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
+        connections = statement.split(" + ")[0].rstrip(" ;")
+        name = re.match(r"- (\S+)", connections).group(1).replace("\\", "")
+        design["nets"][name] = [(inst.replace("\\", ""), pin.replace("\\", ""))
+                                for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
     return design
+
+
+class Netlist:
+    """Connections of a DEF, with pin directions from the LEFs."""
+
+    def __init__(self, design, directions):
+        self.masters = {component["name"]: component["master"] for component in design["components"]}
+        self.ports = {pin["name"]: pin["direction"] for pin in design["pins"]}
+        self.nets = design["nets"]
+        self.directions = directions
+        self.net_of = {pin: net for net, pins in self.nets.items() for pin in pins}
+        self.clocks = {}
+
+    def direction(self, inst, pin):
+        if inst == "PIN":
+            return "OUTPUT" if self.ports.get(pin) == "INPUT" else "INPUT"
+        return self.directions.get(self.masters.get(inst), {}).get(pin)
+
+    def driver(self, net):
+        for inst, pin in self.nets.get(net, []):
+            if self.direction(inst, pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def loads(self, net):
+        return [(inst, pin) for inst, pin in self.nets.get(net, []) if self.direction(inst, pin) == "INPUT"]
+
+    def repeater(self, inst):
+        """The output pin of a buffer or inverter, and whether it inverts."""
+        master = self.masters.get(inst, "")
+        if master.startswith(BUFFERS):
+            return "X", False
+        if master.startswith(INVERTERS):
+            return "Y", True
+        return None
+
+    def traced_port(self, net):
+        """The input port that drives a net through repeaters without inversion."""
+        inverted = False
+        for _ in range(64):
+            driver = self.driver(net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return None if inverted else driver[1]
+            stage = self.repeater(driver[0])
+            if stage is None:
+                return None
+            inverted ^= stage[1]
+            net = self.net_of.get((driver[0], "A"))
+        return None
+
+    def clock(self, net):
+        """The clock that reaches a net with test_mode high, through buffers, muxes and clock gates."""
+        start = net
+        if start in self.clocks:
+            return self.clocks[start]
+        source = None
+        inverted = False
+        for _ in range(64):
+            if net is None:
+                source = "open"
+                break
+            driver = self.driver(net)
+            if driver is None:
+                source = f"undriven {net}"
+                break
+            inst, pin = driver
+            if inst == "PIN":
+                source = pin
+                break
+            master = self.masters[inst]
+            phase = re.search(r"u_phase_gate(\d+)\.", inst)
+            if self.repeater(inst):
+                inverted ^= self.repeater(inst)[1]
+                net = self.net_of.get((inst, "A"))
+            elif master.startswith("sg13g2_mux2_"):
+                select = self.traced_port(self.net_of.get((inst, "S")))
+                if select != "test_mode":
+                    source = f"{inst}/S on {select}"
+                    break
+                net = self.net_of.get((inst, "A1"))
+            elif master.startswith("sg13g2_lgcp_") and phase:
+                source = f"shift_ph{phase.group(1)}"
+                break
+            elif master.startswith(("sg13g2_lgcp_", "sg13g2_slgcp_")):
+                net = self.net_of.get((inst, "CLK"))
+            else:
+                source = f"{inst}/{pin}"
+                break
+        if inverted:
+            source = f"inverted {source}"
+        self.clocks[start] = source
+        return source
+
+    def register_clock(self, inst):
+        for pin in ("CLK", "GATE_N", "GATE"):
+            if pin in self.directions.get(self.masters[inst], {}):
+                return self.clock(self.net_of.get((inst, pin)))
+        return None
+
+    def scan_loads(self, net):
+        """Scan data pins and ports that a net reaches through buffers and test_mode gates."""
+        found = []
+        ports = []
+        pending = [(net, False)]
+        seen = set()
+        while pending:
+            net, inverted = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.loads(net):
+                if inst == "PIN":
+                    ports.append(f"inverted {pin}" if inverted else pin)
+                    continue
+                master = self.masters[inst]
+                stage = self.repeater(inst)
+                if stage:
+                    pending.append((self.net_of.get((inst, stage[0])), inverted ^ stage[1]))
+                elif (master.startswith("sg13g2_sdf") and pin == "SCD") or (master.startswith(LATCHES) and pin == "D"):
+                    found.append(f"inverted {inst}" if inverted else inst)
+                elif master.startswith("sg13g2_and2_") and pin in ("A", "B"):
+                    other = self.net_of.get((inst, "B" if pin == "A" else "A"))
+                    if self.traced_port(other) == "test_mode":
+                        pending.append((self.net_of.get((inst, "X")), inverted))
+        return found, ports
+
+    def chain(self, port):
+        """The cells from a scan input on, the ports at its end, and what broke it."""
+        cells = []
+        net = self.net_of.get(("PIN", port))
+        while True:
+            found, ports = self.scan_loads(net)
+            if len(found) > 1:
+                return cells, [], f"forks after {cells[-1] if cells else port} into {found[:2]}"
+            if not found:
+                return cells, ports, None
+            if found[0].startswith("inverted "):
+                return cells, [], f"inverts into {found[0][9:]}"
+            if found[0] in cells:
+                return cells, [], f"loops at {found[0]}"
+            cells.append(found[0])
+            net = self.net_of.get((found[0], "Q"))
+
+
+def synchronizer_stages(rtl_files, top):
+    """(name pattern of the first stage, of the stage after it) for each synchronizer under top."""
+    modules = {}
+    for path in rtl_files:
+        with open(path) as source:
+            text = re.sub(r"//[^\n]*|/\*.*?\*/", "", source.read(), flags=re.S)
+        for name, body in re.findall(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
+            modules[name] = body
+    if top not in modules:
+        raise SystemExit(f"no module {top} in the RTL")
+
+    stages = {}
+    for name in SYNCHRONIZERS:
+        assignments = re.findall(r"(\w+)\s*<=\s*([^;]+?)\s*;", modules.get(name, ""))
+        registers = {target for target, _ in assignments}
+        first = [target for target in registers
+                 if not any(value in registers for other, value in assignments if other == target)]
+        following = {value: target for target, value in assignments if value in registers}
+        if len(first) != 1 or first[0] not in following:
+            raise SystemExit(f"no two-stage chain of registers in synchronizer {name}")
+        stages[name] = (first[0], following[first[0]])
+
+    found = []
+    pending = [(top, [])]
+    instance = re.compile(r"\b(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(")
+    while pending:
+        module, path = pending.pop()
+        for child, name in instance.findall(modules[module]):
+            if child in stages:
+                found.append((path + [name], *stages[child]))
+            elif child in modules and child != module:
+                pending.append((child, path + [name]))
+
+    def pattern(path, register):
+        return re.compile(r"\.(?:[^.]+\.)*".join(re.escape(part) for part in path + [register]) + r"(\$|\[|$)")
+
+    return [(".".join(path), pattern(path, first), pattern(path, following)) for path, first, following in found]
+
+
+def check_scan(check, design, directions, settings, args):
+    netlist = Netlist(design, directions)
+    masters = netlist.masters
+    first_bit, count, phase = args.scan_chains
+    first_bit, count = int(first_bit), int(count)
+
+    # registers outside the chains
+    registers = [name for name, master in masters.items() if re.match(r"sg13g2_(s?df|dl[lh])", master)]
+    scan_flops = {name for name in registers if masters[name].startswith("sg13g2_sdf")}
+    excluded = tcl_list(settings.get("scan_exclude", ""))
+    plain = [name for name in registers if name not in scan_flops and not masters[name].startswith(LATCHES)]
+    kept = [name for name in plain if any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded)]
+    test_clocked = [name for name in plain if name not in kept and netlist.register_clock(name) == "test_clk"]
+    others = [name for name in plain if name not in kept and name not in test_clocked]
+    check.report("scan flops", bool(scan_flops) and not others,
+                 f"{len(scan_flops)} scan flops, {len(kept)} left out by setting, {len(test_clocked)} on test_clk, "
+                 f"{len(others)} others {others[:3]}")
+
+    # chains
+    chains = {}
+    for bit in range(first_bit, first_bit + count):
+        cells, ports, fault = netlist.chain(f"scan_in[{bit}]")
+        chains[bit] = cells
+        end = f"scan_out[{bit}]"
+        wrong = sorted(port for port in ports if port.startswith("scan_out[") and port != end)
+        if fault is None and (end not in ports or wrong):
+            fault = f"ends at {wrong or ports or 'no port'}, not {end}"
+        check.report(f"chain {bit}", fault is None and bool(cells),
+                     f"scan_in[{bit}] to {end}, {sum(cell in scan_flops for cell in cells)} flops"
+                     + (f", {fault}" if fault else ""))
+    inputs = sorted((pin["name"] for pin in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", pin["name"])),
+                    key=lambda name: int(name[8:-1]))
+    stitched = [name for name in inputs if netlist.scan_loads(netlist.net_of.get(("PIN", name)))[0]]
+    expected = [f"scan_in[{bit}]" for bit in range(first_bit, first_bit + count)]
+    check.report("chain count", stitched == expected,
+                 f"{len(stitched)} chains at this level ({' '.join(stitched)}), "
+                 f"expected {count} from scan_in[{first_bit}] on")
+
+    lengths = [sum(cell in scan_flops for cell in cells) for cells in chains.values()]
+    in_chains = {cell for cells in chains.values() for cell in cells}
+    check.report("chain lengths", min(lengths) > 0 and max(lengths) <= (1 + LENGTH_SPREAD) * min(lengths),
+                 f"{min(lengths)} to {max(lengths)} flops, within {100 * LENGTH_SPREAD:.0f}% of each other")
+    missing = sorted(scan_flops - in_chains)
+    check.report("chain coverage", not missing,
+                 f"{len(scan_flops & in_chains)} of {len(scan_flops)} scan flops in a chain, outside {missing[:3]}")
+
+    # phases and lockup latches
+    mixed = []
+    bare = []
+    latches = 0
+    for bit, cells in chains.items():
+        phases = set()
+        previous = None
+        latched = False
+        for cell in cells:
+            if masters[cell].startswith(LATCHES):
+                latches += 1
+                latched = True
+                continue
+            clock = netlist.register_clock(cell)
+            phases.add(clock)
+            if previous is not None and clock != previous and not latched:
+                bare.append(f"{bit}: into {cell} ({previous} to {clock})")
+            previous = clock
+            latched = False
+        if phases != {phase}:
+            mixed.append(f"{bit}: {sorted(phases, key=str)}")
+    check.report("chain phases", not mixed, f"every flop of each chain on {phase}, {len(mixed)} chains otherwise {mixed[:2]}")
+    check.report("lockup latches", not bare,
+                 f"{latches} latches, {len(bare)} crossings between phases without one {bare[:2]}")
+
+    # synchronizers
+    place = {cell: (bit, index) for bit, cells in chains.items() for index, cell in enumerate(cells)}
+    faults = []
+    stitched_stages = 0
+    stages = synchronizer_stages(args.rtl, args.design)
+    for path, first, following in stages:
+        firsts = [name for name in masters if first.match(name)]
+        if len(firsts) != 1:
+            faults.append(f"{path}: {len(firsts)} first stages in the layout")
+            continue
+        if firsts[0] not in place:
+            continue
+        stitched_stages += 1
+        bit, index = place[firsts[0]]
+        cells = chains[bit]
+        if index == len(cells) - 1:
+            faults.append(f"{path}: chain {bit} ends on its first stage")
+        elif not following.match(cells[index + 1]):
+            faults.append(f"{path}: its first stage shifts into {cells[index + 1]}")
+    check.report("synchronizers", not faults,
+                 f"{len(stages)} synchronizers, {stitched_stages} in chains, each first stage shifting into its "
+                 f"own second stage and ending no chain, {len(faults)} otherwise {faults[:2]}")
+
+    # clock gates: the functional ones enabled by scan_en in test, the phase gates without a test enable
+    gates = [name for name, master in masters.items() if master.startswith("sg13g2_slgcp_")]
+    loose = [name for name in gates if netlist.traced_port(netlist.net_of.get((name, "SCE"))) != "scan_en"]
+    phase_gates = [name for name, master in masters.items() if master.startswith("sg13g2_lgcp_")]
+    strays = [name for name in phase_gates if not re.search(r"u_phase_gate\d+\.", name)
+              or netlist.clock(netlist.net_of.get((name, "CLK"))) != "test_clk"]
+    check.report("clock gates", not loose and not strays,
+                 f"{len(gates)} with the test enable on scan_en, {len(loose)} otherwise {loose[:2]}; "
+                 f"{len(phase_gates)} without one, {len(strays)} of them no phase gate on test_clk {strays[:2]}")
+
+    # scan enable tree
+    reached = set()
+    widest = 0
+    buffers = 0
+    pending = [(netlist.net_of.get(("PIN", "scan_en")), False)]
+    while pending:
+        net, inverted = pending.pop()
+        loads = netlist.loads(net) if net else []
+        widest = max(widest, len(loads))
+        for inst, pin in loads:
+            stage = netlist.repeater(inst)
+            if stage:
+                buffers += 1
+                pending.append((netlist.net_of.get((inst, stage[0])), inverted ^ stage[1]))
+            elif not inverted:
+                reached.add((inst, pin))
+    enabled = {(name, "SCE") for name in scan_flops | set(gates)}
+    check.report("scan enable", enabled <= reached and widest <= SCAN_ENABLE_FANOUT,
+                 f"scan_en reaches {len(enabled & reached)} of {len(enabled)} enable pins through {buffers} repeaters, "
+                 f"largest fanout {widest}, at most {SCAN_ENABLE_FANOUT}")
+
+    # partitions' chains between the top's ports
+    partitions = [name for name, master in masters.items()
+                  if "scan_in[0]" in directions.get(master, {}) and not master.startswith("sg13g2_")]
+    for name in sorted(partitions):
+        index = re.search(r"(\d+)$", name)
+        width = sum(1 for pin in directions[masters[name]] if pin.startswith("scan_in["))
+        faults = []
+        if index is None:
+            faults.append("no partition number in its name")
+        else:
+            number = int(index.group(1))
+            clock = netlist.clock(netlist.net_of.get((name, "clk")))
+            if clock != f"shift_ph{number}":
+                faults.append(f"clk on {clock}")
+            for bit in range(width):
+                top_bit = width * number + bit
+                source = netlist.traced_port(netlist.net_of.get((name, f"scan_in[{bit}]")))
+                if source != f"scan_in[{top_bit}]":
+                    faults.append(f"scan_in[{bit}] from {source}")
+                _, ports = netlist.scan_loads(netlist.net_of.get((name, f"scan_out[{bit}]")))
+                if ports != [f"scan_out[{top_bit}]"]:
+                    faults.append(f"scan_out[{bit}] to {ports}")
+        first = width * int(index.group(1)) if index else None
+        check.report(f"partition {name}", not faults,
+                     f"{width} chains between the ports' bits {first} to {first + width - 1 if index else None}, "
+                     f"clock {'shift_ph' + index.group(1) if index else None}, {len(faults)} faults {faults[:2]}")
 
 
 class Check:
@@ -144,12 +500,15 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True, help="the level's limits, which give its highest signal layer")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
+    parser.add_argument("--rtl", nargs="+", required=True, help="the level's RTL, where the synchronizers stand")
+    parser.add_argument("--scan-chains", nargs=3, required=True, metavar=("FIRST", "COUNT", "PHASE"),
+                        help="the level's chains: first scan_in bit, number of chains and their clock in shift")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     with open(args.limits, "rb") as limits:
         top_layer = tomllib.load(limits)["routing"]["top_layer"]
-    layers, sizes = read_lefs(args.lef)
+    layers, sizes, directions = read_lefs(args.lef)
     design = read_def(args.def_file)
     units = design["units"]
     check = Check()
@@ -277,15 +636,7 @@ def main():
     check.report("routing layers", high in allowed and settings["top_signal_layer"] in allowed and not above,
                  f"settings {low} to {high}, limit {limit}, signal wires or pins above it {above}")
 
-    # scan
-    flops = [cell for cell in cells if re.match(r"sg13g2_(s?df|dl)", cell["master"])]
-    excluded = tcl_list(settings.get("scan_exclude", ""))
-    plain = [cell for cell in flops if not cell["master"].startswith("sg13g2_sdf")
-             and not any(fnmatch.fnmatchcase(cell["name"], pattern) for pattern in excluded)]
-    kept = [cell for cell in flops if not cell["master"].startswith("sg13g2_sdf") and cell not in plain]
-    check.report("scan flops", bool(flops) and not plain,
-                 f"{len(flops) - len(plain) - len(kept)} scan flops, {len(kept)} left out by setting, "
-                 f"{len(plain)} others {[cell['name'] for cell in plain[:3]]}")
+    check_scan(check, design, directions, settings, args)
 
     print(f"{args.design}: {check.failures} check(s) failed")
     return 1 if check.failures else 0

@@ -5,8 +5,8 @@ EQFLAT := $(BUILD)/eqflat
 OPENROAD ?= openroad
 NETLIST_THREADS ?= 3
 
-# layout whose netlist is final, place/placed until routing lands and route/final after
-NETLIST_STAGE ?= place/placed
+# layout whose netlist is final
+NETLIST_STAGE ?= route/final
 bf_partition_FINAL_DEF ?= $(BUILD)/bf_partition/$(NETLIST_STAGE).def
 malatyar_bf_FINAL_DEF ?= $(BUILD)/malatyar_bf/$(NETLIST_STAGE).def
 
@@ -53,5 +53,30 @@ $(eval $(call netlist_level,$(PARTITION)))
 $(eval $(call netlist_level,$(TOP)))
 
 netlists: $(EQFLAT)/$(PARTITION)/netlist/netlist.v $(EQFLAT)/$(TOP)/netlist/netlist.v
+
+# a pattern shifted through every chain of the final netlists in test mode, the partition alone and
+# then the top with its four partitions
+.PHONY: scan-shift
+SCAN_SHIFT_DIR := $(BUILD)/scan_shift
+scan-shift: $(EQFLAT)/$(PARTITION)/netlist/netlist.v $(EQFLAT)/$(TOP)/netlist/netlist.v
+	scripts/scan_shift.py --top $(PARTITION) --netlist $(EQFLAT)/$(PARTITION)/netlist/netlist.v \
+	  --chains $(BUILD)/$(PARTITION)/place/scan_chains.txt --out $(SCAN_SHIFT_DIR)/$(PARTITION) \
+	  --simulator '$(SCAN_SIMULATOR)'
+	scripts/scan_shift.py --top $(TOP) --netlist $(EQFLAT)/$(TOP)/netlist/netlist.v \
+	  --chains $(BUILD)/$(TOP)/place/scan_chains.txt \
+	  --partition-netlist $(EQFLAT)/$(PARTITION)/netlist/netlist.v \
+	  --partition-chains $(BUILD)/$(PARTITION)/place/scan_chains.txt --out $(SCAN_SHIFT_DIR)/$(TOP) \
+	  --simulator '$(SCAN_SIMULATOR)'
+
+# the same shift on a copy of the partition whose first chain link is tied low, which has to fail
+.PHONY: scan-shift-broken
+scan-shift-broken: $(EQFLAT)/$(PARTITION)/netlist/netlist.v
+	@mkdir -p $(SCAN_SHIFT_DIR)/broken
+	@sed "0,/\.SCD(\([^)]*\))/s//.SCD(1'b0)/" $< > $(SCAN_SHIFT_DIR)/broken/netlist.v
+	@! cmp -s $< $(SCAN_SHIFT_DIR)/broken/netlist.v || { echo "no chain link changed"; exit 1; }
+	@if scripts/scan_shift.py --top $(PARTITION) --netlist $(SCAN_SHIFT_DIR)/broken/netlist.v \
+	  --chains $(BUILD)/$(PARTITION)/place/scan_chains.txt --out $(SCAN_SHIFT_DIR)/broken \
+	  --simulator '$(SCAN_SIMULATOR)'; then echo "the broken chain passed"; exit 1; \
+	else echo "broken chain caught, as it should be"; fi
 
 endif
