@@ -6,8 +6,11 @@ set logic_utilization 0.62
 
 # macros
 set macro_halo 10.0
-set macro_edge_gap 5.0
-set bank_column_gap 10.0
+# No wire crosses a memory from north to south, since Metal4 is closed over it and Metal5 runs
+# east to west. The middle row of banks is crossed in the side strip and in two channels, the
+# gap between the bank columns and the east edge gap.
+set macro_edge_gap 30.0
+set bank_column_gap 30.0
 set bank_cell RM_IHPSG13_1P_256x48_c2_bm_bist
 set state_cell RM_IHPSG13_2P_256x32_c2_bm_bist
 set bank_middle_fraction 0.5
@@ -58,6 +61,7 @@ set macro_strap_pitch 20.0
 set scan_exclude {}
 
 # placement
+set setup_repair_options {}
 set place_density 0.70
 # long nets get repeaters at this spacing
 set max_wire_length 300

@@ -7,6 +7,17 @@ file mkdir $stage_dir
 
 set_thread_count $::env(FLOW_THREADS)
 
+# options beyond OpenROAD's come from the place-and-route tool's hook file, if it has one
+proc cut_rows_extra {min_height} {
+  return {}
+}
+proc repair_design_extra {} {
+  return {}
+}
+if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
+  source $::env(FLOW_TOOL_HOOKS)
+}
+
 proc extra_lefs {} {
   if {[info exists ::env(FLOW_EXTRA_LEFS)]} { return $::env(FLOW_EXTRA_LEFS) }
   return {}

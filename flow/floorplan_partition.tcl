@@ -92,7 +92,12 @@ foreach inst [concat $banks $states] {
   set halo [um $macro_halo]
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The channels between the bank columns and along the east edge carry only the wires that
+# cross the middle row, so the short row pieces left in them are dropped. Their rails would
+# also meet the memory straps' vias there.
+set channel_row_min_width 25.0
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $channel_row_min_width
 
 # pins along the spine-facing edge, in data-flow order
 set pins {}

@@ -57,7 +57,7 @@ foreach inst $partitions {
   set halo [um $partition_halo]
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
-cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width 20 -row_min_height 20
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width 20 {*}[cut_rows_extra 20]
 
 set spine_bottom [expr {$edge_gap + $partition_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]

@@ -11,6 +11,10 @@ ORFS_FLOW := $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 TECH_LEF := $(ORFS_FLOW)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+KIT_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+# the flow platform's layer map: pins on the drawing and pin layers of their metal, with a label
+LAYER_MAP := $(ORFS_FLOW)/platforms/ihp-sg13g2/sg13g2.map
 KIT_SLOW_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
@@ -18,6 +22,10 @@ KIT_SLOW_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* \
   sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
 SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) sg13g2_sdf*
+# Hold repair after the clock tree may use the delay cells, which cost a third of the area of the
+# buffers that they replace. The repairs at and after global route may not: from one tree, they
+# left the partition's reset paths 0.5 ns short with them and met without.
+CTS_DONT_USE_CELLS := $(filter-out sg13g2_dl*,$(DONT_USE_CELLS)) sg13g2_dlh* sg13g2_dll*
 
 # sources
 RTL_PACKAGE ?= rtl/bf_pkg.sv
@@ -28,6 +36,8 @@ bf_partition_RTL = $(RTL_PACKAGE) $(RTL_LIBRARY) $(sort $(wildcard $(PARTITION_R
 malatyar_bf_RTL = $(RTL_PACKAGE) $(RTL_LIBRARY) $(sort $(wildcard $(TOP_RTL_DIR)/*.sv))
 bf_partition_SDC ?= constraints/bf_partition.func.sdc
 malatyar_bf_SDC ?= constraints/malatyar_bf.func.sdc
+bf_partition_TEST_SDC := constraints/bf_partition.shift.sdc constraints/bf_partition.capture.sdc
+malatyar_bf_TEST_SDC := constraints/malatyar_bf.shift.sdc constraints/malatyar_bf.capture.sdc
 
 # units that placement finds by their paths
 bf_partition_KEEP ?= gather_crossbar
@@ -42,12 +52,18 @@ bf_partition_EXTRA :=
 malatyar_bf_EXTRA := $(PARTITION_LEF) $(foreach corner,slow typ fast,$(call PARTITION_LIBERTY,$(corner)))
 bf_partition_SYNTH_LIBERTY := $(KIT_SLOW_LIBERTY)
 malatyar_bf_SYNTH_LIBERTY := $(KIT_SLOW_LIBERTY) $(call PARTITION_LIBERTY,slow)
+PARTITION_GDS := $(BUILD)/$(PARTITION)/gds/$(PARTITION).gds
+bf_partition_GDS_EXTRA :=
+malatyar_bf_GDS_EXTRA := $(PARTITION_GDS)
 bf_partition_KIND := partition
 bf_partition_IMAGE_WIDTH := 560
 malatyar_bf_IMAGE_WIDTH := 900
 malatyar_bf_KIND := top
 
-FLOW_SCRIPTS := flow/kit.tcl flow/common.tcl
+FLOW_SCRIPTS := flow/kit.tcl flow/common.tcl $(PNR_HOOKS)
+MODES := func shift capture
+TIMING_CORNERS := slow fast
+CLOSING_SCRIPTS := $(FLOW_SCRIPTS) flow/closing.tcl
 
 # a stage is redone when the content of its inputs or its settings change, not their dates
 define stamp
@@ -56,7 +72,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE flow check-floorplan pictures ir
+.PHONY: FORCE flow layout check-floorplan pictures ir
 FORCE:
 
 # $(1) level
@@ -124,6 +140,93 @@ runs/$(1)_ir.rpt: $$($(1)_DIR)/ir/ir.rpt
 runs/$(1)_placed.png: $$($(1)_DIR)/place/placed.def flow/picture.tcl flow/kit.tcl
 	$$(call draw,flow/picture.tcl,$$($(1)_ENV) FLOW_INPUT=$$(abspath $$<) FLOW_OUTPUT=$$(abspath $$@) \
 	  FLOW_IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH),$$($(1)_DIR)/place/picture.log)
+
+# clock tree, global route and detailed route, each stage from the database of the one before
+.PHONY: cts-$(1) groute-$(1) route-$(1) gds-$(1) views-$(1)
+cts-$(1): $$($(1)_DIR)/cts/cts.odb
+groute-$(1): $$($(1)_DIR)/groute/groute.odb
+route-$(1): $$($(1)_DIR)/route/final.odb
+gds-$(1): $$($(1)_DIR)/gds/$(1).gds
+views-$(1): $$($(1)_DIR)/views/$(1).lef $$(foreach corner,slow typ fast,$$($(1)_DIR)/views/$(1)_$$(corner).lib)
+
+# the tree and functional repair, then hold repair in each test mode, a session each
+$$($(1)_DIR)/cts/inputs.sha256: $$($(1)_DIR)/place/placed.odb $$($(1)_SDC) $$($(1)_TEST_SDC) $(CLOSING_SCRIPTS) flow/$(1).tcl \
+    flow/cts_$$($(1)_KIND).tcl flow/hold_mode.tcl FORCE
+	$$(call stamp,$$(TOOL_VERSIONS) $$(CTS_DONT_USE_CELLS))
+$$($(1)_DIR)/cts/cts.odb: $$($(1)_DIR)/cts/inputs.sha256
+	$$(call place_and_route,flow/cts_$$($(1)_KIND).tcl,cts,$$($(1)_ENV) FLOW_DONT_USE='$(CTS_DONT_USE_CELLS)' \
+	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$($(1)_DIR)/place/placed.odb))
+	$$(call place_and_route,flow/hold_mode.tcl,hold_shift,$$($(1)_ENV) FLOW_DONT_USE='$(CTS_DONT_USE_CELLS)' \
+	  FLOW_MODE=shift FLOW_MODE_SDC=$$(abspath $$(word 1,$$($(1)_TEST_SDC))) FLOW_OUTPUT_NAME=tree_shift \
+	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$(@D)/tree.odb))
+	$$(call place_and_route,flow/hold_mode.tcl,hold_capture,$$($(1)_ENV) FLOW_DONT_USE='$(CTS_DONT_USE_CELLS)' \
+	  FLOW_MODE=capture FLOW_MODE_SDC=$$(abspath $$(word 2,$$($(1)_TEST_SDC))) FLOW_OUTPUT_NAME=cts \
+	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$(@D)/tree_shift.odb))
+
+$$($(1)_DIR)/groute/inputs.sha256: $$($(1)_DIR)/cts/cts.odb $$($(1)_SDC) $$($(1)_TEST_SDC) $(CLOSING_SCRIPTS) flow/$(1).tcl flow/groute.tcl FORCE
+	$$(call stamp,$$(TOOL_VERSIONS) $$(DONT_USE_CELLS))
+$$($(1)_DIR)/groute/groute.odb: $$($(1)_DIR)/groute/inputs.sha256
+	$$(call place_and_route,flow/groute.tcl,groute,$$($(1)_ENV) \
+	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$($(1)_DIR)/cts/cts.odb))
+
+# fill, detailed route and functional repair, then hold repair in each test mode, a session each
+$$($(1)_DIR)/route/inputs.sha256: $$($(1)_DIR)/groute/groute.odb $$($(1)_SDC) $$($(1)_TEST_SDC) $(CLOSING_SCRIPTS) \
+    flow/$(1).tcl flow/route.tcl flow/route_hold.tcl FORCE
+	$$(call stamp,$$(TOOL_VERSIONS) $$(DONT_USE_CELLS))
+$$($(1)_DIR)/route/final.odb: $$($(1)_DIR)/route/inputs.sha256
+	$$(call place_and_route,flow/route.tcl,route,$$($(1)_ENV) \
+	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$($(1)_DIR)/groute/groute.odb))
+	$$(call place_and_route,flow/route_hold.tcl,hold_shift,$$($(1)_ENV) \
+	  FLOW_MODE=shift FLOW_MODE_SDC=$$(abspath $$(word 1,$$($(1)_TEST_SDC))) FLOW_OUTPUT_NAME=routed_shift \
+	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$(@D)/routed.odb))
+	$$(call place_and_route,flow/route_hold.tcl,hold_capture,$$($(1)_ENV) \
+	  FLOW_MODE=capture FLOW_MODE_SDC=$$(abspath $$(word 2,$$($(1)_TEST_SDC))) FLOW_OUTPUT_NAME=final \
+	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$(@D)/routed_shift.odb))
+$$($(1)_DIR)/route/final.def: $$($(1)_DIR)/route/final.odb ;
+
+# the kit's drawn cells and memories, and at the top the partition's own GDS, take the place of
+# their LEF views
+$$($(1)_DIR)/gds/inputs.sha256: $$($(1)_DIR)/route/final.def flow/gds.py $(KIT_LEFS) $(KIT_GDS) $(LAYER_MAP) \
+    $$(filter %.lef,$$($(1)_EXTRA)) $$($(1)_GDS_EXTRA) FORCE
+	$$(call stamp,$$(STREAM_VERSION))
+$$($(1)_DIR)/gds/$(1).gds: $$($(1)_DIR)/gds/inputs.sha256
+	$$(call stream,flow/gds.py,GDS_DESIGN=$(1) GDS_DEF=$$(abspath $$($(1)_DIR)/route/final.def) \
+	  GDS_OUTPUT=$$(abspath $$@) GDS_LAYER_MAP=$(LAYER_MAP) \
+	  GDS_LEFS='$(KIT_LEFS) $$(abspath $$(filter %.lef,$$($(1)_EXTRA)))' \
+	  GDS_FILES='$(KIT_GDS) $$(abspath $$($(1)_GDS_EXTRA))',$$(@D)/gds.log)
+
+# views of the routed level, each corner in a session of its own so that no corner's delays leak
+# into another's view
+$$($(1)_DIR)/views/inputs.sha256: $$($(1)_DIR)/route/final.odb $$($(1)_SDC) $(CLOSING_SCRIPTS) flow/$(1).tcl \
+    flow/views.tcl FORCE
+	$$(call stamp,$$(TOOL_VERSIONS))
+$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/inputs.sha256
+	$$(call place_and_route,flow/views.tcl,lef,$$($(1)_ENV) FLOW_VIEW=lef FLOW_CORNER=slow \
+	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$($(1)_DIR)/route/final.odb))
+$$($(1)_DIR)/views/$(1)_%.lib: $$($(1)_DIR)/views/inputs.sha256
+	$$(call place_and_route,flow/views.tcl,liberty_$$*,$$($(1)_ENV) FLOW_VIEW=liberty FLOW_CORNER=$$* \
+	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$($(1)_DIR)/route/final.odb))
+
+# timing of the routed level in each mode and corner, a session each
+.PHONY: timing-$(1)
+timing-$(1): $$($(1)_DIR)/timing/summary.rpt
+
+$$($(1)_DIR)/timing/summary.rpt: $$(foreach mode,$(MODES),$$(foreach corner,$(TIMING_CORNERS),\
+    $$($(1)_DIR)/timing/$$(mode)/$$(corner).figures))
+	@for figures in $$^; do echo "== $$$$figures"; cat $$$$figures; done > $$@
+
+$$($(1)_DIR)/timing/inputs.sha256: $$($(1)_DIR)/route/final.odb $$(foreach mode,$(MODES),constraints/$(1).$$(mode).sdc) \
+    $(CLOSING_SCRIPTS) flow/$(1).tcl flow/timing.tcl FORCE
+	$$(call stamp,$$(TOOL_VERSIONS))
+$$(foreach mode,$(MODES),$$(foreach corner,$(TIMING_CORNERS),$$($(1)_DIR)/timing/$$(mode)/$$(corner).figures)): \
+    $$($(1)_DIR)/timing/inputs.sha256
+	$$(call place_and_route,flow/timing.tcl,$$(notdir $$(basename $$@)),$$($(1)_ENV) \
+	  FLOW_SDC=$$(abspath constraints/$(1).$$(notdir $$(@D)).sdc) FLOW_CORNER=$$(notdir $$(basename $$@)) \
+	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$($(1)_DIR)/route/final.odb))
+
+runs/$(1)_routed.png: $$($(1)_DIR)/route/final.def flow/picture_routed.tcl flow/kit.tcl
+	$$(call draw,flow/picture_routed.tcl,$$($(1)_ENV) FLOW_INPUT=$$(abspath $$<) FLOW_OUTPUT=$$(abspath $$@) \
+	  FLOW_IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH),$$($(1)_DIR)/route/picture.log)
 endef
 
 malatyar_bf_IR_INPUTS := $(BUILD)/$(PARTITION)/ir/ir.rpt
@@ -131,21 +234,11 @@ malatyar_bf_IR_INPUTS := $(BUILD)/$(PARTITION)/ir/ir.rpt
 $(eval $(call level,$(PARTITION)))
 $(eval $(call level,$(TOP)))
 
-# partition views, each corner in a session of its own so that no corner's delays leak into another's view
-.PHONY: views-$(PARTITION)
-views-$(PARTITION): $(PARTITION_LEF) $(foreach corner,slow typ fast,$(call PARTITION_LIBERTY,$(corner)))
-
-$(VIEWS)/inputs.sha256: $(BUILD)/$(PARTITION)/place/placed.odb $($(PARTITION)_SDC) $(FLOW_SCRIPTS) \
-    flow/$(PARTITION).tcl flow/views.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(PARTITION_LEF): $(VIEWS)/inputs.sha256
-	$(call place_and_route,flow/views.tcl,lef,$($(PARTITION)_ENV) FLOW_VIEW=lef FLOW_CORNER=slow \
-	  FLOW_STAGE_DIR=$(abspath $(@D)) FLOW_INPUT=$(abspath $(BUILD)/$(PARTITION)/place/placed.odb))
-$(VIEWS)/$(PARTITION)_%.lib: $(VIEWS)/inputs.sha256
-	$(call place_and_route,flow/views.tcl,liberty_$*,$($(PARTITION)_ENV) FLOW_VIEW=liberty FLOW_CORNER=$* \
-	  FLOW_STAGE_DIR=$(abspath $(@D)) FLOW_INPUT=$(abspath $(BUILD)/$(PARTITION)/place/placed.odb))
-
+# the top is placed with the views of the routed partition
 flow: place-$(PARTITION) views-$(PARTITION) place-$(TOP)
+
+layout: gds-$(PARTITION) views-$(PARTITION) gds-$(TOP) views-$(TOP) timing-$(PARTITION) timing-$(TOP) \
+  runs/$(PARTITION)_routed.png runs/$(TOP)_routed.png
 
 ir: ir-$(PARTITION) ir-$(TOP)
 
@@ -155,8 +248,19 @@ check-floorplan: $(BUILD)/$(PARTITION)/place/placed.def $(BUILD)/$(TOP)/place/pl
 	scripts/check_floorplan.py --design $(PARTITION) --def $(BUILD)/$(PARTITION)/place/placed.def \
 	  --scan-def $(BUILD)/$(PARTITION)/scan/scan.def \
 	  --settings flow/$(PARTITION).tcl --limits signoff/$(PARTITION).limits.toml \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+	  --lef $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) \
+	  --rtl $(bf_partition_RTL) --scan-chains 0 8 clk
 	scripts/check_floorplan.py --design $(TOP) --def $(BUILD)/$(TOP)/place/placed.def \
 	  --scan-def $(BUILD)/$(TOP)/scan/scan.def \
 	  --settings flow/$(TOP).tcl --limits signoff/$(TOP).limits.toml \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(PARTITION_LEF)
+	  --lef $(TECH_LEF) $(CELL_LEF) $(PARTITION_LEF) \
+	  --rtl $(malatyar_bf_RTL) --scan-chains 32 4 shift_ph0
+
+# the top's feed points, which sign-off's configuration of the top repeats under [power]
+.PHONY: power-sources check-power-sources
+power-sources: $(BUILD)/$(TOP)/route/power_sources.toml
+$(BUILD)/$(TOP)/route/power_sources.toml: $(BUILD)/$(TOP)/route/final.odb flow/power_sources.tcl
+	$(call place_and_route,flow/power_sources.tcl,power_sources,$($(TOP)_ENV) FLOW_STAGE_DIR=$(abspath $(@D)) \
+	  FLOW_INPUT=$(abspath $<) FLOW_OUTPUT=$(abspath $@))
+check-power-sources: $(BUILD)/$(TOP)/route/power_sources.toml
+	scripts/check_power_sources.py $< signoff/$(TOP).toml

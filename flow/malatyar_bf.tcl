@@ -1,10 +1,15 @@
 # outline from the partitions: stubs between them, the spine across the middle
 set edge_gap 30.0
-set stub_width 100.0
+# The north stub carries the AXI and register wires between the north pins and the spine past
+# its own logic: at 100 um it overflowed at global route, at 200 um it routes. The partitions'
+# stripe pitch divides 1,900 um as well.
+set stub_width 200.0
 # spine: auto until the RTL is frozen; the west pins need 163 um of it on two layers
 set spine_height auto
 set spine_least_height 180.0
-set logic_utilization 0.64
+# The spine is mostly a channel for the wires between the two halves: at 180 um its west half
+# had 690 tracks for 917 nets that cross it, and at 280 um it routes with room.
+set logic_utilization 0.39
 
 # partitions by index: every partition's pin edge faces the spine
 set partition_cell bf_partition
@@ -59,6 +64,9 @@ set scan_exclude {u_clock_reset.phase_count*}
 
 # placement
 set place_density 0.70
+# Setup repair keeps the gates and their pin order as synthesized: swapped pins and rebuilt
+# cones left the equivalence proof of the top without an answer.
+set setup_repair_options {-skip_pin_swap}
 # long nets get repeaters at this spacing
 set max_wire_length 500
 

@@ -1,10 +1,12 @@
-source $::env(FLOW_HOME)/common.tcl
+source $::env(FLOW_HOME)/closing.tcl
 
+# one corner a session: with several loaded, every view would get the slow clock-to-output
 set corner $::env(FLOW_CORNER)
-read_stage $corner
+read_corner_stage [list $corner]
 
-# driving cells name the slow library, which this session may not hold
-set filtered $stage_dir/$design.$corner.sdc
+# Driving cells are left out: the model would count the clock port's driver into every arc,
+# and the top drives the ports itself.
+set filtered $stage_dir/$design.$::env(FLOW_VIEW)_$corner.sdc
 set source [open $::env(FLOW_SDC)]
 set target [open $filtered w]
 while {[gets $source line] >= 0} {
@@ -14,10 +16,9 @@ while {[gets $source line] >= 0} {
 }
 close $source
 close $target
+set ::clock_tree_built 1
 read_sdc $filtered
-
-set_kit_wire_rc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 if {$::env(FLOW_VIEW) eq "lef"} {
   # Metal1 to Metal5 are closed over the whole block; TopMetal1 holds only the supply pins, which
@@ -35,5 +36,7 @@ if {$::env(FLOW_VIEW) eq "lef"} {
   puts -nonewline $target $text
   close $target
 } else {
+  extract_corners $stage_dir
   write_timing_model -library_name ${design}_$corner -cell_name $design $stage_dir/${design}_$corner.lib
+  file delete $stage_dir/$corner.spef
 }
