@@ -79,7 +79,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_both +seed=4 +verilator+rand+reset+1"
+      "+test=reset_both +seed=4 +verilator+rand+reset+1",
+      "+test=capture"
     ],
     "defines": []
   },

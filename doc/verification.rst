@@ -5,7 +5,10 @@ The top-level testbench ``malatyar_bf_tb`` holds one instance ``dut`` of
 ``malatyar_bf`` and checks it from its ports alone. It drives ``clk`` at the
 period given by ``+period_ns``, ``test_clk`` at 20 ns with no fixed phase to
 ``clk``, the four ADC buses with ``tx_strobe``, and AXI4-Lite transfers timed
-on the block's own ``axi_aclk``. The bench's ADC source takes every sample
+on the block's own ``axi_aclk``. In capture mode (``test_mode`` high,
+``scan_en`` low) the block does not use ``clk``, and the bench then drives
+``clk`` as a copy of ``test_clk`` so that its source and checkers keep time
+with the core. The bench's ADC source takes every sample
 from ``adc_sample`` of the reference model package ``bf_model_pkg``, and
 every word on the east port is compared with the model's ``east_word`` for
 the next (line, focal point) in the order given in :doc:`interface`, section
@@ -78,6 +81,10 @@ run's valid pattern (six characters, slot 0 first).
      - random
      - Random traffic from a random start state, both resets together at minimum length, then three rounds of random geometries with both resets at random points and skews, one during a write
      - As ``reset_core`` after every reset; the slot pattern is drawn afresh for every period
+   * - ``capture``
+     - 011011
+     - Workload geometry with 6 groups, written and enabled in functional mode; then ``test_mode`` high and ``scan_en`` low, switched while ``clk`` and ``test_clk`` are both low, two intervals on ``test_clk`` alone, and back to functional mode
+     - Every word of both intervals; ``test_phase`` advancing by one on every ``test_clk`` edge; ``axi_aclk`` low throughout; afterwards every register kept, ``INTERVALS`` counting the strobes of capture mode, and a clean ``STATUS``
 
 Every run also checks that ``bf_data`` holds while ``bf_valid`` is low, that
 ``scan_out`` and ``test_phase`` stay low outside test mode, the AXI4-Lite
@@ -87,8 +94,8 @@ watchdog ends every run. The last line is ``BENCH PASS`` only when every check
 passed and at least one ran.
 
 The signoff configuration runs ``workload``, ``tight``, ``collision``,
-``overrun``, ``bist``, ``axi``, ``config``, ``reset_core``, ``reset_axi``, and
-``reset_both`` twice: with ``+seed=3 +verilator+rand+reset+2
+``overrun``, ``bist``, ``axi``, ``config``, ``reset_core``, ``reset_axi``,
+``reset_both`` twice, with ``+seed=3 +verilator+rand+reset+2
 +verilator+seed+3`` (random initial state) and with ``+seed=4
-+verilator+rand+reset+1`` (all ones). Together they take about 18 seconds of
-simulation.
++verilator+rand+reset+1`` (all ones), and ``capture``. Together they took 31
+seconds of simulation in the last bench check, against a budget of 40.

@@ -101,6 +101,9 @@ module malatyar_bf_tb;
     .bf_valid      (bf_valid)
   );
 
+  // in capture mode clk follows test_clk, so that the bench keeps time with the core
+  bit clock_from_test = 1'b0;
+
   // results
   int checks = 0;
   int errors = 0;
@@ -517,8 +520,10 @@ module malatyar_bf_tb;
   endtask
 
   always @(negedge clk) begin
-    if (!test_mode) begin
+    if (!test_mode || clock_from_test) begin
       watch_east();
+    end
+    if (!test_mode) begin
       watch_static();
     end
     drive_west();
@@ -2210,6 +2215,83 @@ module malatyar_bf_tb;
     final_checks();
   endtask
 
+  // capture mode
+  bit capture_phase_known = 1'b0;
+  logic [1:0] capture_phase = '0;
+
+  always @(negedge clk) begin
+    if (test_mode && clock_from_test) begin
+      if (capture_phase_known) begin
+        check(test_phase == capture_phase + 2'd1,
+              $sformatf("test_phase %b in capture mode, expected %b", test_phase, capture_phase + 2'd1));
+      end
+      capture_phase = test_phase;
+      capture_phase_known = 1'b1;
+    end else begin
+      capture_phase_known = 1'b0;
+    end
+  end
+
+  // switched 1 ns after a falling clk edge with both clocks low, so that no clock of the core sees a
+  // partial pulse and the bench's checks at that edge still see the old mode
+  task automatic enter_capture();
+    do begin
+      @(negedge clk);
+      #1;
+    end while (clk || test_clk);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    clock_from_test = 1'b1;
+  endtask
+
+  task automatic leave_capture();
+    @(negedge clk);
+    #1;
+    test_mode = 1'b0;
+    clock_from_test = 1'b0;
+  endtask
+
+  task automatic wait_words_capture(longint limit);
+    longint start;
+    start = cycle;
+    wait (pending.size() == 0 || cycle - start > limit);
+    if (pending.size() > 0) begin
+      error($sformatf("missing east words in capture mode: interval of strobe %0d stopped at group %0d word %0d",
+                      pending[0].strobe, pending[0].group, pending[0].position));
+    end
+  endtask
+
+  task automatic test_capture();
+    bf_config_t c;
+    int edges_before;
+    int first;
+    power_on();
+    c = short_config(workload_config(lanes), 6, 400);
+    configure(c);
+    set_enable(1'b1);
+    wait_cycles(20);
+
+    // two intervals formed on test_clk, with the configuration written before the switch
+    edges_before = axi_edges_in_test;
+    enter_capture();
+    first = strobe_total;
+    strobe_after(5);
+    strobe_following(interval_span(c));
+    wait_words_capture(6 * (interval_span(c) + 200));
+    check(intervals_done == 2, $sformatf("%0d of 2 intervals complete in capture mode", intervals_done));
+    check(strobe_total == first + 2, "strobe count in capture mode");
+    wait_cycles(20);
+    leave_capture();
+    check(axi_edges_in_test == edges_before,
+          $sformatf("axi_aclk gave %0d edges in capture mode", axi_edges_in_test - edges_before));
+
+    // registers kept, strobes counted and STATUS clean after capture mode
+    wait_cycles(12);
+    check_all_registers();
+    set_enable(1'b0);
+    final_checks();
+  endtask
+
   // watchdog
   task automatic watchdog();
     forever begin
@@ -2234,6 +2316,7 @@ module malatyar_bf_tb;
     if (name == "config") return pattern_from_text("110011");
     if (name == "reset_core") return pattern_from_text("111100");
     if (name == "reset_axi") return pattern_from_text("001111");
+    if (name == "capture") return pattern_from_text("011011");
     return pattern_from_text("101011");
   endfunction
 
@@ -2258,8 +2341,15 @@ module malatyar_bf_tb;
     mirror_reset();
     fork
       forever begin
-        #(period_ns / 2.0);
-        clk = ~clk;
+        if (clock_from_test) begin
+          clk = test_clk;
+          @(test_clk or clock_from_test);
+        end else begin
+          #(period_ns / 2.0);
+          if (!clock_from_test) begin
+            clk = ~clk;
+          end
+        end
       end
       begin
         #3.1;
@@ -2283,6 +2373,7 @@ module malatyar_bf_tb;
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
+      "capture": test_capture();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
