@@ -3,7 +3,8 @@ design = "designs/bf_partition.json"
 
 [files]
 synth = "build/bf_partition/synth/synth.v"
-def = "build/bf_partition/place/placed.def"
+def = "build/bf_partition/route/final.def"
+gds = "build/bf_partition/gds/bf_partition.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +17,17 @@ sdc = ["constraints/bf_partition.shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/bf_partition.capture.sdc"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's pin set keeps test_mode, but inside the partition scan_en alone opens the clock gates in test and the chains need no mode select"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement, with scan flops swapped in after the floorplan"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -3,7 +3,8 @@ design = "designs/malatyar_bf.json"
 
 [files]
 synth = "build/malatyar_bf/synth/synth.v"
-def = "build/malatyar_bf/place/placed.def"
+def = "build/malatyar_bf/route/final.def"
+gds = "build/malatyar_bf/gds/malatyar_bf.gds"
 
 [[mode]]
 name = "func"
@@ -17,6 +18,18 @@ sdc = ["constraints/malatyar_bf.shift.sdc"]
 name = "capture"
 sdc = ["constraints/malatyar_bf.capture.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot",
+  "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "AXI4-Lite signals that the register map does not use: word-aligned addresses, protection, and the top four data bits that no register holds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement, with scan flops swapped in after the floorplan"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
@@ -26,6 +39,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "bf_partition"
 lef = "build/bf_partition/views/bf_partition.lef"
+gds = "build/bf_partition/gds/bf_partition.gds"
 lib = { slow = "build/bf_partition/views/bf_partition_slow.lib", typical = "build/bf_partition/views/bf_partition_typ.lib", fast = "build/bf_partition/views/bf_partition_fast.lib" }
 
 [[crossing]]
@@ -49,3 +63,10 @@ reason = "asynchronous AXI reset, taken through the two flip-flops of the AXI re
 scheme = "synchroniser"
 from = ["bist_start"]
 reason = "outside pin, taken through the two-stage start synchronizer of the BIST controller"
+
+# The chip's feed points: five taps a rail on the north and south edges, on the nearest stripe
+# of that rail. Written by flow/power_sources.tcl from the routed top (make power-sources);
+# make check-power-sources compares them with the routed top.
+[power]
+sources.VDD = [["TopMetal1", 355.960, 18.860], ["TopMetal1", 355.960, 2213.140], ["TopMetal1", 1055.960, 18.860], ["TopMetal1", 1055.960, 2213.140], ["TopMetal1", 1855.960, 18.860], ["TopMetal1", 1855.960, 2213.140], ["TopMetal1", 2555.960, 18.860], ["TopMetal1", 2555.960, 2213.140], ["TopMetal1", 3255.960, 18.860], ["TopMetal1", 3255.960, 2213.140]]
+sources.VSS = [["TopMetal1", 405.960, 6.860], ["TopMetal1", 405.960, 2201.140], ["TopMetal1", 1105.960, 6.860], ["TopMetal1", 1105.960, 2201.140], ["TopMetal1", 1805.960, 6.860], ["TopMetal1", 1805.960, 2201.140], ["TopMetal1", 2605.960, 6.860], ["TopMetal1", 2605.960, 2201.140], ["TopMetal1", 3305.960, 6.860], ["TopMetal1", 3305.960, 2201.140]]
