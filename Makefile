@@ -8,6 +8,7 @@ include flow/flow.mk
 include model/model.mk
 include tools/equiv.mk
 include scripts/flat_timing.mk
+include scripts/layout_checks.mk
 
 # sign-off runs, each with its own output folder
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -17,12 +18,18 @@ SIGNOFF_JOBS ?= 6
 
 help:
 	@echo "make flow             both levels from RTL through placement and the partition views"
+	@echo "make layout           both levels to GDS, with views, timing of every mode and corner, and pictures"
+	@echo "make check-layout     constraints, macros, supplies, wiring and slack of both routed levels"
+	@echo "make check-layout-demo  the layout checks on bad inputs, each of which must be caught"
+	@echo "make check-power-sources  the top's feed points in the sign-off configuration against the layout"
 	@echo "make model            reference model figures"
 	@echo "make function         sign-off's lock, design, bench and mutant checks"
 	@echo "make equiv            equivalence of each level's last netlist with the RTL"
 	@echo "make flat-timing      timing across the hierarchy, every mode and corner"
+	@echo "make scan-shift       a pattern through every chain of both final netlists in test mode"
+	@echo "make scan-shift-broken  the same on a partition with a broken chain, which must fail"
 	@echo "make ci               everything that CI runs"
-	@echo "make signoff          every level to GDS and the whole sign-off (later stages)"
+	@echo "make signoff          the whole sign-off of the partition, then of the top"
 
 function:
 	signoff run signoff/malatyar_bf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/malatyar_bf.function
@@ -32,6 +39,11 @@ early-bf_partition: $(BUILD)/bf_partition/place/placed.def
 
 early-malatyar_bf: $(BUILD)/malatyar_bf/place/placed.def
 	signoff run signoff/malatyar_bf.toml --early $< --out $(SIGNOFF_OUT)/malatyar_bf.early
+
+# the partition first: the top's levels check reads its report
+signoff: layout
+	signoff run signoff/bf_partition.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/malatyar_bf.toml -j $(SIGNOFF_JOBS)
 
 ci:
 	scripts/ci.sh

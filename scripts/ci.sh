@@ -22,15 +22,20 @@ step() {
   fi
 }
 
-# the function checks run beside the flow, on their own cores
+# the function checks run beside the layout, on their own cores
 ( step function make function SIGNOFF_JOBS=6 ) > build/ci/function.result &
 function_pid=$!
 
-step flow make flow
+step layout make layout
 step check-floorplan make check-floorplan
 step early-bf_partition make early-bf_partition
 step early-malatyar_bf make early-malatyar_bf
+step check-layout make check-layout
+step check-layout-demo make check-layout-demo
+step check-power-sources make check-power-sources
 step equiv make equiv
+step scan-shift make scan-shift
+step scan-shift-broken make scan-shift-broken
 
 wait "$function_pid"
 cat build/ci/function.result

@@ -10,10 +10,10 @@ FLAT_RECORD := runs/flat_timing.rst
 # clocks propagate once the layout has its clock trees
 FLAT_CLOCKS ?= $(if $(filter place/%,$(NETLIST_STAGE)),ideal,propagated)
 
-# extracted parasitics, one file a corner beside the final layout. Without them the placement's wire estimate
-# stands in, and FLAT_PARASITICS=none times ideal wires.
-FLAT_EXTRACTED = $(dir $($(1)_FINAL_DEF))$(2).spef
-FLAT_PARASITICS ?= $(if $(wildcard $(call FLAT_EXTRACTED,$(TOP),slow)),extracted,estimate)
+# extracted parasitics of the routed level, one file a corner from its timing stage. Without them the
+# placement's wire estimate stands in, and FLAT_PARASITICS=none times ideal wires.
+FLAT_EXTRACTED = $(BUILD)/$(1)/timing/func/$(2).spef
+FLAT_PARASITICS ?= $(if $(filter route/%,$(NETLIST_STAGE)),extracted,estimate)
 FLAT_SPEF = $(if $(filter extracted,$(FLAT_PARASITICS)),$(call FLAT_EXTRACTED,$(1),$(2)),$(EQFLAT)/$(1)/netlist/estimate.spef)
 
 FLAT_SDC_FILES := $(wildcard constraints/$(TOP).*.sdc constraints/boundary.sdc)
@@ -26,7 +26,9 @@ flat-timing: $(FLAT_RECORD)
 # takes FLAT_THREADS threads.
 .NOTPARALLEL: $(FLAT_RECORD)
 
-$(FLAT_DIR)/%/summary.txt: $(EQFLAT)/$(PARTITION)/netlist/netlist.v $(EQFLAT)/$(TOP)/netlist/netlist.v \
+FLAT_PARASITIC_INPUTS := $(if $(filter extracted,$(FLAT_PARASITICS)),$(BUILD)/$(PARTITION)/timing/summary.rpt $(BUILD)/$(TOP)/timing/summary.rpt)
+
+$(FLAT_DIR)/%/summary.txt: $(EQFLAT)/$(PARTITION)/netlist/netlist.v $(EQFLAT)/$(TOP)/netlist/netlist.v $(FLAT_PARASITIC_INPUTS) \
     scripts/flat_timing.tcl flow/kit.tcl $(FLAT_SDC_FILES)
 	@mkdir -p $(@D)
 	@echo "flat timing, $(subst _, mode at the ,$*) corner: $(@D)/flat.log"
