@@ -1,5 +1,6 @@
 BUILD ?= build
 PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 
 PARTITION := bf_partition
 TOP := malatyar_bf
