@@ -77,4 +77,54 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 
      - 
      - 
+     - ``runs/flat_timing.rst`` at commit ``c905191``
+   * - mutants-2
+     - malatyar_bf
+     - RTL mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants_2`
+   * - route-1
+     - bf_partition
+     - GDS, sign-off
+     - +0.150
+     - 0.000
+     - +0.086
+     - none; 903 gcell edges over the adjusted capacity
+     - 0
+     - 749,632
+     - :doc:`signoff_1`
+   * - route-1
+     - malatyar_bf
+     - GDS, sign-off
+     - +0.373
+     - 0.000
+     - +0.100
+     - none; 3,007 gcell edges over the adjusted capacity
+     - 0
+     - 600,871
+     - :doc:`signoff_1`
+   * - flat-2
+     - both, flat
+     - routed, extracted
+     - +0.111
+     - 0.000
+     - +0.041
+     - 
+     - 
+     - 
      - :doc:`flat_timing`
+   * - layout-checks
+     - both
+     - routed
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`layout_checks`

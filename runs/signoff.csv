@@ -1,0 +1,41 @@
+name,figure,value
+bf_partition,bench_cycles,92271
+bf_partition,bench_focal_points_per_interval,1920
+bf_partition,bench_lane_issue_pct,68.27
+bf_partition,bench_lanes,3
+bf_partition,bench_steady_end_ns,610489
+bf_partition,bench_steady_start_ns,210409
+bf_partition,cell_area_um2,749632
+bf_partition,core_area_um2,1.57871e+06
+bf_partition,die_area_um2,1.598e+06
+bf_partition,excepted_endpoints,32
+bf_partition,exceptions,8
+bf_partition,hold_slack_ns,0.08557
+bf_partition,multicycles,3
+bf_partition,period_ns,6.667
+bf_partition,power_mw,71.6084
+bf_partition,setup_slack_ns,0.150084
+bf_partition,synth_cells,28089
+bf_partition,timed_endpoints,67869
+bf_partition,wire_length_um,2.79877e+06
+malatyar_bf,bench_cycles,92271
+malatyar_bf,bench_focal_points_per_interval,1920
+malatyar_bf,bench_lane_issue_pct,68.27
+malatyar_bf,bench_lanes,3
+malatyar_bf,bench_steady_end_ns,610489
+malatyar_bf,bench_steady_start_ns,210409
+malatyar_bf,cell_area_um2,599734
+malatyar_bf,core_area_um2,7.76913e+06
+malatyar_bf,die_area_um2,8.1252e+06
+malatyar_bf,excepted_endpoints,23108
+malatyar_bf,exceptions,20
+malatyar_bf,focal_points_per_lane,640
+malatyar_bf,hold_slack_ns,0.073091
+malatyar_bf,max_delays_ns,40.001
+malatyar_bf,multicycles,3
+malatyar_bf,period_ns,6.667
+malatyar_bf,power_mw,342.007
+malatyar_bf,setup_slack_ns,0.486661
+malatyar_bf,synth_cells,25135
+malatyar_bf,timed_endpoints,53167
+malatyar_bf,wire_length_um,2.9241e+06
