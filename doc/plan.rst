@@ -383,18 +383,28 @@ Floorplan
 =================  ===============================================================
 Object             Size or place
 =================  ===============================================================
-Die                about 3,120 x 1,960 um (1.59:1), set at RTL freeze from the cell
-                   areas at 64% utilization of the top's logic
-Partitions         about 1,500 x 880 um, set at RTL freeze at 62% utilization;
-                   ``u_part1`` north-west and ``u_part2`` north-east in R0,
-                   ``u_part0`` south-west and ``u_part3`` south-east in MX, so that
-                   every partition's pins face the spine
-Spine              horizontal band through the middle, full width, about 180 um tall
-                   at the west end, where the 389 west pins need Metal3 and Metal5
-                   at 0.84 um
-Stubs              a vertical band about 100 um wide between the two north
-                   partitions and another between the two south ones
+Die                3,660 x 2,220 um, with 30 um edge gaps
+Partitions         1,700 x 940 um each; ``u_part1`` north-west and ``u_part2``
+                   north-east in R0, ``u_part0`` south-west and ``u_part3``
+                   south-east in MX, so that every partition's pins face the spine
+Spine              horizontal band through the middle, full width, 280 um tall
+Stubs              a vertical band 200 um wide between the two north partitions
+                   and another between the two south ones
 =================  ===============================================================
+
+The first floorplan sized the die from the cell areas at 64% utilization of the
+top's logic, with a 180 um spine and 100 um stubs. Routing needed more. The
+spine carries about 920 nets between the two halves of the die, which
+overflowed 690 tracks at 180 um and route at 280 um. The north stub carries the
+AXI and register wires between the north pins and the spine past its own
+logic, and overflowed at 100 um. The top's logic therefore fills 39% of the area
+outside the partitions. In a partition, the global router led wires between the
+logic bands round the whole middle row of memories, since Metal4 is closed over
+a memory and Metal5 runs east to west. The bank columns therefore stand 30 um
+apart and 30 um from the east edge, and these channels hold no rows. Row pieces
+under 25 um are dropped, since their rails met the vias of the memories' Metal5
+straps. The partition's outline is 1,700 x 940 um, at 62% utilization of the
+core outside the macros.
 
 The top's logic follows the data from west to east along the spine:
 ``sample_input`` at the west end, then the partitions' sample pins, the
@@ -416,6 +426,35 @@ Its grant-and-retry loop reaches all six banks' address pins across the middle
 row on Metal5 or through the side strip.
 
 Partitions route on Metal1 to Metal5, the top up to TopMetal1.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``709141f``. The whole sign-off runs of both levels
+called for no RTL change. A later RTL change needs a reason from a report, a
+review or a failing test.
+
+=============================  ==================  ==================
+Figure                         ``bf_partition``    ``malatyar_bf``
+=============================  ==================  ==================
+Cells at synthesis             28,096              25,139
+Memory area                    521,366 um2         in the partitions
+Standard-cell area, synthesis  550,662 um2         449,368 um2
+Standard-cell area, scan flops 655,704 um2         532,310 um2
+Utilization target             62%                 64%
+Area at the target             1,578,953 um2 core  831,734 um2 of logic
+Outline at the target          1,641 x 962 um      not a die on its own
+Outline built                  1,700 x 940 um      3,660 x 2,220 um
+=============================  ==================  ==================
+
+The partition's area at the target is the memories' area plus the standard
+cells with scan flops at 62%, at the aspect ratio of the first floorplan
+(1,500 : 880). The built outline is wider and lower, since the memory columns
+and their 30 um channels set its width, and it holds the logic at 62.0% of the
+core outside the macros. The top's logic needs 831,734 um2 at 64% outside the partitions,
+and the routing channels of the spine and stubs make the die larger, as the
+floorplan section says. The figures come from the synthesis and floorplan
+reports of ``make layout``.
 
 Power
 -----

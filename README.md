@@ -10,35 +10,45 @@ sends beamformed samples east as tagged 32-bit words. The top level
 delay engines, the line sequencer, the partial-sum adder, AXI4-Lite registers
 and memory BIST.
 
-![placed top level](runs/malatyar_bf_placed.png)
+![routed top level](runs/malatyar_bf_routed.png)
 
 ## Status
 
-Not signed off. The RTL, reference model, testbench and both levels through
-placement are done at full size and checked in CI; scan stitching, clock
-trees, routing, GDS and the whole sign-off runs are open. The placement
-figures come from commit `a4ec903`, and the mutant, equivalence and flat
-timing figures from commit `c905191`, each from the run named in the last
-column (records in `runs/`).
+Both levels have SIGNOFF PASS, and the RTL is frozen at commit `709141f`.
+Both levels reach GDS at full size from `make layout`, and CI runs through
+detailed routing. The whole
+`signoff run` of the routed layouts, in all three modes, ended in SIGNOFF PASS
+for `bf_partition` and then for `malatyar_bf` (`runs/signoff_1.rst`). The
+figures below come from the layouts of commit `c6113b2`, which later commits
+leave unchanged, each from the run named in the last column (records in
+`runs/`).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Lanes per partition | 2 to 4 | 3 | bench `workload` |
 | Focal points per lane and interval | at least 640 | 640 (1,920 per interval) | bench `workload` |
 | Workload cycles per 30,000-cycle interval | about 27,000 | 24,839 busy (model, worst partition) | `make model` |
-| Cells per partition / top (synthesized) | 50,000 / 40,000 planned | 28,096 / 25,130 | `runs/cell_counts.rst` |
-| Setup slack, slow corner, partition | 0 (-0.33 at placement) | +0.421 ns placed; routed open | `runs/place_1.rst` |
-| Setup slack, slow corner, top | 0 (-0.33 at placement) | +0.984 ns placed; routed open | `runs/place_1.rst` |
-| Hold, slow and fast, every mode | 0 | -0.452 ns flat at placement, before clock tree and hold repair | `runs/flat_timing.rst` |
-| West port to bank write / last sum to east port | 6 cycles each | 5 / 3 by design; not measured | `doc/plan.rst` |
-| Utilization, partition / top logic | 62% / 64% | 62.0% / 63.1% at synthesis | `make check-floorplan` |
-| Static IR per rail, partition / top | 0.6% / 1.0% | 0.36% / 0.94% early estimate, uniform activity | `runs/*_ir.rpt` |
-| Scan chains | 8 per partition, 4 in the top, within 10% | flops swapped; chains open | |
-| Hold buffers | under 2% of cell area | open | |
-| Memory BIST on the final netlist | all 28 macros pass | passes on RTL; netlist open | bench `bist` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), 90% (18 of 20) | `make function` |
-| Equivalence of the placed netlists with the RTL | proved | proved at both levels | `make equiv` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lock, design, bench, coverage pass; mutants open; the whole run not yet made | `signoff/pending` |
+| Cells per partition / top (synthesized) | 50,000 / 40,000 planned | 28,096 / 25,139 | `doc/plan.rst`, RTL freeze |
+| Setup slack, slow corner, partition / top | 0 | +0.150 / +0.373 ns routed, every mode | `signoff run` |
+| Hold slack, every corner and mode, partition / top | 0 | +0.086 / +0.100 ns routed | `signoff run` |
+| Flat timing, top with four partition netlists | 0 | setup +0.111 ns, hold +0.041 ns at worst, every mode and corner | `runs/flat_timing.rst` |
+| SRAM clock lead, partition | about 1.1 ns | 1.28 ns slow corner | `make layout` timing |
+| Utilization, partition / top logic | 62% / 64% | 62.0% / 38.7% (the top's routing channels, see plan) | floorplan reports |
+| Static IR per rail, partition / top, at the workload's power | 0.6% / 1.0% at 1.25 times that power | 0.55% / 0.36%, so 0.69% / 0.45% at 1.25 times: the partition is over its share, the sum within 2% | `signoff run` (ir) |
+| Static IR in shift mode | 2% | not analysed | open |
+| Scan chains | 8 per partition, 4 in the top, within 10% | 8 of 903 to 904, 4 of 1,425 to 1,426; 68,391 bits shifted | `make check-floorplan`, `make scan-shift` |
+| Hold buffers | under 2% of cell area | 0.91% partition, 1.70% top | route figures |
+| Memory BIST on the final netlist | all 28 macros pass | bench `bist` passes on the routed netlists | `signoff run` (gatesim) |
+| Line and branch coverage | 90% | 99.6% / 99.4% | `signoff run` (coverage) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `runs/mutants_2.rst` |
+| Equivalence of the routed netlists with the RTL | proved | proved at both levels | `make equiv` |
+| Router DRC, antennas, unrouted nets | 0 | 0 at both levels | `make check-layout` |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition PASS; top PASS | `signoff/pending` |
+
+Open: static IR in shift mode, which no run analyses, since sign-off's workload
+is a functional run; the partition's drop at 1.25 times the workload's power
+(0.69% against its 0.6% share, with the sum of both levels at 1.13% within
+the 2% limit). `signoff/pending` is empty.
 
 ## Use
 
@@ -47,6 +57,10 @@ column (records in `runs/`).
 | `make model` | reference model figures: cycles per interval, lane issue, lost grants |
 | `make function` | sign-off's lock, design, bench and mutant checks |
 | `make flow` | both levels from RTL through placement, with the partition's views |
+| `make layout` | both levels to GDS, with views, timing of every mode and corner, and pictures |
+| `make check-layout` | constraints, macros, supplies, wiring and slack of both routed levels |
+| `make scan-shift` | shifts a pattern through every chain of both final netlists |
+| `make signoff` | the whole sign-off of the partition, then of the top |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make equiv` | proves each level's last netlist equal to the RTL |
 | `make flat-timing` | times the top with the four partitions as netlists, every mode and corner |
@@ -62,7 +76,7 @@ link to a cache folder.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, design review, verification plan, model figures |
+| `doc/` | specification, interface, design review, verification plan, timing exceptions, model figures |
 | `rtl/` | SystemVerilog: `bf_pkg.sv`, `lib/` wrappers, `partition/`, `top/` |
 | `model/` | bit-exact reference model and cycle-accurate crossbar model |
 | `tb/` | self-checking top-level testbench |
