@@ -73,7 +73,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE flow layout check-floorplan pictures ir
+.PHONY: FORCE flow layout check-floorplan pictures ir ir-shift
 FORCE:
 
 # $(1) level
@@ -134,6 +134,20 @@ $$($(1)_DIR)/ir/ir.rpt: $$($(1)_DIR)/ir/inputs.sha256
 	$$(call place_and_route,flow/ir_drop.tcl,ir,$$($(1)_ENV) \
 	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$($(1)_DIR)/place/placed.odb) \
 	  FLOW_PARTITION_POWER=$$(abspath $(BUILD)/$(PARTITION)/ir/power.rpt))
+
+# static drop in shift mode on the routed level: the shift clocks at the tester's period, and every
+# net toggling on half the edges, as random scan data makes it
+.PHONY: ir-shift-$(1)
+ir-shift-$(1): runs/$(1)_ir_shift.rpt
+$$($(1)_DIR)/ir_shift/inputs.sha256: $$($(1)_DIR)/route/final.odb constraints/$(1).shift.sdc $(FLOW_SCRIPTS) flow/$(1).tcl \
+    flow/ir_drop.tcl $$($(1)_IR_SHIFT_INPUTS) FORCE
+	$$(call stamp,$$(TOOL_VERSIONS) $(SHIFT_ACTIVITY))
+$$($(1)_DIR)/ir_shift/ir.rpt: $$($(1)_DIR)/ir_shift/inputs.sha256
+	$$(call place_and_route,flow/ir_drop.tcl,ir,$$($(1)_ENV) FLOW_SDC=$$(abspath constraints/$(1).shift.sdc) \
+	  FLOW_IR_ACTIVITY=$(SHIFT_ACTIVITY) FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$($(1)_DIR)/route/final.odb) \
+	  FLOW_PARTITION_POWER=$$(abspath $(BUILD)/$(PARTITION)/ir_shift/power.rpt))
+runs/$(1)_ir_shift.rpt: $$($(1)_DIR)/ir_shift/ir.rpt
+	cp $$< $$@
 
 runs/$(1)_ir.rpt: $$($(1)_DIR)/ir/ir.rpt
 	cp $$< $$@
@@ -231,6 +245,8 @@ runs/$(1)_routed.png: $$($(1)_DIR)/route/final.def flow/picture_routed.tcl flow/
 endef
 
 malatyar_bf_IR_INPUTS := $(BUILD)/$(PARTITION)/ir/ir.rpt
+malatyar_bf_IR_SHIFT_INPUTS := $(BUILD)/$(PARTITION)/ir_shift/ir.rpt
+SHIFT_ACTIVITY := 0.5
 
 $(eval $(call level,$(PARTITION)))
 $(eval $(call level,$(TOP)))
@@ -242,6 +258,8 @@ layout: gds-$(PARTITION) views-$(PARTITION) gds-$(TOP) views-$(TOP) timing-$(PAR
   runs/$(PARTITION)_routed.png runs/$(TOP)_routed.png
 
 ir: ir-$(PARTITION) ir-$(TOP)
+
+ir-shift: ir-shift-$(PARTITION) ir-shift-$(TOP)
 
 pictures: picture-$(PARTITION) picture-$(TOP)
 

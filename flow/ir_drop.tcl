@@ -5,6 +5,10 @@ read_stage typ
 read_sdc $::env(FLOW_SDC)
 set_kit_wire_rc
 estimate_parasitics -placement
+# shift mode: scan data toggles each flop at random on every edge of its phase clock
+if {[info exists ::env(FLOW_IR_ACTIVITY)]} {
+  set ir_activity $::env(FLOW_IR_ACTIVITY)
+}
 set_power_activity -global -activity $ir_activity
 set_power_activity -input -activity $ir_activity
 

@@ -35,7 +35,7 @@ leave unchanged, each from the run named in the last column (records in
 | SRAM clock lead, partition | about 1.1 ns | 1.28 ns slow corner | `make layout` timing |
 | Utilization, partition / top logic | 62% / 64% | 62.0% / 38.7% (the top's routing channels, see plan) | floorplan reports |
 | Static IR per rail, partition / top, at the workload's power | 0.6% / 1.0% at 1.25 times that power | 0.55% / 0.36%, so 0.69% / 0.45% at 1.25 times: the partition is over its share, the sum within 2% | `signoff run` (ir) |
-| Static IR in shift mode | 2% | not analysed | open |
+| Static IR in shift mode, partition / top | 0.6% / 1.0% at 1.25 times the power | 0.12% / 0.50%, so 0.15% / 0.63% at 1.25 times (the flow's own analysis: every net toggling on half the edges of its shift clock) | `make ir-shift`, `runs/*_ir_shift.rpt` |
 | Scan chains | 8 per partition, 4 in the top, within 10% | 8 of 903 to 904, 4 of 1,425 to 1,426; 68,391 bits shifted | `make check-floorplan`, `make scan-shift` |
 | Hold buffers | under 2% of cell area | 0.91% partition, 1.70% top | route figures |
 | Memory BIST on the final netlist | all 28 macros pass | bench `bist` passes on the routed netlists | `signoff run` (gatesim) |
@@ -45,10 +45,12 @@ leave unchanged, each from the run named in the last column (records in
 | Router DRC, antennas, unrouted nets | 0 | 0 at both levels | `make check-layout` |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition PASS; top PASS | `signoff/pending` |
 
-Open: static IR in shift mode, which no run analyses, since sign-off's workload
-is a functional run; the partition's drop at 1.25 times the workload's power
-(0.69% against its 0.6% share, with the sum of both levels at 1.13% within
-the 2% limit). `signoff/pending` is empty.
+Open: the partition's drop at 1.25 times the workload's power (0.69% against
+its 0.6% share, with the sum of both levels at 1.13% within the 2% limit).
+Sign-off judges static IR in the functional mode only, since its workload is a
+bench run with scan held off; the shift-mode figures come from the flow's own
+drop analysis of the routed levels at a uniform activity. `signoff/pending` is
+empty.
 
 ## Use
 
@@ -60,6 +62,7 @@ the 2% limit). `signoff/pending` is empty.
 | `make layout` | both levels to GDS, with views, timing of every mode and corner, and pictures |
 | `make check-layout` | constraints, macros, supplies, wiring and slack of both routed levels |
 | `make scan-shift` | shifts a pattern through every chain of both final netlists |
+| `make ir-shift` | static drop of both routed levels in shift mode |
 | `make signoff` | the whole sign-off of the partition, then of the top |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make equiv` | proves each level's last netlist equal to the RTL |
