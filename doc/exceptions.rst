@@ -28,8 +28,9 @@ Multicycle paths
      - The chain ends are read only in test mode, and the port budget of 8 ns
        is longer than the period.
      - The top ANDs every partition chain output with ``test_mode``. The
-       bench checks in every run that ``scan_out`` and ``test_phase`` stay 0
-       while ``test_mode`` is low.
+       bench checks at every ``clk`` cycle of every run, from the first core
+       reset on and while ``rst_n`` is high, that ``scan_out`` and
+       ``test_phase`` stay 0 while ``test_mode`` is low.
 
 Asynchronous inputs
 -------------------

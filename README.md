@@ -32,7 +32,7 @@ leave unchanged, each from the run named in the last column (records in
 | Setup slack, slow corner, partition / top | 0 | +0.150 / +0.373 ns routed, every mode | `signoff run` |
 | Hold slack, every corner and mode, partition / top | 0 | +0.086 / +0.100 ns routed | `signoff run` |
 | Flat timing, top with four partition netlists | 0 | setup +0.111 ns, hold +0.041 ns at worst, every mode and corner | `runs/flat_timing.rst` |
-| SRAM clock lead, partition | about 1.1 ns | 1.28 ns slow corner | `make layout` timing |
+| SRAM clock lead, partition | about 1.1 ns | 1.28 ns slow, 0.50 ns fast corner | `make layout` timing |
 | Utilization, partition / top logic | 62% / 64% | 62.0% / 38.7% (the top's routing channels, see plan) | floorplan reports |
 | Static IR per rail, partition / top, at the workload's power | 0.6% / 1.0% at 1.25 times that power | 0.55% / 0.36%, so 0.69% / 0.45% at 1.25 times: the partition is over its share, the sum within 2% | `signoff run` (ir) |
 | Static IR in shift mode, partition / top | 0.6% / 1.0% at 1.25 times the power | 0.12% / 0.50%, so 0.15% / 0.63% at 1.25 times (the flow's own analysis: every net toggling on half the edges of its shift clock) | `make ir-shift`, `runs/*_ir_shift.rpt` |
