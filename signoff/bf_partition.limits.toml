@@ -27,3 +27,9 @@ period_ns = 20.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at RTL freeze: 521,366 um2 of memories and 655,704 um2 of cells with scan flops at
+# 62% give a core of 1,578,953 um2, with the core margin of the built outline.
+[[goal]]
+figure = "die_area_um2"
+max = 1600000

@@ -75,3 +75,16 @@ max = 4
 figure = "focal_points_per_lane"
 value = "bench_focal_points_per_interval / bench_lanes"
 min = 640
+
+# Outline at RTL freeze. Four partitions as built at 62% (1,700 x 940 um each), the top's
+# 831,734 um2 of logic at 64% (532,310 um2 of cells with scan flops), and plain channels of
+# 30 um on the four die edges and between the two south partitions: 3,490 x 2,178 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7610000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
