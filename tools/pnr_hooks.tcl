@@ -9,3 +9,8 @@ proc cut_rows_extra {min_height} {
 proc repair_design_extra {} {
   list -case_ports
 }
+
+# bound the skew that the tree builder may spend on data paths
+proc clock_tree_extra {max_skew} {
+  list -max_skew $max_skew
+}
