@@ -251,7 +251,10 @@ Memory BIST
 BIST runs March C- over every word of all 28 macros at once, with solid
 backgrounds 0 and 1. It starts on a rising edge of ``bist_start`` or on a
 write of 1 to ``CTRL.BIST_START``, while the block is idle (``CTRL.ENABLE`` = 0
-and ``STATUS.BUSY`` = 0; a start at any other time is ignored). A run takes 5,144 ``clk`` cycles: ``bist_done`` rises on the
+and ``STATUS.BUSY`` = 0; a start at any other time is ignored). The start
+synchronizer is set high by the core reset, so a ``bist_start`` held high
+through a core reset starts nothing: a run needs the pin sampled low after the
+release and then high. A run takes 5,144 ``clk`` cycles: ``bist_done`` rises on the
 5,144th rising edge of ``clk`` after ``bist_start`` rises, counting the first
 edge that samples it high as the first, and on the 5,143rd rising edge of
 ``clk`` after the ``axi_aclk`` edge that takes the write of
@@ -268,7 +271,10 @@ Every data port of ``bf_partition`` is registered inside the partition next to
 its pin; ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
 ``scan_out`` are not registered. The top registers each data port at its own
 side, so every partition port path is register to register through the two
-levels' port registers.
+levels' port registers. The command, configuration and BIST inputs of the four
+partitions come from one register set each at the top, which drives all four
+instances; only ``cfg_valid`` and ``stat_clear`` are separate for each
+partition.
 
 =======================  =====  ==============================================================
 Port                     Dir    Function
@@ -335,7 +341,9 @@ Partial sums
 After reset each partition holds 8 credits. It sends one sum per credit, one
 per cycle at most, in the order of the east port, and each ``psum_credit``
 pulse returns one. The top's partial-sum adder keeps an 8-word FIFO for each
-partition and returns a credit when it pops a word. A partition that runs ahead
+partition. Each time it adds the four sums of one tag it returns one credit to
+every partition, whether a partition's word came from its FIFO or straight from
+its input register in that cycle. A partition that runs ahead
 of the others stops when its credits are used up; its second accumulator set
 then holds its next group, and its engines stop when both sets are full, so no
 sum is lost however far the partitions drift apart.

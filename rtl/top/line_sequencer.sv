@@ -25,16 +25,16 @@ module line_sequencer
   input  logic [1:0][1:0]                       point_focal,
   input  logic [1:0][DIST_BITS-1:0]             point_distance,
   input  logic [1:0]                            group_done,
-  output logic [PARTITIONS-1:0]                 cmd_valid,
-  output logic [PARTITIONS-1:0][2:0]            cmd_line,
-  output logic [PARTITIONS-1:0]                 cmd_first,
-  output logic [PARTITIONS-1:0][6:0]            cmd_group,
-  output logic [PARTITIONS-1:0][7:0]            cmd_base,
-  output logic [PARTITIONS-1:0][13:0]           cmd_depth,
-  output logic [PARTITIONS-1:0][3:0]            cmd_step,
-  output logic [PARTITIONS-1:0][11:0]           cmd_dir_x,
-  output logic [PARTITIONS-1:0][11:0]           cmd_dir_y,
-  output logic [PARTITIONS-1:0][4*DIST_BITS-1:0] cmd_tx,
+  output logic                                  cmd_valid,
+  output logic [2:0]                            cmd_line,
+  output logic                                  cmd_first,
+  output logic [6:0]                            cmd_group,
+  output logic [7:0]                            cmd_base,
+  output logic [13:0]                           cmd_depth,
+  output logic [3:0]                            cmd_step,
+  output logic [11:0]                           cmd_dir_x,
+  output logic [11:0]                           cmd_dir_y,
+  output logic [4*DIST_BITS-1:0]                cmd_tx,
   input  logic [PARTITIONS-1:0]                 cmd_free,
   output logic                                  busy,
   output logic                                  seq_overrun,
@@ -521,12 +521,13 @@ module line_sequencer
     end
   end
 
-  // command port registers, one set per partition
+  // Command port registers, one set for all partitions. A group is released only when every
+  // partition has a credit, so all four take each beat in the same cycle from one bus.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cmd_valid <= '0;
+      cmd_valid <= 1'b0;
       cmd_line  <= '0;
-      cmd_first <= '0;
+      cmd_first <= 1'b0;
       cmd_group <= '0;
       cmd_base  <= '0;
       cmd_depth <= '0;
@@ -535,19 +536,17 @@ module line_sequencer
       cmd_dir_y <= '0;
       cmd_tx    <= '0;
     end else begin
-      for (int p = 0; p < PARTITIONS; p++) begin
-        cmd_valid[p] <= sending;
-        if (sending) begin
-          cmd_line[p]  <= beat_line;
-          cmd_first[p] <= send_first;
-          cmd_group[p] <= send_group;
-          cmd_base[p]  <= send_base;
-          cmd_depth[p] <= send_depth;
-          cmd_step[p]  <= send_step;
-          cmd_dir_x[p] <= send_dir_x[beat_line];
-          cmd_dir_y[p] <= send_dir_y[beat_line];
-          cmd_tx[p]    <= distance[beat_line];
-        end
+      cmd_valid <= sending;
+      if (sending) begin
+        cmd_line  <= beat_line;
+        cmd_first <= send_first;
+        cmd_group <= send_group;
+        cmd_base  <= send_base;
+        cmd_depth <= send_depth;
+        cmd_step  <= send_step;
+        cmd_dir_x <= send_dir_x[beat_line];
+        cmd_dir_y <= send_dir_y[beat_line];
+        cmd_tx    <= distance[beat_line];
       end
     end
   end

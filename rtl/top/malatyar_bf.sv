@@ -63,16 +63,16 @@ module malatyar_bf
   logic                        beat_strobe;
 
   // commands
-  logic [PARTITIONS-1:0]        cmd_valid;
-  logic [PARTITIONS-1:0][2:0]   cmd_line;
-  logic [PARTITIONS-1:0]        cmd_first;
-  logic [PARTITIONS-1:0][6:0]   cmd_group;
-  logic [PARTITIONS-1:0][7:0]   cmd_base;
-  logic [PARTITIONS-1:0][13:0]  cmd_depth;
-  logic [PARTITIONS-1:0][3:0]   cmd_step;
-  logic [PARTITIONS-1:0][11:0]  cmd_dir_x;
-  logic [PARTITIONS-1:0][11:0]  cmd_dir_y;
-  logic [PARTITIONS-1:0][55:0]  cmd_tx;
+  logic                         cmd_valid;
+  logic [2:0]                   cmd_line;
+  logic                         cmd_first;
+  logic [6:0]                   cmd_group;
+  logic [7:0]                   cmd_base;
+  logic [13:0]                  cmd_depth;
+  logic [3:0]                   cmd_step;
+  logic [11:0]                  cmd_dir_x;
+  logic [11:0]                  cmd_dir_y;
+  logic [55:0]                  cmd_tx;
   logic [PARTITIONS-1:0]        cmd_free;
 
   // transmit engines
@@ -114,8 +114,8 @@ module malatyar_bf
   logic [LINES-1:0][11:0]      dir_y;
   logic [LINES-1:0][15:0]      dir_z;
   logic [PARTITIONS-1:0]       cfg_valid;
-  logic [PARTITIONS-1:0][4:0]  cfg_element;
-  logic [PARTITIONS-1:0][27:0] cfg_data;
+  logic [4:0]                  cfg_element;
+  logic [27:0]                 cfg_data;
   logic [PARTITIONS-1:0]       stat_overrun;
   logic [PARTITIONS-1:0]       stat_busy;
   logic [PARTITIONS-1:0]       stat_clear;
@@ -128,14 +128,14 @@ module malatyar_bf
   logic                        register_bist_start;
 
   // memory test
-  logic [PARTITIONS-1:0]       bist_en;
-  logic [PARTITIONS-1:0]       bist_men;
-  logic [PARTITIONS-1:0]       bist_wen;
-  logic [PARTITIONS-1:0]       bist_ren;
-  logic [PARTITIONS-1:0][7:0]  bist_addr;
-  logic [PARTITIONS-1:0]       bist_bg;
-  logic [PARTITIONS-1:0]       bist_cmp;
-  logic [PARTITIONS-1:0]       bist_clear;
+  logic                        bist_en;
+  logic                        bist_men;
+  logic                        bist_wen;
+  logic                        bist_ren;
+  logic [7:0]                  bist_addr;
+  logic                        bist_bg;
+  logic                        bist_cmp;
+  logic                        bist_clear;
   logic [PARTITIONS-1:0][6:0]  stat_bist_fail;
   logic [27:0]                 bist_result;
 
@@ -357,16 +357,16 @@ module malatyar_bf
     .smp_valid      (smp_valid[0]),
     .smp_strobe     (smp_strobe[0]),
     .smp_data       (smp_data[0]),
-    .cmd_valid      (cmd_valid[0]),
-    .cmd_line       (cmd_line[0]),
-    .cmd_first      (cmd_first[0]),
-    .cmd_group      (cmd_group[0]),
-    .cmd_base       (cmd_base[0]),
-    .cmd_depth      (cmd_depth[0]),
-    .cmd_step       (cmd_step[0]),
-    .cmd_dir_x      (cmd_dir_x[0]),
-    .cmd_dir_y      (cmd_dir_y[0]),
-    .cmd_tx         (cmd_tx[0]),
+    .cmd_valid      (cmd_valid),
+    .cmd_line       (cmd_line),
+    .cmd_first      (cmd_first),
+    .cmd_group      (cmd_group),
+    .cmd_base       (cmd_base),
+    .cmd_depth      (cmd_depth),
+    .cmd_step       (cmd_step),
+    .cmd_dir_x      (cmd_dir_x),
+    .cmd_dir_y      (cmd_dir_y),
+    .cmd_tx         (cmd_tx),
     .cmd_free       (cmd_free[0]),
     .psum_valid     (psum_valid[0]),
     .psum_line      (psum_line[0]),
@@ -374,16 +374,16 @@ module malatyar_bf
     .psum_data      (psum_data[0]),
     .psum_credit    (psum_credit[0]),
     .cfg_valid      (cfg_valid[0]),
-    .cfg_element    (cfg_element[0]),
-    .cfg_data       (cfg_data[0]),
-    .bist_en        (bist_en[0]),
-    .bist_men       (bist_men[0]),
-    .bist_wen       (bist_wen[0]),
-    .bist_ren       (bist_ren[0]),
-    .bist_addr      (bist_addr[0]),
-    .bist_bg        (bist_bg[0]),
-    .bist_cmp       (bist_cmp[0]),
-    .bist_clear     (bist_clear[0]),
+    .cfg_element    (cfg_element),
+    .cfg_data       (cfg_data),
+    .bist_en        (bist_en),
+    .bist_men       (bist_men),
+    .bist_wen       (bist_wen),
+    .bist_ren       (bist_ren),
+    .bist_addr      (bist_addr),
+    .bist_bg        (bist_bg),
+    .bist_cmp       (bist_cmp),
+    .bist_clear     (bist_clear),
     .stat_overrun   (stat_overrun[0]),
     .stat_clear     (stat_clear[0]),
     .stat_busy      (stat_busy[0]),
@@ -400,16 +400,16 @@ module malatyar_bf
     .smp_valid      (smp_valid[1]),
     .smp_strobe     (smp_strobe[1]),
     .smp_data       (smp_data[1]),
-    .cmd_valid      (cmd_valid[1]),
-    .cmd_line       (cmd_line[1]),
-    .cmd_first      (cmd_first[1]),
-    .cmd_group      (cmd_group[1]),
-    .cmd_base       (cmd_base[1]),
-    .cmd_depth      (cmd_depth[1]),
-    .cmd_step       (cmd_step[1]),
-    .cmd_dir_x      (cmd_dir_x[1]),
-    .cmd_dir_y      (cmd_dir_y[1]),
-    .cmd_tx         (cmd_tx[1]),
+    .cmd_valid      (cmd_valid),
+    .cmd_line       (cmd_line),
+    .cmd_first      (cmd_first),
+    .cmd_group      (cmd_group),
+    .cmd_base       (cmd_base),
+    .cmd_depth      (cmd_depth),
+    .cmd_step       (cmd_step),
+    .cmd_dir_x      (cmd_dir_x),
+    .cmd_dir_y      (cmd_dir_y),
+    .cmd_tx         (cmd_tx),
     .cmd_free       (cmd_free[1]),
     .psum_valid     (psum_valid[1]),
     .psum_line      (psum_line[1]),
@@ -417,16 +417,16 @@ module malatyar_bf
     .psum_data      (psum_data[1]),
     .psum_credit    (psum_credit[1]),
     .cfg_valid      (cfg_valid[1]),
-    .cfg_element    (cfg_element[1]),
-    .cfg_data       (cfg_data[1]),
-    .bist_en        (bist_en[1]),
-    .bist_men       (bist_men[1]),
-    .bist_wen       (bist_wen[1]),
-    .bist_ren       (bist_ren[1]),
-    .bist_addr      (bist_addr[1]),
-    .bist_bg        (bist_bg[1]),
-    .bist_cmp       (bist_cmp[1]),
-    .bist_clear     (bist_clear[1]),
+    .cfg_element    (cfg_element),
+    .cfg_data       (cfg_data),
+    .bist_en        (bist_en),
+    .bist_men       (bist_men),
+    .bist_wen       (bist_wen),
+    .bist_ren       (bist_ren),
+    .bist_addr      (bist_addr),
+    .bist_bg        (bist_bg),
+    .bist_cmp       (bist_cmp),
+    .bist_clear     (bist_clear),
     .stat_overrun   (stat_overrun[1]),
     .stat_clear     (stat_clear[1]),
     .stat_busy      (stat_busy[1]),
@@ -443,16 +443,16 @@ module malatyar_bf
     .smp_valid      (smp_valid[2]),
     .smp_strobe     (smp_strobe[2]),
     .smp_data       (smp_data[2]),
-    .cmd_valid      (cmd_valid[2]),
-    .cmd_line       (cmd_line[2]),
-    .cmd_first      (cmd_first[2]),
-    .cmd_group      (cmd_group[2]),
-    .cmd_base       (cmd_base[2]),
-    .cmd_depth      (cmd_depth[2]),
-    .cmd_step       (cmd_step[2]),
-    .cmd_dir_x      (cmd_dir_x[2]),
-    .cmd_dir_y      (cmd_dir_y[2]),
-    .cmd_tx         (cmd_tx[2]),
+    .cmd_valid      (cmd_valid),
+    .cmd_line       (cmd_line),
+    .cmd_first      (cmd_first),
+    .cmd_group      (cmd_group),
+    .cmd_base       (cmd_base),
+    .cmd_depth      (cmd_depth),
+    .cmd_step       (cmd_step),
+    .cmd_dir_x      (cmd_dir_x),
+    .cmd_dir_y      (cmd_dir_y),
+    .cmd_tx         (cmd_tx),
     .cmd_free       (cmd_free[2]),
     .psum_valid     (psum_valid[2]),
     .psum_line      (psum_line[2]),
@@ -460,16 +460,16 @@ module malatyar_bf
     .psum_data      (psum_data[2]),
     .psum_credit    (psum_credit[2]),
     .cfg_valid      (cfg_valid[2]),
-    .cfg_element    (cfg_element[2]),
-    .cfg_data       (cfg_data[2]),
-    .bist_en        (bist_en[2]),
-    .bist_men       (bist_men[2]),
-    .bist_wen       (bist_wen[2]),
-    .bist_ren       (bist_ren[2]),
-    .bist_addr      (bist_addr[2]),
-    .bist_bg        (bist_bg[2]),
-    .bist_cmp       (bist_cmp[2]),
-    .bist_clear     (bist_clear[2]),
+    .cfg_element    (cfg_element),
+    .cfg_data       (cfg_data),
+    .bist_en        (bist_en),
+    .bist_men       (bist_men),
+    .bist_wen       (bist_wen),
+    .bist_ren       (bist_ren),
+    .bist_addr      (bist_addr),
+    .bist_bg        (bist_bg),
+    .bist_cmp       (bist_cmp),
+    .bist_clear     (bist_clear),
     .stat_overrun   (stat_overrun[2]),
     .stat_clear     (stat_clear[2]),
     .stat_busy      (stat_busy[2]),
@@ -486,16 +486,16 @@ module malatyar_bf
     .smp_valid      (smp_valid[3]),
     .smp_strobe     (smp_strobe[3]),
     .smp_data       (smp_data[3]),
-    .cmd_valid      (cmd_valid[3]),
-    .cmd_line       (cmd_line[3]),
-    .cmd_first      (cmd_first[3]),
-    .cmd_group      (cmd_group[3]),
-    .cmd_base       (cmd_base[3]),
-    .cmd_depth      (cmd_depth[3]),
-    .cmd_step       (cmd_step[3]),
-    .cmd_dir_x      (cmd_dir_x[3]),
-    .cmd_dir_y      (cmd_dir_y[3]),
-    .cmd_tx         (cmd_tx[3]),
+    .cmd_valid      (cmd_valid),
+    .cmd_line       (cmd_line),
+    .cmd_first      (cmd_first),
+    .cmd_group      (cmd_group),
+    .cmd_base       (cmd_base),
+    .cmd_depth      (cmd_depth),
+    .cmd_step       (cmd_step),
+    .cmd_dir_x      (cmd_dir_x),
+    .cmd_dir_y      (cmd_dir_y),
+    .cmd_tx         (cmd_tx),
     .cmd_free       (cmd_free[3]),
     .psum_valid     (psum_valid[3]),
     .psum_line      (psum_line[3]),
@@ -503,16 +503,16 @@ module malatyar_bf
     .psum_data      (psum_data[3]),
     .psum_credit    (psum_credit[3]),
     .cfg_valid      (cfg_valid[3]),
-    .cfg_element    (cfg_element[3]),
-    .cfg_data       (cfg_data[3]),
-    .bist_en        (bist_en[3]),
-    .bist_men       (bist_men[3]),
-    .bist_wen       (bist_wen[3]),
-    .bist_ren       (bist_ren[3]),
-    .bist_addr      (bist_addr[3]),
-    .bist_bg        (bist_bg[3]),
-    .bist_cmp       (bist_cmp[3]),
-    .bist_clear     (bist_clear[3]),
+    .cfg_element    (cfg_element),
+    .cfg_data       (cfg_data),
+    .bist_en        (bist_en),
+    .bist_men       (bist_men),
+    .bist_wen       (bist_wen),
+    .bist_ren       (bist_ren),
+    .bist_addr      (bist_addr),
+    .bist_bg        (bist_bg),
+    .bist_cmp       (bist_cmp),
+    .bist_clear     (bist_clear),
     .stat_overrun   (stat_overrun[3]),
     .stat_clear     (stat_clear[3]),
     .stat_busy      (stat_busy[3]),

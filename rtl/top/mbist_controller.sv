@@ -6,14 +6,14 @@ module mbist_controller
   input  logic                       bist_start_pin,
   input  logic                       start_request,
   input  logic                       idle,
-  output logic [PARTITIONS-1:0]      bist_en,
-  output logic [PARTITIONS-1:0]      bist_men,
-  output logic [PARTITIONS-1:0]      bist_wen,
-  output logic [PARTITIONS-1:0]      bist_ren,
-  output logic [PARTITIONS-1:0][7:0] bist_addr,
-  output logic [PARTITIONS-1:0]      bist_bg,
-  output logic [PARTITIONS-1:0]      bist_cmp,
-  output logic [PARTITIONS-1:0]      bist_clear,
+  output logic                       bist_en,
+  output logic                       bist_men,
+  output logic                       bist_wen,
+  output logic                       bist_ren,
+  output logic [7:0]                 bist_addr,
+  output logic                       bist_bg,
+  output logic                       bist_cmp,
+  output logic                       bist_clear,
   input  logic [PARTITIONS-1:0][6:0] stat_bist_fail,
   output logic                       done,
   output logic                       fail,
@@ -225,30 +225,28 @@ module mbist_controller
     end
   end
 
-  // port registers, one set per partition
+  // port registers, one set that all partitions share
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_en    <= '0;
-      bist_men   <= '0;
-      bist_wen   <= '0;
-      bist_ren   <= '0;
+      bist_en    <= 1'b0;
+      bist_men   <= 1'b0;
+      bist_wen   <= 1'b0;
+      bist_ren   <= 1'b0;
       bist_addr  <= '0;
-      bist_bg    <= '0;
-      bist_cmp   <= '0;
-      bist_clear <= '0;
+      bist_bg    <= 1'b0;
+      bist_cmp   <= 1'b0;
+      bist_clear <= 1'b0;
       fail_bits  <= '0;
     end else begin
-      for (int p = 0; p < PARTITIONS; p++) begin
-        bist_en[p]    <= (state != IDLE);
-        bist_men[p]   <= issue;
-        bist_wen[p]   <= issue_write;
-        bist_ren[p]   <= issue && !operation_write;
-        bist_addr[p]  <= address;
-        bist_bg[p]    <= issue_write ? issue_background : expected_pipe[1];
-        bist_cmp[p]   <= compare_pipe[1];
-        bist_clear[p] <= (state == CLEAR);
-      end
-      fail_bits <= stat_bist_fail;
+      bist_en    <= (state != IDLE);
+      bist_men   <= issue;
+      bist_wen   <= issue_write;
+      bist_ren   <= issue && !operation_write;
+      bist_addr  <= address;
+      bist_bg    <= issue_write ? issue_background : expected_pipe[1];
+      bist_cmp   <= compare_pipe[1];
+      bist_clear <= (state == CLEAR);
+      fail_bits  <= stat_bist_fail;
     end
   end
 

@@ -22,8 +22,8 @@ module register_file
   output logic [LINES-1:0][11:0]            dir_y,
   output logic [LINES-1:0][15:0]            dir_z,
   output logic [PARTITIONS-1:0]             cfg_valid,
-  output logic [PARTITIONS-1:0][4:0]        cfg_element,
-  output logic [PARTITIONS-1:0][27:0]       cfg_data,
+  output logic [4:0]                        cfg_element,
+  output logic [27:0]                       cfg_data,
   input  logic [PARTITIONS-1:0]             stat_overrun,
   input  logic [PARTITIONS-1:0]             stat_busy,
   output logic [PARTITIONS-1:0]             stat_clear,
@@ -212,7 +212,7 @@ module register_file
     end
   end
 
-  // element table writes, forwarded to the owning partition
+  // element table writes, on one bus with a valid for the owning partition
   always_ff @(posedge clk) begin
     if (!register_rst_n) begin
       cfg_valid   <= '0;
@@ -221,10 +221,10 @@ module register_file
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
         cfg_valid[p] <= act && request_write && element_write && (element_partition == 2'(p));
-        if (act && request_write && element_write && (element_partition == 2'(p))) begin
-          cfg_element[p] <= request_address[4:0];
-          cfg_data[p]    <= request_data[27:0];
-        end
+      end
+      if (act && request_write && element_write) begin
+        cfg_element <= request_address[4:0];
+        cfg_data    <= request_data[27:0];
       end
     end
   end
