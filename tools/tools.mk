@@ -9,6 +9,9 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 # the scan shift bench, compiled and run from the file list that scripts/scan_shift.py writes
 SIM_TOOL := poppy
 SCAN_SIMULATOR := $(SIM_TOOL) sim --top scan_shift_tb
+# the netlist checks' benches, each with its own top: $(call NETLIST_SIMULATOR,TOP)
+NETLIST_SIM_THREADS ?= 3
+NETLIST_SIMULATOR = $(SIM_TOOL) sim --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) --top $(1)
 SDC_HELPER_DIR ?= /opt/signoff
 
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1) $(shell $(PNR_TOOL) -version 2>/dev/null | head -1)
