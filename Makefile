@@ -31,6 +31,9 @@ help:
 	@echo "make scan-shift-broken  the same on a partition with a broken chain, which must fail"
 	@echo "make latency          west port to bank write and last partial sum to east port, in cycles"
 	@echo "make latency-broken   the same with an extra register stage and with a short limit, which must fail"
+	@echo "make reset-x          four-state reset of both final netlists from an unknown state"
+	@echo "make reset-x-bf_partition, make reset-x-malatyar_bf  the same for one level"
+	@echo "make reset-x-broken   the same on a partition with a register left without reset, which must fail"
 	@echo "make ci               everything that CI runs"
 	@echo "make signoff          the whole sign-off of the partition, then of the top"
 

@@ -38,6 +38,8 @@ step scan-shift make scan-shift
 step scan-shift-broken make scan-shift-broken
 step latency make latency
 step latency-broken make latency-broken
+step reset-x-bf_partition make reset-x-bf_partition
+step reset-x-broken make reset-x-broken
 
 wait "$function_pid"
 cat build/ci/function.result

@@ -4,13 +4,16 @@ NETLIST_CHECKS_DIR := $(BUILD)/netlist_checks
 PARTITION_NETLIST := $(EQFLAT)/$(PARTITION)/netlist/netlist.v
 TOP_NETLIST := $(EQFLAT)/$(TOP)/netlist/netlist.v
 
-# the specification's latencies (plan, Latencies)
+# the specification's latencies (plan, Latencies) and minimum reset lengths (interface, Resets)
 WEST_EDGES := 4
 WEST_WAIT := 1
 EAST_EDGES := 4
 LATENCY_LIMIT := 6
+CORE_RESET_CYCLES := 16
+AXI_RESET_CYCLES := 8
+AXI_CLOCK_EDGE := 4
 
-.PHONY: latency latency-broken
+.PHONY: latency latency-broken reset-x reset-x-$(PARTITION) reset-x-$(TOP) reset-x-broken
 
 # sample from the west port to its bank write, and last partial sum to the east port, for every partition
 LATENCY = scripts/netlist_latency.py --top $(TOP) --partition $(PARTITION) \
@@ -42,4 +45,34 @@ latency-broken: $(PARTITION_NETLIST) $(TOP_NETLIST)
 	  || { echo "the limit of 4 cycles failed for another reason"; exit 1; }
 	@echo "extra stages and a short limit caught, as they should be"
 
-# From an unknown state, bo
+# From an unknown state, both resets at their minimum lengths, in the functional and the test mode. The
+# partition runs alone, the top with its four partitions.
+RESET_X = scripts/netlist_reset.py --core-reset-cycles $(CORE_RESET_CYCLES) --axi-reset-cycles $(AXI_RESET_CYCLES) \
+  --axi-clock-edge $(AXI_CLOCK_EDGE) --simulator '$(call NETLIST_SIMULATOR,reset_tb)'
+
+reset-x: reset-x-$(PARTITION) reset-x-$(TOP)
+
+reset-x-$(PARTITION): $(PARTITION_NETLIST)
+	@status=0; for mode in func test; do \
+	  $(RESET_X) --top $(PARTITION) --netlist $(PARTITION_NETLIST) --mode $$mode \
+	    --out $(NETLIST_CHECKS_DIR)/reset_x/$(PARTITION)_$$mode || status=1; \
+	done; exit $$status
+
+reset-x-$(TOP): $(PARTITION_NETLIST) $(TOP_NETLIST)
+	@status=0; for mode in func test; do \
+	  $(RESET_X) --top $(TOP) --netlist $(TOP_NETLIST) --partition $(PARTITION) \
+	    --partition-netlist $(PARTITION_NETLIST) --mode $$mode --out $(NETLIST_CHECKS_DIR)/reset_x/$(TOP)_$$mode \
+	    || status=1; \
+	done; exit $$status
+
+# the same on a partition whose sticky overrun flag keeps its state through reset, which has to fail
+RESET_X_BROKEN := $(NETLIST_CHECKS_DIR)/reset_x_broken
+reset-x-broken: $(PARTITION_NETLIST)
+	@mkdir -p $(RESET_X_BROKEN)
+	scripts/netlist_copy.py --netlist $(PARTITION_NETLIST) --module $(PARTITION) \
+	  --output $(RESET_X_BROKEN)/$(PARTITION).v unreset --port stat_overrun
+	@if $(RESET_X) --top $(PARTITION) --netlist $(RESET_X_BROKEN)/$(PARTITION).v --mode func --out $(RESET_X_BROKEN); \
+	  then echo "the register without reset passed"; exit 1; fi
+	@grep -q 'unknown .*: stat_overrun = ' $(RESET_X_BROKEN)/results.txt \
+	  || { echo "stat_overrun was not the unknown output"; exit 1; }
+	@echo "register without reset caught, as it should be"

@@ -52,6 +52,31 @@ def add_stage(module, text, args):
     return text, edits, f"{len(stages)} registers added behind or before {' '.join(args.ports)}"
 
 
+def remove_reset(module, text, args):
+    outputs = netlist_sim.model_outputs()
+    net = netlist_sim.split_bits(args.port, module.widths)[0]
+    register = None
+    for _ in range(32):
+        driver = module.find_driver(net, outputs)
+        if driver is None:
+            raise SystemExit(f"no driver of {net}")
+        instance, pin = driver
+        if instance is None:
+            net = pin
+        elif "RESET_B" in instance.pins:
+            register = instance
+            break
+        elif set(instance.pins) - {pin} == {"A"}:
+            net = instance.pins["A"][0]
+        else:
+            raise SystemExit(f"{args.port} is driven through {instance.master} {instance.name}, not a buffer")
+    if register is None:
+        raise SystemExit(f"no register found behind {args.port}")
+    text, edits = edit_pins(text, [register],
+                            lambda instance, pins: re.subn(r"\.RESET_B\s*\([^()]*\)", ".RESET_B(1'b1)", pins))
+    return text, edits, f"reset of {register.name} behind {args.port} tied inactive"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -62,10 +87,12 @@ def main():
     stage.add_argument("--ports", nargs="+", required=True)
     stage.add_argument("--clock", required=True, help="clock port of the new registers")
     stage.add_argument("--reset", required=True, help="active-low reset port of the new registers")
+    unreset = faults.add_parser("unreset", help="the register that drives a port keeps its state through reset")
+    unreset.add_argument("--port", required=True)
     args = parser.parse_args()
 
     module, text = netlist_sim.read_module(args.netlist, args.module)
-    change = {"stage": add_stage}[args.fault]
+    change = {"stage": add_stage, "unreset": remove_reset}[args.fault]
     text, edits, summary = change(module, text, args)
     if edits == 0:
         raise SystemExit(f"nothing changed in {args.netlist}")
