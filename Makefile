@@ -34,6 +34,8 @@ help:
 	@echo "make reset-x          four-state reset of both final netlists from an unknown state"
 	@echo "make reset-x-bf_partition, make reset-x-malatyar_bf  the same for one level"
 	@echo "make reset-x-broken   the same on a partition with a register left without reset, which must fail"
+	@echo "make bist-fail        memory BIST with a stuck cell in a bank and in a delay-state memory"
+	@echo "make bist-fail-broken the bank case with two fail bits swapped at the top, which must fail"
 	@echo "make ci               everything that CI runs"
 	@echo "make signoff          the whole sign-off of the partition, then of the top"
 

@@ -40,6 +40,8 @@ step latency make latency
 step latency-broken make latency-broken
 step reset-x-bf_partition make reset-x-bf_partition
 step reset-x-broken make reset-x-broken
+step bist-fail make bist-fail
+step bist-fail-broken make bist-fail-broken
 
 wait "$function_pid"
 cat build/ci/function.result

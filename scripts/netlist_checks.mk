@@ -13,7 +13,7 @@ CORE_RESET_CYCLES := 16
 AXI_RESET_CYCLES := 8
 AXI_CLOCK_EDGE := 4
 
-.PHONY: latency latency-broken reset-x reset-x-$(PARTITION) reset-x-$(TOP) reset-x-broken
+.PHONY: latency latency-broken reset-x reset-x-$(PARTITION) reset-x-$(TOP) reset-x-broken bist-fail bist-fail-broken
 
 # sample from the west port to its bank write, and last partial sum to the east port, for every partition
 LATENCY = scripts/netlist_latency.py --top $(TOP) --partition $(PARTITION) \
@@ -76,3 +76,24 @@ reset-x-broken: $(PARTITION_NETLIST)
 	@grep -q 'unknown .*: stat_overrun = ' $(RESET_X_BROKEN)/results.txt \
 	  || { echo "stat_overrun was not the unknown output"; exit 1; }
 	@echo "register without reset caught, as it should be"
+
+# memory BIST with the kit's models, then with a stuck cell in one bank and in one delay-state memory
+BIST_STUCK := tests/cases/bist_stuck_bit.toml
+BIST = scripts/netlist_bist.py --top $(TOP) --partition $(PARTITION) --partition-netlist $(PARTITION_NETLIST) \
+  --patch $(BIST_STUCK) --simulator '$(call NETLIST_SIMULATOR,bist_tb)'
+
+bist-fail: $(PARTITION_NETLIST) $(TOP_NETLIST) $(BIST_STUCK)
+	$(BIST) --netlist $(TOP_NETLIST) --cases clean bank state --out $(NETLIST_CHECKS_DIR)/bist
+
+# the bank case on a top whose connection of that bank's fail bit is swapped with the next bank's,
+# which has to report the wrong BIST_RESULT bit
+BIST_BROKEN := $(NETLIST_CHECKS_DIR)/bist_broken
+bist-fail-broken: $(PARTITION_NETLIST) $(TOP_NETLIST) $(BIST_STUCK)
+	@mkdir -p $(BIST_BROKEN)
+	scripts/netlist_copy.py --netlist $(TOP_NETLIST) --module $(TOP) --output $(BIST_BROKEN)/$(TOP).v \
+	  swap --instance u_part2 --pin stat_bist_fail --bits 3 4
+	@if $(BIST) --netlist $(BIST_BROKEN)/$(TOP).v --cases bank --out $(BIST_BROKEN); then \
+	  echo "the swapped fail bits passed"; exit 1; fi
+	@grep -q 'FAIL BIST_RESULT 00040000, expected 00020000' $(BIST_BROKEN)/results.txt \
+	  || { echo "the swapped fail bits failed for another reason"; exit 1; }
+	@echo "swapped fail bits caught, as they should be"

@@ -77,6 +77,20 @@ def remove_reset(module, text, args):
     return text, edits, f"reset of {register.name} behind {args.port} tied inactive"
 
 
+def swap_bits(module, text, args):
+    instance = module.instance(args.instance)
+    bits = instance.pins.get(args.pin)
+    if bits is None:
+        raise SystemExit(f"{args.instance} has no pin {args.pin}")
+    first, second = len(bits) - 1 - args.bits[0], len(bits) - 1 - args.bits[1]
+    swapped = list(bits)
+    swapped[first], swapped[second] = bits[second], bits[first]
+    connection = "{" + ", ".join(bit + " " if bit.startswith("\\") else bit for bit in swapped) + "}"
+    text, edits = edit_pins(text, [instance],
+                            lambda _, pins: re.subn(rf"\.{args.pin}\s*\([^()]*\)", f".{args.pin}({connection})", pins))
+    return text, edits, f"bits {args.bits[0]} and {args.bits[1]} of {args.instance}.{args.pin} swapped"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -89,10 +103,14 @@ def main():
     stage.add_argument("--reset", required=True, help="active-low reset port of the new registers")
     unreset = faults.add_parser("unreset", help="the register that drives a port keeps its state through reset")
     unreset.add_argument("--port", required=True)
+    swap = faults.add_parser("swap", help="two bits of an instance's pin connection exchanged")
+    swap.add_argument("--instance", required=True)
+    swap.add_argument("--pin", required=True)
+    swap.add_argument("--bits", nargs=2, type=int, required=True)
     args = parser.parse_args()
 
     module, text = netlist_sim.read_module(args.netlist, args.module)
-    change = {"stage": add_stage, "unreset": remove_reset}[args.fault]
+    change = {"stage": add_stage, "unreset": remove_reset, "swap": swap_bits}[args.fault]
     text, edits, summary = change(module, text, args)
     if edits == 0:
         raise SystemExit(f"nothing changed in {args.netlist}")
