@@ -230,7 +230,9 @@ phase after every core reset. Counting ``clk`` rising edges from the release of
 ``rst_n``, the synchronizer releases on edge 2 and ``axi_aclk`` rises on edges
 5, 7, 9 and so on after every core reset. It may also rise on edge 1, 2 or 3,
 in the phase that it had during the reset, and never on edge 4. The clear can
-stretch one low phase of ``axi_aclk`` and never shortens a period.
+stretch one low phase of ``axi_aclk`` and never shortens a period. After
+power-up the enable flip-flop holds an unknown value until that clear, so
+``axi_aclk`` is known only from edge 4 after the first release of ``rst_n``.
 
 A core reset alone drops every interval, group and partial sum in flight,
 clears all registers to their reset values and answers AXI transfers with
