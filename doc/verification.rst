@@ -99,3 +99,97 @@ The signoff configuration runs ``workload``, ``tight``, ``collision``,
 +verilator+seed+3`` (random initial state) and with ``+seed=4
 +verilator+rand+reset+1`` (all ones), and ``capture``. Together they took 31
 seconds of simulation in the last bench check, against a budget of 40.
+
+Netlist checks
+--------------
+
+Three short simulations of the final netlists (``make netlists``) cover what
+the bench does not reach from the ports: the latency of the two fixed paths,
+the state after reset from an unknown start, and BIST on a faulty macro. Each
+writes its own bench and runs four-state with the kit's cell models and
+functional memory models. Every register gets a clock-to-output delay of 1 ns,
+so that data cannot overtake a clock through the zero-delay cells of a tree.
+The top runs with its four partition netlists. Partition instances are taken
+by their numbers (``u_part0`` to ``u_part3``), and macros, clock gates and
+drivers are found in the netlists by their cells, so the checks do not depend
+on other names inside the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 42
+
+   * - Target
+     - Stimulus and measurement
+     - Passes when
+   * - ``latency``
+     - After reset, ``GROUPS`` = 2, ``FIRST_DEPTH`` = 128, ``FOCAL_STEP`` = 1
+       and ``APERTURE`` = 1 on the element table's reset values, then every
+       bus streams four beats in six cycles from a strobe. Each 48-bit word
+       is timed from the ``clk`` edge at which the top's input register takes
+       it to the edge at which its bank macro writes it, seen at the macro
+       pins. Each east word is timed from the edge at which the top takes the
+       last of its four partial sums from the partition pins to the edge at
+       which a receiver samples it at the east port. Both edges are counted.
+     - For every partition instance, every word is written once, in 4 cycles
+       without a write wait and in 5 with one, every east word takes exactly
+       4, and none takes more than the limit of 6 (:doc:`plan`, section
+       "Latencies")
+   * - ``reset-x``
+     - From an unknown state, ``rst_n`` low for 16 cycles (of ``test_clk`` at
+       the top in test mode), and ``axi_aresetn`` low until 8 cycles of the
+       AXI clock have passed after the AXI clock starts. The partition alone
+       and the top run in the functional mode and in test mode
+       (``scan_en`` low). Every phase of the clock is sampled for 200 cycles.
+     - From the release of ``rst_n`` on, no unknown value at a top output
+       other than the AXI ones, at the partitions' ``cmd_free``,
+       ``psum_valid``, ``stat_busy``, ``stat_overrun`` and
+       ``stat_bist_fail``, at the reset, valid, credit, clear and BIST pins
+       that the top drives into every partition, at the enable of every
+       clock gate, and in test mode at ``scan_out`` of both levels. None at ``axi_aclk`` and the
+       enable of its gate from the fourth ``clk`` edge after the release, and
+       none at the AXI outputs from the release of ``axi_aresetn``
+   * - ``bist-fail``
+     - BIST from ``bist_start``, three times: with the kit's models, with bit
+       17 of address 90 of bank 3 of ``u_part2`` stuck at 0, and with bit 30
+       of address 195 of the delay-state memory of ``u_part1`` stuck at 1.
+       ``BIST_RESULT`` and ``STATUS`` are then read.
+     - ``bist_done`` rises on the 5,144th edge, and ``bist_fail``,
+       ``STATUS.BIST_FAIL`` and ``BIST_RESULT`` are exactly 0, bit 17 and bit
+       13 (bit ``7p + m``, :doc:`interface`, section "Memory BIST")
+
+The stuck cells come from copies of the kit's behavioural memory cores that the
+run writes into the build folder, as ``tests/cases/bist_stuck_bit.toml``
+describes. Only the faulty instance gets the copy, through a renamed copy of
+its partition, so the other 27 macros keep the kit's model.
+
+The latency and BIST benches reset the core twice. The AXI clock runs only
+once the first core reset is released, and until the AXI reset has acted, the
+AXI slave's unknown request reaches the register file. The second core reset
+clears what it reached. ``reset-x`` resets once, as the specification allows,
+and shows that window at the top (run record "Netlist checks").
+
+Each check has a target with a bad input that it must catch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Target
+     - Bad input
+     - Caught by
+   * - ``latency-broken``
+     - A copy of both netlists with one more register stage behind the
+       partition's ``smp_*`` ports and before ``bf_valid`` and ``bf_data``,
+       then the true netlists against a limit of 4 cycles
+     - Both paths off the specified edges, and the west path over the limit
+   * - ``reset-x-broken``
+     - A copy of the partition in which the register behind ``stat_overrun``
+       has its reset pin tied inactive
+     - ``stat_overrun`` unknown after reset
+   * - ``bist-fail-broken``
+     - The bank case on a copy of the top in which bits 3 and 4 of
+       ``u_part2``'s ``stat_bist_fail`` connection are swapped
+     - ``BIST_RESULT`` bit 18 instead of 17
+
+``make ci`` runs all of these except ``reset-x-malatyar_bf``, which fails on
+the current top netlist. ``make reset-x`` runs both levels.

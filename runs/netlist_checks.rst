@@ -1,0 +1,144 @@
+Netlist checks
+==============
+
+The latency, four-state reset and memory BIST checks of the final netlists ran
+from 22:19 to 22:23 UTC on 2026-12-23, at commit ``bc48320``, each target alone
+with ``make TARGET`` and three simulator threads. The netlists were written by
+``make netlists`` from these layouts:
+
+============  ========================================  =================
+Level         Layout                                    SHA-256, first 12
+============  ========================================  =================
+bf_partition  ``build/bf_partition/route/final.def``    29d371b7dce4
+malatyar_bf   ``build/malatyar_bf/route/final.def``     5b47de43ce6c
+============  ========================================  =================
+
+=========================  ======  =========
+Target                     Result  Wall time
+=========================  ======  =========
+``latency``                pass    34 s
+``latency-broken``         pass    63 s
+``reset-x-bf_partition``   pass    6 s
+``reset-x-malatyar_bf``    fail    14 s
+``reset-x-broken``         pass    5 s
+``bist-fail``              pass    106 s
+``bist-fail-broken``       pass    33 s
+=========================  ======  =========
+
+Latency
+-------
+
+Both paths meet the specification in every partition instance. The run set two
+groups of six lines (``LANES`` = 3) and timed the 1,862 words that each
+partition took in 233 sample periods, and all 48 east words. The words that
+took 5 cycles are writes that waited one cycle for a read of their bank, the
+only wait that the writer has.
+
+===========  ======================  =====  ==============  =====
+Instance     West, cycles (words)    Limit  East, cycles    Limit
+===========  ======================  =====  ==============  =====
+``u_part0``  4 (1,756), 5 (106)      6      4 (48)          6
+``u_part1``  4 (1,756), 5 (106)      6      4 (48)          6
+``u_part2``  4 (1,756), 5 (106)      6      4 (48)          6
+``u_part3``  4 (1,756), 5 (106)      6      4 (48)          6
+===========  ======================  =====  ==============  =====
+
+::
+
+    west  u_part0  4  5  1862  (4: 1756, 5: 106)
+    east  u_part0  4  4  48  (4: 48)
+    latency passed: west specified 4 cycles and 1 wait, east 4, limit 6
+
+Four-state reset
+----------------
+
+================  ====  =========================================  =======
+Level             Mode  Signals checked                            Unknown
+================  ====  =========================================  =======
+``bf_partition``  func  57 (5 outputs, 52 clock gate enables)      0
+``bf_partition``  test  58 (with ``scan_out``)                     0
+``malatyar_bf``   func  290 core, 2 AXI clock, 8 AXI               167
+``malatyar_bf``   test  294 core, 2 AXI clock, 8 AXI               171
+================  ====  =========================================  =======
+
+The partition is clean in both modes. Both runs of the top fail on one cause.
+The AXI slave is cleared synchronously on ``axi_clk``, which runs only from the
+release of the core reset, and its reset synchronizer needs two of its edges
+before the clear. The register file leaves its own clear two cycles after the
+core synchronizer releases, and for the next few cycles it takes the slave's
+unknown request whenever ``axi_enable`` is low. In the functional run
+``rst_n`` rose at 106.7 ns, and the first unknown values came on the sixth
+``clk`` edge after it:
+
+::
+
+    unknown at 145.0 ns (core): dut.u_part0.cfg_valid = x
+    unknown at 145.0 ns (core): dut.u_part0.stat_clear = x
+    unknown at 151.7 ns (core): dut.u_part0.\u_elements.g_entry[0].u_gate.u_cell .GATE = x
+    malatyar_bf: four-state reset failed (end 167 unknown, 481 core, 474 axi clock and 443 axi samples, ...)
+
+The unknown register contents then reach the 128 clock gate enables of the
+element tables, every BIST control pin of the partitions, ``bist_done``,
+``bist_fail``, ``STATUS.BIST_DONE`` and ``STATUS.BIST_FAIL``. In test mode the
+same unknown write also reaches ``scan_out[34]``, whose chain ends in a
+register of the register file, and ``scan_out[2:0]`` of every partition,
+whose chains end in the element table. ``axi_aclk`` and its gate's enable were
+known from the fourth edge on in both runs. On silicon, the same window lets a
+power-up state of the slave that holds a request write a register with a
+power-up address and value. The bench's random-start runs are two-state, and
+there the window shows only when the power-up state happens to hold a request.
+
+A copy of the top netlist in which the 88 registers of ``u_axi_slave`` are
+cleared asynchronously by ``axi_aresetn`` passed both top runs with no unknown
+value. The same copy, checked for ``axi_aclk`` from the third edge after the
+release, failed at 125.0 ns, in the high phase after that edge, which confirms
+that the fourth edge is the first at which ``axi_aclk`` is known. That copy is
+not a make target. The fix, an asynchronously asserted AXI reset or a register
+file that ignores requests until the AXI synchronizer has released, is RTL work
+on the top and was not done, so ``reset-x-malatyar_bf`` fails and stays out of
+CI until it lands.
+
+Memory BIST
+-----------
+
+============  ==================================  ===========  =========  ===============  ==========
+Run           Fault                               Done, edge   bist_fail  ``BIST_RESULT``  ``STATUS``
+============  ==================================  ===========  =========  ===============  ==========
+``clean``     none, the kit's models              5,144        0          0x00000000       0x00000100
+``bank``      ``u_part2`` bank 3, address 90,     5,144        1          0x00020000       0x00000300
+              bit 17 stuck at 0
+``state``     ``u_part1`` delay-state memory,     5,144        1          0x00002000       0x00000300
+              address 195, bit 30 stuck at 1
+============  ==================================  ===========  =========  ===============  ==========
+
+Each stuck cell set exactly its bit, 17 = 7 x 2 + 3 and 13 = 7 x 1 + 6, at the
+partition's ``stat_bist_fail`` pins as well as in ``BIST_RESULT``.
+
+Bad inputs
+----------
+
+======================  =================================================  ===============================================
+Target                  Bad input                                          Line that caught it
+======================  =================================================  ===============================================
+``latency-broken``      one more register stage behind ``smp_*`` and       ``FAIL west u_part0: 5 to 6 cycles, specified
+                        before ``bf_valid`` and ``bf_data``                4 and 1 wait``, ``FAIL east u_part0: 5 to 5
+                                                                           cycles, specified 4``
+``latency-broken``      the true netlists against a limit of 4 cycles      ``FAIL west u_part0: 5 cycles, limit 4``
+``reset-x-broken``      the register behind ``stat_overrun`` with its      ``unknown at 108.4 ns (core): stat_overrun = x``
+                        reset pin tied inactive
+``bist-fail-broken``    bits 3 and 4 of ``u_part2``'s ``stat_bist_fail``   ``FAIL BIST_RESULT 00040000, expected 00020000``
+                        connection swapped
+======================  =================================================  ===============================================
+
+Not checked
+-----------
+
+The checks ran on the layouts above, not yet on the top whose buses and
+floorplan are being reworked. The simulation has no delays but the 1 ns of the
+registers, so it checks cycles, not timing. With every element at the array
+centre the four partitions run in step, so every partition's sum is among the
+last of its tag, and the east path with other sums waiting in the adder's
+FIFOs was not exercised. The reset check starts from idle inputs and does not
+cover a reset in mid-traffic, which the bench's reset runs cover on the RTL.
+The BIST failing case was run from ``bist_start`` only, not from
+``CTRL.BIST_START``.
