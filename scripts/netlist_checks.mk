@@ -1,8 +1,8 @@
 include scripts/netlist.mk
 
 NETLIST_CHECKS_DIR := $(BUILD)/netlist_checks
-PARTITION_NETLIST := $(EQFLAT)/$(PARTITION)/netlist/netlist.v
-TOP_NETLIST := $(EQFLAT)/$(TOP)/netlist/netlist.v
+PARTITION_NETLIST := $($(PARTITION)_NETLIST_DIR)/netlist.v
+TOP_NETLIST := $($(TOP)_NETLIST_DIR)/netlist.v
 
 # the specification's latencies (plan, Latencies) and minimum reset lengths (interface, Resets)
 WEST_EDGES := 4
