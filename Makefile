@@ -9,6 +9,7 @@ include model/model.mk
 include tools/equiv.mk
 include scripts/flat_timing.mk
 include scripts/layout_checks.mk
+include scripts/netlist_checks.mk
 
 # sign-off runs, each with its own output folder
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -28,6 +29,13 @@ help:
 	@echo "make flat-timing      timing across the hierarchy, every mode and corner"
 	@echo "make scan-shift       a pattern through every chain of both final netlists in test mode"
 	@echo "make scan-shift-broken  the same on a partition with a broken chain, which must fail"
+	@echo "make latency          west port to bank write and last partial sum to east port, in cycles"
+	@echo "make latency-broken   the same with an extra register stage and with a short limit, which must fail"
+	@echo "make reset-x          four-state reset of both final netlists from an unknown state"
+	@echo "make reset-x-bf_partition, make reset-x-malatyar_bf  the same for one level"
+	@echo "make reset-x-broken   the same on a partition with a register left without reset, which must fail"
+	@echo "make bist-fail        memory BIST with a stuck cell in a bank and in a delay-state memory"
+	@echo "make bist-fail-broken the bank case with two fail bits swapped at the top, which must fail"
 	@echo "make ci               everything that CI runs"
 	@echo "make signoff          the whole sign-off of the partition, then of the top"
 
