@@ -7,8 +7,9 @@ VIEWER_TOOL := openroad
 STREAM_TOOL := klayout
 PNR_HOOKS := tools/pnr_hooks.tcl
 # the scan shift bench, compiled and run from the file list that scripts/scan_shift.py writes
+# the script runs two benches side by side, so each gets one thread
 SIM_TOOL := poppy
-SCAN_SIMULATOR := $(SIM_TOOL) sim --top scan_shift_tb
+SCAN_SIMULATOR := $(SIM_TOOL) sim --top scan_shift_tb --threads 1 --build-threads 1
 SDC_HELPER_DIR ?= /opt/signoff
 
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1) $(shell $(PNR_TOOL) -version 2>/dev/null | head -1)
