@@ -54,19 +54,21 @@ $(eval $(call netlist_level,$(TOP)))
 
 netlists: $(EQFLAT)/$(PARTITION)/netlist/netlist.v $(EQFLAT)/$(TOP)/netlist/netlist.v
 
-# a pattern shifted through every chain of the final netlists in test mode, the partition alone and
-# then the top with its four partitions
+# a pattern shifted through every chain of the final netlists in test mode, with a capture edge between
+# two shifts that must give what a functional edge gives, the partition alone and then the top with its
+# four partitions
 .PHONY: scan-shift
 SCAN_SHIFT_DIR := $(BUILD)/scan_shift
+SCAN_JOBS := 2
+PARTITION_CHAINS := $(BUILD)/$(PARTITION)/place/scan_chains.txt
+scan_shift = scripts/scan_shift.py --simulator '$(SCAN_SIMULATOR)' --jobs $(SCAN_JOBS)
+partition_shift = $(scan_shift) --top $(PARTITION) --chains $(PARTITION_CHAINS)
+top_shift = $(scan_shift) --top $(TOP) --chains $(BUILD)/$(TOP)/place/scan_chains.txt \
+  --partition-netlist $(EQFLAT)/$(PARTITION)/netlist/netlist.v --partition-chains $(PARTITION_CHAINS)
+
 scan-shift: $(EQFLAT)/$(PARTITION)/netlist/netlist.v $(EQFLAT)/$(TOP)/netlist/netlist.v
-	scripts/scan_shift.py --top $(PARTITION) --netlist $(EQFLAT)/$(PARTITION)/netlist/netlist.v \
-	  --chains $(BUILD)/$(PARTITION)/place/scan_chains.txt --out $(SCAN_SHIFT_DIR)/$(PARTITION) \
-	  --simulator '$(SCAN_SIMULATOR)'
-	scripts/scan_shift.py --top $(TOP) --netlist $(EQFLAT)/$(TOP)/netlist/netlist.v \
-	  --chains $(BUILD)/$(TOP)/place/scan_chains.txt \
-	  --partition-netlist $(EQFLAT)/$(PARTITION)/netlist/netlist.v \
-	  --partition-chains $(BUILD)/$(PARTITION)/place/scan_chains.txt --out $(SCAN_SHIFT_DIR)/$(TOP) \
-	  --simulator '$(SCAN_SIMULATOR)'
+	$(partition_shift) --netlist $(EQFLAT)/$(PARTITION)/netlist/netlist.v --out $(SCAN_SHIFT_DIR)/$(PARTITION)
+	$(top_shift) --netlist $(EQFLAT)/$(TOP)/netlist/netlist.v --out $(SCAN_SHIFT_DIR)/$(TOP)
 
 # the same shift on a copy of the partition whose first chain link is tied low, which has to fail
 .PHONY: scan-shift-broken
@@ -74,9 +76,7 @@ scan-shift-broken: $(EQFLAT)/$(PARTITION)/netlist/netlist.v
 	@mkdir -p $(SCAN_SHIFT_DIR)/broken
 	@sed "0,/\.SCD(\([^)]*\))/s//.SCD(1'b0)/" $< > $(SCAN_SHIFT_DIR)/broken/netlist.v
 	@! cmp -s $< $(SCAN_SHIFT_DIR)/broken/netlist.v || { echo "no chain link changed"; exit 1; }
-	@if scripts/scan_shift.py --top $(PARTITION) --netlist $(SCAN_SHIFT_DIR)/broken/netlist.v \
-	  --chains $(BUILD)/$(PARTITION)/place/scan_chains.txt --out $(SCAN_SHIFT_DIR)/broken \
-	  --simulator '$(SCAN_SIMULATOR)'; then echo "the broken chain passed"; exit 1; \
-	else echo "broken chain caught, as it should be"; fi
+	@if $(partition_shift) --netlist $(SCAN_SHIFT_DIR)/broken/netlist.v --out $(SCAN_SHIFT_DIR)/broken; \
+	  then echo "the broken chain passed"; exit 1; else echo "broken chain caught, as it should be"; fi
 
 endif
