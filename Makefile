@@ -26,8 +26,9 @@ help:
 	@echo "make function         sign-off's lock, design, bench and mutant checks"
 	@echo "make equiv            equivalence of each level's last netlist with the RTL"
 	@echo "make flat-timing      timing across the hierarchy, every mode and corner"
-	@echo "make scan-shift       a pattern through every chain of both final netlists in test mode"
-	@echo "make scan-shift-broken  the same on a partition with a broken chain, which must fail"
+	@echo "make scan-shift       a pattern through every chain of both final netlists in test mode, the"
+	@echo "                      top's through its shift phases, and a capture edge against a functional one"
+	@echo "make scan-shift-broken  the same on four netlists with a test-mode fault, each of which must fail"
 	@echo "make ci               everything that CI runs"
 	@echo "make signoff          the whole sign-off of the partition, then of the top"
 

@@ -70,13 +70,37 @@ scan-shift: $(EQFLAT)/$(PARTITION)/netlist/netlist.v $(EQFLAT)/$(TOP)/netlist/ne
 	$(partition_shift) --netlist $(EQFLAT)/$(PARTITION)/netlist/netlist.v --out $(SCAN_SHIFT_DIR)/$(PARTITION)
 	$(top_shift) --netlist $(EQFLAT)/$(TOP)/netlist/netlist.v --out $(SCAN_SHIFT_DIR)/$(TOP)
 
-# the same shift on a copy of the partition whose first chain link is tied low, which has to fail
-.PHONY: scan-shift-broken
-scan-shift-broken: $(EQFLAT)/$(PARTITION)/netlist/netlist.v
-	@mkdir -p $(SCAN_SHIFT_DIR)/broken
-	@sed "0,/\.SCD(\([^)]*\))/s//.SCD(1'b0)/" $< > $(SCAN_SHIFT_DIR)/broken/netlist.v
-	@! cmp -s $< $(SCAN_SHIFT_DIR)/broken/netlist.v || { echo "no chain link changed"; exit 1; }
-	@if $(partition_shift) --netlist $(SCAN_SHIFT_DIR)/broken/netlist.v --out $(SCAN_SHIFT_DIR)/broken; \
-	  then echo "the broken chain passed"; exit 1; else echo "broken chain caught, as it should be"; fi
+# copies of the final netlists with one fault each, and the check that must catch it
+SCAN_FAULTS := chain_link enable_moved phase_swapped gate_open
+PARTITION_SCAN_FAULTS := chain_link enable_moved
+TOP_SCAN_FAULTS := phase_swapped gate_open
+chain_link_CATCH := shift data
+enable_moved_CATCH := capture
+phase_swapped_CATCH := stagger
+gate_open_CATCH := stagger
+PLANT_FAULT := tests/cases/scan_shift/plant_fault.py
+PLANT_FAULT_INPUTS := $(PLANT_FAULT) scripts/netlist_graph.py
+
+.PHONY: scan-shift-broken $(addprefix scan-shift-broken-,$(SCAN_FAULTS))
+scan-shift-broken: $(addprefix scan-shift-broken-,$(SCAN_FAULTS))
+
+# the partition's first chain link tied low
+$(SCAN_SHIFT_DIR)/chain_link/netlist.v: $(EQFLAT)/$(PARTITION)/netlist/netlist.v
+	@mkdir -p $(@D)
+	@sed "0,/\.SCD(\([^)]*\))/s//.SCD(1'b0)/" $< > $@
+	@! cmp -s $< $@ || { echo "no chain link changed"; rm $@; exit 1; }
+
+$(SCAN_SHIFT_DIR)/enable_moved/netlist.v: $(EQFLAT)/$(PARTITION)/netlist/netlist.v $(PLANT_FAULT_INPUTS)
+	$(PLANT_FAULT) enable_moved --top $(PARTITION) --netlist $< --output $@
+
+$(addprefix $(SCAN_SHIFT_DIR)/,$(addsuffix /netlist.v,$(TOP_SCAN_FAULTS))): $(SCAN_SHIFT_DIR)/%/netlist.v: \
+    $(EQFLAT)/$(TOP)/netlist/netlist.v $(EQFLAT)/$(PARTITION)/netlist/netlist.v $(PLANT_FAULT_INPUTS)
+	$(PLANT_FAULT) $* --top $(TOP) --netlist $< --lower $(word 2,$^) --output $@
+
+$(addprefix scan-shift-broken-,$(PARTITION_SCAN_FAULTS)): scan-shift-broken-%: $(SCAN_SHIFT_DIR)/%/netlist.v
+	$(partition_shift) --netlist $< --out $(SCAN_SHIFT_DIR)/$*/run --expect-failure '$($*_CATCH)'
+
+$(addprefix scan-shift-broken-,$(TOP_SCAN_FAULTS)): scan-shift-broken-%: $(SCAN_SHIFT_DIR)/%/netlist.v
+	$(top_shift) --netlist $< --out $(SCAN_SHIFT_DIR)/$*/run --expect-failure '$($*_CATCH)'
 
 endif
