@@ -71,12 +71,12 @@ scan-shift: $(EQFLAT)/$(PARTITION)/netlist/netlist.v $(EQFLAT)/$(TOP)/netlist/ne
 	$(top_shift) --netlist $(EQFLAT)/$(TOP)/netlist/netlist.v --out $(SCAN_SHIFT_DIR)/$(TOP)
 
 # copies of the final netlists with one fault each, and the check that must catch it
-SCAN_FAULTS := chain_link enable_moved phase_swapped gate_open
+SCAN_FAULTS := chain_link enable_moved phase_shared gate_open
 PARTITION_SCAN_FAULTS := chain_link enable_moved
-TOP_SCAN_FAULTS := phase_swapped gate_open
+TOP_SCAN_FAULTS := phase_shared gate_open
 chain_link_CATCH := shift data
 enable_moved_CATCH := capture
-phase_swapped_CATCH := stagger
+phase_shared_CATCH := stagger
 gate_open_CATCH := stagger
 PLANT_FAULT := tests/cases/scan_shift/plant_fault.py
 PLANT_FAULT_INPUTS := $(PLANT_FAULT) scripts/netlist_graph.py

@@ -22,8 +22,6 @@ REGISTER_DELAY_NS = 1.0
 RESET_NS = 320
 # shifts beyond the longest chain before and after the edge, so that pattern bits pass every chain both times
 EXTRA_SHIFTS = 64
-# a run ends after this many errors of any kind, which keeps the runs on bad netlists short
-ERROR_LIMIT = 20
 CONTROL_INPUTS = {"clk", "test_clk", "test_mode", "scan_en", "scan_in", "rst_n", "axi_aresetn"}
 MODES = ("capture", "functional")
 CHECKS = ("shift data", "test_phase", "stagger", "capture")
@@ -340,7 +338,7 @@ def released_synchronizers(netlist, chains):
     return held
 
 
-def testbench(top, ports, chains, phases, clock, sdf, held):
+def testbench(top, ports, chains, phases, clock, sdf, held, error_limit):
     widths = {name: width for _, width, name in ports}
     longest = max(chain["length"] for chain in chains)
     load = longest + EXTRA_SHIFTS
@@ -392,7 +390,7 @@ def testbench(top, ports, chains, phases, clock, sdf, held):
     release = [f"    {name} = 1'b1;" for name in ("rst_n", "axi_aresetn") if name in widths]
 
     fields = {"CHAINS": len(chains), "PHASES": phases, "LONGEST": longest, "EXTRA": EXTRA_SHIFTS,
-              "EXPECTED": expected, "HALF": TEST_CLOCK_HALF_NS, "ERROR_LIMIT": ERROR_LIMIT,
+              "EXPECTED": expected, "HALF": TEST_CLOCK_HALF_NS, "ERROR_LIMIT": error_limit,
               "BITS": table("bit"), "LENGTHS": table("length"), "CHAIN_PHASES": table("phase_index"),
               "DECLARATIONS": "\n".join(declarations), "TOP": top, "CONNECTIONS": connections,
               "HELD": "\n".join(held_lines), "WATCHES": "\n".join(watches), "PHASE_CHECK": "\n".join(phase_check),
@@ -473,6 +471,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command that compiles and runs the file list it is given")
     parser.add_argument("--jobs", type=int, default=2, help="simulations at once")
     parser.add_argument("--expect-failure", choices=CHECKS, help="pass only when this check fails")
+    parser.add_argument("--error-limit", type=int, default=20, help="errors of any kind that end a run")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -525,7 +524,7 @@ def main():
 
     bench_path = os.path.join(args.out, "scan_shift_tb.sv")
     with open(bench_path, "w") as output:
-        output.write(testbench(args.top, ports, chains, phases, clock, sdf, held))
+        output.write(testbench(args.top, ports, chains, phases, clock, sdf, held, args.error_limit))
 
     srams = sorted(cell for cell in cell_types if cell.startswith("RM_IHPSG13_"))
     models = list(CELL_MODELS)

@@ -27,16 +27,17 @@ def partition_clock_mux(netlist, partition):
     return mux
 
 
-# the clock multiplexers of two partitions take each other's shift phase
-def phase_swapped(text, netlist):
-    first = partition_clock_mux(netlist, "u_part1")
-    second = partition_clock_mux(netlist, "u_part2")
-    spans = [connection_span(text, first, "A1"), connection_span(text, second, "A1")]
-    phases = [text[start:end] for start, end in spans]
-    if phases[0] == phases[1]:
+# the clock multiplexer of u_part2 selects the shift phase of u_part1, one pulse early, so that its
+# chains still shift the right bits and only their timing is wrong
+def phase_shared(text, netlist):
+    donor = partition_clock_mux(netlist, "u_part1")
+    mux = partition_clock_mux(netlist, "u_part2")
+    start, end = connection_span(text, donor, "A1")
+    phase = text[start:end]
+    if mux.pins["A1"] == donor.pins["A1"]:
         raise SystemExit("u_part1 and u_part2 already share a shift phase")
-    print(f"shift phases of u_part1 and u_part2 swapped at {first.name} and {second.name}")
-    return [(spans[0], phases[1]), (spans[1], phases[0])]
+    print(f"{mux.name} selects the shift phase of u_part1")
+    return [(connection_span(text, mux, "A1"), phase)]
 
 
 # the phase gate behind u_part1 passes every test_clk pulse
@@ -66,7 +67,7 @@ def enable_moved(text, netlist):
     return [(connection_span(text, flop, "SCE"), "test_mode") for flop in loads[net]]
 
 
-FAULTS = {"phase_swapped": phase_swapped, "gate_open": gate_open, "enable_moved": enable_moved}
+FAULTS = {"phase_shared": phase_shared, "gate_open": gate_open, "enable_moved": enable_moved}
 
 
 def main():
