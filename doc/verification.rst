@@ -99,3 +99,73 @@ The signoff configuration runs ``workload``, ``tight``, ``collision``,
 +verilator+seed+3`` (random initial state) and with ``+seed=4
 +verilator+rand+reset+1`` (all ones), and ``capture``. Together they took 31
 seconds of simulation in the last bench check, against a budget of 40.
+
+Scan shift
+----------
+
+``make scan-shift`` simulates the final netlist of each level (``route/final``)
+with the kit's cell and SRAM models in test mode, first the partition alone and
+then the top with its four partition netlists. Every register gets a
+clock-to-output delay of 1 ns, so that no data overtakes a clock in the
+zero-delay models. The bench drives the ports only. It holds ``test_mode`` and
+``scan_en`` high and releases ``rst_n`` (and ``axi_aresetn``) after 320 ns
+with the clocks stopped. At the top it then pulses ``test_clk`` at 50 MHz, and
+the phase generator passes every fourth pulse to each partition, as
+:doc:`plan` describes in section "Test". The partition alone shifts on
+``clk``. The data inputs stand at one random value throughout.
+
+Each run loads the chains with 64 shifts more than the longest chain holds,
+takes one edge with ``scan_en`` low and unloads with as many shifts again. The
+same bench runs twice side by side, with the same stimulus up to that edge:
+
+* The capture run lowers ``scan_en`` while ``test_clk`` is low and gives one
+  ``test_clk`` pulse, which every phase gate passes. ``scan_en`` rises again
+  while ``test_clk`` is low.
+* The functional run lowers ``test_mode`` and ``scan_en`` while ``clk`` and
+  ``test_clk`` are both low and gives one ``clk`` edge. Both rise again before
+  the unload.
+
+In functional mode the reset synchronizers that test mode bypasses drive the
+resets. The script finds their flops in the netlist, as the chain flops that
+feed a multiplexer selected by ``test_mode``, and loads them with 1, so that
+every reset stays released at the functional edge.
+
+==============  ===============================================================
+Check           Passes when
+==============  ===============================================================
+shift data      Every bit that passes a whole chain, before and after the edge,
+                leaves its ``scan_out`` bit with the value shifted in
+``test_phase``  After every ``test_clk`` pulse, ``test_phase`` equals the number
+                of pulses since ``rst_n`` rose, modulo 4
+stagger         The ``scan_out`` bit of a chain changes only after a pulse of its
+                own phase (``p`` for bits ``8p`` to ``8p + 7``, 0 for bits 32 to
+                35) or after the capture pulse, and changes at least once
+capture         Every chain flop unloads the same value after the capture edge as
+                after the functional edge, and at least one flop changed at the
+                capture edge
+==============  ===============================================================
+
+The shift data and capture checks run at both levels, the ``test_phase`` and
+stagger checks at the top. A flop that unloads an unknown value in
+both runs is listed in ``capture.rpt`` and not counted as equal. A run ends
+after 20 errors, and each check of a run that ended early fails.
+
+``make scan-shift-broken`` runs the same on four copies of the final netlists
+with one fault each. A case passes only when its check fails.
+``tests/cases/scan_shift/plant_fault.py`` finds the cells by their connections
+and writes the last three copies.
+
+==================  ===========  ==========================================================  ============
+Case                Level        Fault                                                       Caught by
+==================  ===========  ==========================================================  ============
+``chain_link``      partition    The first chain link in the netlist tied low                shift data
+``enable_moved``    partition    The flops behind the ``scan_en`` buffer with the most       capture
+                                 flops take ``test_mode`` as scan enable
+``phase_shared``    top          The clock multiplexer of ``u_part2`` selects the phase      stagger
+                                 of ``u_part1``
+``gate_open``       top          The enable of the phase gate behind ``u_part1`` tied high   stagger
+==================  ===========  ==========================================================  ============
+
+In ``phase_shared`` the chains of ``u_part2`` shift one pulse early and still
+carry the right bits, so only the stagger check can catch it. The figures of
+the last runs are in ``runs/scan_shift.rst``.

@@ -128,3 +128,13 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 0
      - 
      - :doc:`layout_checks`
+   * - scan-shift-1
+     - both
+     - final netlists, simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`scan_shift`
