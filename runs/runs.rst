@@ -131,6 +131,9 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
    * - netlist-checks
      - both, top with partitions
      - final netlists, simulated
+   * - scan-shift-1
+     - both
+     - final netlists, simulation
      - 
      - 
      - 
@@ -138,3 +141,4 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 
      - 
      - :doc:`netlist_checks`
+     - :doc:`scan_shift`

@@ -7,8 +7,9 @@ VIEWER_TOOL := openroad
 STREAM_TOOL := klayout
 PNR_HOOKS := tools/pnr_hooks.tcl
 # the scan shift bench, compiled and run from the file list that scripts/scan_shift.py writes
+# the script runs two benches side by side, so each gets one thread
 SIM_TOOL := poppy
-SCAN_SIMULATOR := $(SIM_TOOL) sim --top scan_shift_tb
+SCAN_SIMULATOR := $(SIM_TOOL) sim --top scan_shift_tb --threads 1 --build-threads 1
 # the netlist checks' benches, each with its own top: $(call NETLIST_SIMULATOR,TOP)
 NETLIST_SIM_THREADS ?= 3
 NETLIST_SIMULATOR = $(SIM_TOOL) sim --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) --top $(1)
