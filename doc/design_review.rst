@@ -148,3 +148,67 @@ Second review
      - Those clears come from resets that pass both assertion and release
        through two flip-flops; the minimum reset lengths include them.
      - bench runs ``reset_axi`` and ``reset_both``
+
+Review of the shared buses and the new top floorplan
+----------------------------------------------------
+
+The change of the partitions' command, configuration and BIST buses to one
+register set each, and the top floorplan that followed, were reviewed on the
+same terms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The top's 490,764 um2 of cells in 923,687 um2 of rows is 53.1%
+       against 64%. A spine low enough for 64% (183 um) puts the die's
+       aspect ratio at 1.653, over 1.65, and lower spines overflowed at
+       global route.
+     - serious
+     - None found. Two plain channels of six rows (22.7 um) along the spine
+       gave 64.2% on the same die and routed globally, but missed setup by
+       1.15 ns and the hold-buffer limit after detailed routing. The miss
+       stays open at 53.1%.
+     - ``make check-floorplan`` (utilization, open); the floorplan runs'
+       record
+   * - T2
+     - The adder returned a credit "when it pops a word", but the last sum of
+       a tag is added straight from its input register and never enters its
+       FIFO. Built so, a partition that is always last loses a credit per tag
+       and stops after 8 tags.
+     - minor
+     - The specification now says that every tag added returns one credit to
+       each partition, from its FIFO or from its input register.
+     - bench runs ``tight`` and ``collision``
+   * - T3
+     - The power section still gave 1,600 um between the west and east
+       partition origins, where the floorplan has 1,800 um.
+     - minor
+     - Text corrected. The 100 um stripe pitch divides 1,800 um.
+     - the top's grid stage, which stops when the pitch does not divide the
+       distance
+   * - T4
+     - The floorplan section gave 64% at a 194 um spine, where the rows give
+       61.0%.
+     - minor
+     - Text corrected.
+     - floorplan report of ``make layout``
+   * - T5
+     - The east latency counted 4 edges, but the text named 3 stages, so a
+       measurement could not tell where to start.
+     - minor
+     - The count starts at the partition's partial-sum port register.
+     - ``make latency``
+   * - T6
+     - With ``bist_start`` held high through a core reset, the text did not
+       say whether BIST starts after the release.
+     - minor
+     - The specification states that it does not: the start synchronizer is
+       set high by the reset.
+     - not covered by a test; the start synchronizer's reset value in the RTL

@@ -244,11 +244,14 @@ Unit                 Function
                      same add-and-compare search as the receive engines
 ``line_sequencer``   Copies the shadowed registers at each strobe, keeps the
                      history position ``h``, releases groups, sends commands
+                     on one bus to all four partitions
 ``psum_adder``       Four 8-word FIFOs, adds the four partial sums of one tag,
                      rounds and drives the east port
 ``axi_lite_slave``   AXI4-Lite slave in the AXI domain
-``register_file``    Registers, in the core domain
-``mbist_controller`` March C- over all 28 macros through the partitions' collars
+``register_file``    Registers, in the core domain; element table writes on one
+                     bus with a valid for each partition
+``mbist_controller`` March C- over all 28 macros through the partitions'
+                     collars, on one bus that all partitions share
 ===================  ===========================================================
 
 Group release
@@ -288,10 +291,12 @@ Last partial sum to east port                4          6
 
 West: ``sample_input`` input register, spine register, partition port register,
 SRAM write (bank select is combinational ahead of it), and at most one cycle of
-write wait. East: the adder's input register at the top side, the add stage,
-the round-and-tag stage with the output register. A FIFO that holds words adds
-no edge for the last of the four sums, because the adder reads the FIFOs'
-heads and the arriving word in the same cycle.
+write wait. East, counted from the edge that loads the partition's partial-sum
+port register: that register, the adder's input register at the top side, the
+add stage, and the round-and-tag stage, which is the output register of
+``bf_data`` and ``bf_valid``. A FIFO that holds words adds no edge for the last
+of the four sums, because the adder reads the FIFOs' heads and the words
+arriving in that cycle together.
 
 Clocks and resets
 -----------------
@@ -383,37 +388,59 @@ Floorplan
 =================  ===============================================================
 Object             Size or place
 =================  ===============================================================
-Die                3,660 x 2,220 um, with 30 um edge gaps
+Die                3,510 x 2,166 um (7,602,660 um2, 1.620 : 1), with edge gaps of
+                   5 um on the west and east and 30 um on the north and south
 Partitions         1,700 x 940 um each; ``u_part1`` north-west and ``u_part2``
                    north-east in R0, ``u_part0`` south-west and ``u_part3``
                    south-east in MX, so that every partition's pins face the spine
-Spine              horizontal band through the middle, full width, 280 um tall
-Stubs              a vertical band 200 um wide between the two north partitions
+Spine              horizontal band through the middle, full width, 226 um tall
+Stubs              a vertical band 100 um wide between the two north partitions
                    and another between the two south ones
 =================  ===============================================================
 
-The first floorplan sized the die from the cell areas at 64% utilization of the
-top's logic, with a 180 um spine and 100 um stubs. Routing needed more. The
-spine carries about 920 nets between the two halves of the die, which
-overflowed 690 tracks at 180 um and route at 280 um. The north stub carries the
-AXI and register wires between the north pins and the spine past its own
-logic, and overflowed at 100 um. The top's logic therefore fills 39% of the area
-outside the partitions. In a partition, the global router led wires between the
-logic bands round the whole middle row of memories, since Metal4 is closed over
-a memory and Metal5 runs east to west. The bank columns therefore stand 30 um
-apart and 30 um from the east edge, and these channels hold no rows. Row pieces
-under 25 um are dropped, since their rails met the vias of the memories' Metal5
-straps. The partition's outline is 1,700 x 940 um, at 62% utilization of the
-core outside the macros.
+The stubs are 100 um wide because the partitions' TopMetal1 stripes, at a
+pitch of 100 um, must line up with one top-level stripe grid, so the distance
+between the west and east partition origins is a multiple of 100 um. The north
+stub also carries the 196 north pins' wires to the spine. The north and south
+edge gaps hold the two supply bars of each edge, and the west and east gaps
+only the partitions' halos.
+
+The top's cells (490,764 um2 with scan flops at synthesis) would fill 64% of
+the rows outside the partitions with a spine of 183 um, but the die's aspect
+ratio then exceeds 1.65. The lowest spine in the flow's aspect window is
+194 um, at 61.0%. Global routing overflowed there and at
+210 um, because the spine's wires between the west and east halves run only on
+Metal3 and Metal5 over dense logic. The spine is therefore 226 um tall, where
+the die just meets its area goal, and the top's logic fills 53.1% of its rows,
+which misses the target. Two plain channels of 22.7 um along the spine brought
+the rows to 64.2% and routed globally, but after detailed routing the top
+missed setup by 1.15 ns and hold buffers took 3.7% of the cell area. The runs
+and their figures are in the project's run records.
+
+The four partitions' command, configuration and BIST inputs come from one
+register set each, because the partitions take every command in the same cycle
+(a group is released only when all four have a credit), and configuration and
+BIST words are the same for all of them. This removed about 500 nets, most of
+them along the spine, and 27,000 um2 of flip-flops.
 
 The top's logic follows the data from west to east along the spine:
 ``sample_input`` at the west end, then the partitions' sample pins, the
-``clock_reset_unit``, ``line_sequencer`` and ``tx_delay_engine`` at the centre,
-and ``psum_adder`` with the east port at the east end. The north stub holds the
-AXI slave, register file and test control next to the north pins, and the south
-stub the ``mbist_controller``. The stubs hold logic, so they are not plain
+``register_file`` beside the north stub, the ``clock_reset_unit`` at the
+centre, the ``line_sequencer`` along the spine between the partitions' command
+pins, and ``psum_adder`` with the east port at the east end. The north stub
+holds the AXI slave next to the spine and one ``tx_delay_engine`` above it, the
+south stub the ``mbist_controller`` next to the spine and the other
+``tx_delay_engine`` below it. The stubs hold logic, so they are not plain
 channels. Every plain channel, gaps at the die edge included, is at most 30 um
 wide.
+
+In a partition, the global router led wires between the logic bands round the
+whole middle row of memories, since Metal4 is closed over a memory and Metal5
+runs east to west. The bank columns therefore stand 30 um apart and 30 um from
+the east edge, and these channels hold no rows. Row pieces under 25 um are
+dropped, since their rails met the vias of the memories' Metal5 straps. The
+partition's outline is 1,700 x 940 um, at 62% utilization of the core outside
+the macros.
 
 A partition's pins lie on its spine-facing edge in data-flow order from west to
 east: sample bus, clock and test, commands, configuration and BIST, partial
@@ -430,37 +457,43 @@ Partitions route on Metal1 to Metal5, the top up to TopMetal1.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``709141f``. The whole sign-off runs of both levels
-called for no RTL change. A later RTL change needs a reason from a report, a
-review or a failing test.
+The RTL was frozen at commit ``709141f``. One change to the top followed: the
+command, configuration and BIST buses to the partitions became one register set
+each (see the floorplan section), because the top's routing report showed the
+spine short of tracks between the halves at the utilization target and the die
+over its area goal. Every port and register stays as specified. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 =============================  ==================  ==================
 Figure                         ``bf_partition``    ``malatyar_bf``
 =============================  ==================  ==================
-Cells at synthesis             28,096              25,139
+Cells at synthesis             28,096              23,321
 Memory area                    521,366 um2         in the partitions
-Standard-cell area, synthesis  550,662 um2         449,368 um2
-Standard-cell area, scan flops 655,704 um2         532,310 um2
+Standard-cell area, synthesis  550,662 um2         415,053 um2
+Standard-cell area, scan flops 655,704 um2         490,764 um2
 Utilization target             62%                 64%
-Area at the target             1,578,953 um2 core  831,734 um2 of logic
-Outline at the target          1,641 x 962 um      not a die on its own
-Outline built                  1,700 x 940 um      3,660 x 2,220 um
+Area at the target             1,578,953 um2 core  766,819 um2 of rows
+Outline at the target          1,641 x 962 um      3,510 x 2,134 um at 61.0%
+Outline built                  1,700 x 940 um      3,510 x 2,166 um
+Utilization built              62.0% of the core   53.1% of the rows
 =============================  ==================  ==================
 
 The partition's area at the target is the memories' area plus the standard
 cells with scan flops at 62%, at the aspect ratio of the first floorplan
 (1,500 : 880). The built outline is wider and lower, since the memory columns
 and their 30 um channels set its width, and it holds the logic at 62.0% of the
-core outside the macros. The top's logic needs 831,734 um2 at 64% outside the partitions,
-and the routing channels of the spine and stubs make the die larger, as the
-floorplan section says. The figures come from the synthesis and floorplan
-reports of ``make layout``.
+core outside the macros. The top's cells would need a spine of 183 um at 64%
+with 100 um stubs, which puts the die above the outline goals' highest aspect
+ratio, so the outline at the target is the lowest die that the aspect window
+(1.645 in the flow) allows. The built top has a taller spine, as the floorplan
+section says. The
+figures come from the synthesis and floorplan reports of ``make layout``.
 
 Power
 -----
 
 Partitions carry Metal5 straps, crossing the SRAMs' Metal4 supply pins, and
-TopMetal1 stripes at a pitch that divides the 1,600 um between the west and
+TopMetal1 stripes at a pitch that divides the 1,800 um between the west and
 east partition origins, so that all four instances line up with one top-level
 stripe grid. The top's TopMetal1 stripes run the full die height and overlap
 the partitions' stripes, which are the partitions' supply pins. The chip's

@@ -3,6 +3,8 @@ set die_width auto
 set die_height auto
 set aspect_ratio [expr {1500.0 / 880.0}]
 set logic_utilization 0.62
+set utilization_basis core
+set plain_channel_limit 30.0
 
 # macros
 set macro_halo 10.0
@@ -42,6 +44,9 @@ set pin_registers {
 }
 set pin_register_depth 15.0
 
+# global route capacity of Metal3
+set metal3_adjustment 0.5
+
 # routing
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
@@ -65,6 +70,8 @@ set setup_repair_options {}
 set place_density 0.70
 # long nets get repeaters at this spacing
 set max_wire_length 300
+# slew and load are repaired in the functional mode only
+set test_mode_limits_repair 0
 
 # early drop analysis: fed along the supply pins, where the top's stripes lie on them
 set ir_activity 0.1

@@ -387,6 +387,25 @@ proc route_figures {} {
     router_violations [router_violations] antenna_nets $antenna_nets wire_length_um [format %.0f [dbu $wire_length]]
 }
 
+# Port buffers are kept from repair, so one over its slew or load limit in a test mode is given a
+# stronger cell in place.
+proc strengthen_port_buffers {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set block [ord::get_db_block]
+  set names [lsort -unique [regexp -all -inline -line {^\S+(?=/X\s)} $text]]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 0
+    replace_cell [get_cells $name] sg13g2_buf_4
+    $inst setDoNotTouch 1
+  }
+}
+
 # A test mode's hold repair may only add cells: resizing for its slow clocks would cost the
 # functional mode's setup, which the session cannot see. Returns the cells that it added.
 proc repair_test_mode_hold {} {

@@ -15,7 +15,7 @@ detailed_placement
 # The tree reaches each partition's clock pin early by the latency that its view gives, so that
 # the partitions' registers and the top's meet at about the same time. The clock muxes and the
 # AXI gate are leaves of the tree; the branches behind them are balanced against the rest.
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}[clock_tree_extra $clock_max_skew]
 set_propagated_clock [all_clocks]
 
 # A forwarded clock runs from its gate to the buffer at its output port, where no register is a

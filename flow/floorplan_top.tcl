@@ -23,29 +23,34 @@ foreach inst [$block getInsts] {
     lappend top_cells $inst
   }
 }
-set die_width [expr {2 * $edge_gap + 2 * $partition_width + $stub_width}]
+set die_width [expr {2 * $edge_gap_x + 2 * $partition_width + $stub_width}]
 
-# Until the RTL is frozen the spine follows the top's cells at the target utilization, but is
-# never lower than its pins need.
+# The spine takes the rows that the top's cells need at the target utilization beyond the stubs'
+# rows, within the outline's aspect window, and never less than its pins need.
+set core_width [expr {$die_width - 2 * $edge_gap_x}]
+set stub_rows [expr {2 * ($stub_width - 2 * $partition_halo) * $partition_height}]
+set needed [expr {[placed_area $top_cells] / $logic_utilization}]
 if {$spine_height eq "auto"} {
-  set core_width [expr {$die_width - 2 * $edge_gap}]
-  set needed [expr {[placed_area $top_cells] / $logic_utilization}]
-  set spine_height [expr {ceil((($needed + 4 * $partition_width * $partition_height) / $core_width - 2 * $partition_height) / 10.0) * 10.0}]
-  set spine_height [expr {max($spine_height, $spine_least_height)}]
+  set spine_height [expr {($needed - $stub_rows) / $core_width + 2 * $partition_halo}]
 }
-set die_height [expr {2 * $edge_gap + 2 * $partition_height + $spine_height}]
+set spine_height [expr {max($spine_height, $spine_least_height)}]
+set frame_height [expr {2 * $edge_gap_y + 2 * $partition_height}]
+set spine_height [expr {max($spine_height, $die_width / $aspect_high - $frame_height)}]
+set spine_height [expr {min($spine_height, $die_width / $aspect_low - $frame_height)}]
+set spine_height [expr {ceil($spine_height)}]
+set die_height [expr {$frame_height + $spine_height}]
 
-set core_left [expr {ceil($edge_gap / $site_width) * $site_width}]
-set core_right [expr {floor(($die_width - $edge_gap) / $site_width) * $site_width}]
-set core_bottom [expr {ceil($edge_gap / $row_height) * $row_height}]
-set core_top [expr {floor(($die_height - $edge_gap) / $row_height) * $row_height}]
+set core_left [expr {ceil($edge_gap_x / $site_width) * $site_width}]
+set core_right [expr {floor(($die_width - $edge_gap_x) / $site_width) * $site_width}]
+set core_bottom [expr {ceil($edge_gap_y / $row_height) * $row_height}]
+set core_top [expr {floor(($die_height - $edge_gap_y) / $row_height) * $row_height}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top] -site $site
 make_kit_tracks
 
 # partitions by their index, pins toward the spine
-set column_x [dict create west $edge_gap east [expr {$edge_gap + $partition_width + $stub_width}]]
-set row_y [dict create south $edge_gap north [expr {$edge_gap + $partition_height + $spine_height}]]
+set column_x [dict create west $edge_gap_x east [expr {$edge_gap_x + $partition_width + $stub_width}]]
+set row_y [dict create south $edge_gap_y north [expr {$edge_gap_y + $partition_height + $spine_height}]]
 foreach inst $partitions {
   if {![regexp {(\d+)\D*$} [plain_name $inst] -> index]} {
     error "no index in the partition name [plain_name $inst]"
@@ -59,10 +64,11 @@ foreach inst $partitions {
 }
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width 20 {*}[cut_rows_extra 20]
 
-set spine_bottom [expr {$edge_gap + $partition_height}]
+set spine_bottom [expr {$edge_gap_y + $partition_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
-set stub_west [expr {$edge_gap + $partition_width}]
+set stub_west [expr {$edge_gap_x + $partition_width}]
 set stub_east [expr {$stub_west + $stub_width}]
+
 
 # pins on their edges, centred on the spine or the north stub
 proc matching_ports {patterns} {
@@ -181,21 +187,36 @@ dict for {unit need} $needs {
     set east_start [expr {$core_right - $length}]
   }
 }
-set stub_reach [dict create north [expr {$spine_top + $partition_halo}] south [expr {$spine_bottom - $partition_halo}]]
-# a stub's unit takes what is left of the stub where it needs more, at a higher density
-proc claim_stub {side needed} {
-  global stub_reach stub_low stub_high stub_span die_height edge_gap region_least_length
-  set start [dict get $stub_reach $side]
-  set left [expr {$side eq "north" ? $die_height - $edge_gap - $start : $start - $edge_gap}]
-  set length [expr {min(max($needed / $stub_span, $region_least_length), $left)}]
-  if {$side eq "north"} {
-    set box [list $stub_low $start $stub_high [expr {$start + $length}]]
-    dict set stub_reach north [expr {$start + $length}]
-  } else {
-    set box [list $stub_low [expr {$start - $length}] $stub_high $start]
-    dict set stub_reach south [expr {$start - $length}]
+# each stub is shared by its units in proportion to their cells, the first listed next to the spine
+set stub_start [dict create north [expr {$spine_top + $partition_halo}] south [expr {$spine_bottom - $partition_halo}]]
+set stub_end [dict create north $core_top south $core_bottom]
+foreach side {north south} {
+  set members {}
+  set total 0.0
+  dict for {unit need} $needs {
+    lassign $need area cells needed
+    if {$area eq "stub_$side"} {
+      lappend members $unit $needed
+      set total [expr {$total + $needed}]
+    }
   }
-  return $box
+  set start [dict get $stub_start $side]
+  set length [expr {abs([dict get $stub_end $side] - $start)}]
+  set sign [expr {$side eq "north" ? 1 : -1}]
+  foreach {unit needed} $members {
+    set share [expr {$length * $needed / $total}]
+    set end [expr {$start + $sign * $share}]
+    dict set boxes $unit [list [list $stub_low [expr {min($start, $end)}] $stub_high [expr {max($start, $end)}]]]
+    set start $end
+  }
+}
+dict for {unit need} $needs {
+  lassign $need area cells needed
+  if {$area ne "spine_stub_west"} {
+    continue
+  }
+  set length [expr {max($needed / $spine_width, $region_least_length)}]
+  dict set boxes $unit [list [list [expr {$stub_west - $length}] $spine_low $stub_west $spine_high]]
 }
 dict for {unit need} $needs {
   lassign $need area cells needed
@@ -205,19 +226,7 @@ dict for {unit need} $needs {
   set room [expr {$east_start - $west_end}]
   set length [expr {min(max($needed / $spine_width, $region_least_length), $room)}]
   set x1 [expr {min(max($die_width / 2.0 - $length / 2.0, $west_end), $east_start - $length)}]
-  set unit_boxes [list [list $x1 $spine_low [expr {$x1 + $length}] $spine_high]]
-  set rest [expr {$needed - $length * $spine_width}]
-  if {$rest > $spine_width} {
-    lappend unit_boxes [claim_stub south $rest]
-  }
-  dict set boxes $unit $unit_boxes
-}
-dict for {unit need} $needs {
-  lassign $need area cells needed
-  switch $area {
-    stub_north { dict set boxes $unit [list [claim_stub north $needed]] }
-    stub_south { dict set boxes $unit [list [claim_stub south $needed]] }
-  }
+  dict set boxes $unit [list [list $x1 $spine_low [expr {$x1 + $length}] $spine_high]]
 }
 
 dict for {unit unit_boxes} $boxes {
@@ -245,12 +254,17 @@ dict for {unit unit_boxes} $boxes {
     [placed_area $cells] [expr {100 * $density}] [join $shown ", "]]
 }
 
-# outline figures
-set logic_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - 4 * $partition_width * $partition_height}]
+# outline figures, with the utilization of the rows outside the partitions
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [dbu [$box getDX]] * [dbu [$box getDY]]}]
+}
 set area [placed_area $top_cells]
-report_line $report [format "outline %.2f x %.2f um, spine %.0f um, stubs %.0f um, edge gaps %.0f um" $die_width $die_height $spine_height $stub_width $edge_gap]
-report_line $report [format "top cells %.0f um2 with scan flops, %.1f%% of the %.0f um2 outside the partitions; at %.0f%% they need %.0f um2" \
-  $area [expr {100.0 * $area / $logic_area}] $logic_area [expr {100 * $logic_utilization}] [expr {$area / $logic_utilization}]]
+report_line $report [format "outline %.2f x %.2f um, aspect %.3f, area %.0f um2, spine %.0f um, stubs %.0f um, edge gaps %.0f um west and east, %.0f um north and south" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] $spine_height $stub_width $edge_gap_x $edge_gap_y]
+report_line $report [format "top cells %.0f um2 with scan flops, %.1f%% of the %.0f um2 of rows outside the partitions, target %.0f%%" \
+  $area [expr {100.0 * $area / $row_area}] $row_area [expr {100 * $logic_utilization}]]
 foreach inst $partitions {
   set box [$inst getBBox]
   report_line $report [format "partition %-20s %-3s %8.2f %8.2f %8.2f %8.2f" [plain_name $inst] [$inst getOrient] [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]

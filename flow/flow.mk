@@ -268,12 +268,38 @@ check-floorplan: $(BUILD)/$(PARTITION)/place/placed.def $(BUILD)/$(TOP)/place/pl
 	  --scan-def $(BUILD)/$(PARTITION)/scan/scan.def \
 	  --settings flow/$(PARTITION).tcl --limits signoff/$(PARTITION).limits.toml \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) \
-	  --rtl $(bf_partition_RTL) --scan-chains 0 8 clk
+	  --rtl $(bf_partition_RTL) --scan-chains 0 8 clk --pending signoff/pending
 	scripts/check_floorplan.py --design $(TOP) --def $(BUILD)/$(TOP)/place/placed.def \
 	  --scan-def $(BUILD)/$(TOP)/scan/scan.def \
 	  --settings flow/$(TOP).tcl --limits signoff/$(TOP).limits.toml \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(PARTITION_LEF) \
-	  --rtl $(malatyar_bf_RTL) --scan-chains 32 4 shift_ph0
+	  --rtl $(malatyar_bf_RTL) --scan-chains 32 4 shift_ph0 --pending signoff/pending
+
+# the floorplan check on bad inputs: a partition held to a utilization that it does not have, and
+# the top with ten row pieces of its spine taken out, which leaves a plain channel over 30 um
+FLOORPLAN_DEMO := $(BUILD)/fpchk/demo
+.PHONY: check-floorplan-demo
+check-floorplan-demo: $(BUILD)/$(PARTITION)/place/placed.def $(BUILD)/$(TOP)/place/placed.def $(PARTITION_LEF)
+	@mkdir -p $(FLOORPLAN_DEMO)
+	@if scripts/check_floorplan.py --design $(PARTITION) --def $(BUILD)/$(PARTITION)/place/placed.def \
+	  --scan-def $(BUILD)/$(PARTITION)/scan/scan.def \
+	  --settings tests/cases/floorplan/partition_utilization.tcl --limits signoff/$(PARTITION).limits.toml \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) \
+	  --rtl $(bf_partition_RTL) --scan-chains 0 8 clk --pending signoff/pending > $(FLOORPLAN_DEMO)/utilization.log; \
+	  then echo "a wrong utilization passed"; exit 1; fi
+	@grep -q '^FAIL utilization' $(FLOORPLAN_DEMO)/utilization.log || { echo "utilization not caught"; exit 1; }
+	@echo "wrong utilization caught, as it should be"
+	@awk -v low=$$(awk '/^DIEAREA/ {print int($$8 / 2) - 19000}' $(BUILD)/$(TOP)/place/placed.def) \
+	  '/^ROW / && $$5 >= low && removed < 10 {removed++; next} {print}' $(BUILD)/$(TOP)/place/placed.def \
+	  > $(FLOORPLAN_DEMO)/gap.def
+	@if scripts/check_floorplan.py --design $(TOP) --def $(FLOORPLAN_DEMO)/gap.def \
+	  --scan-def $(BUILD)/$(TOP)/scan/scan.def \
+	  --settings flow/$(TOP).tcl --limits signoff/$(TOP).limits.toml \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(PARTITION_LEF) \
+	  --rtl $(malatyar_bf_RTL) --scan-chains 32 4 shift_ph0 --pending signoff/pending > $(FLOORPLAN_DEMO)/channel.log; \
+	  then echo "a wide channel passed"; exit 1; fi
+	@grep -q '^FAIL plain channels' $(FLOORPLAN_DEMO)/channel.log || { echo "wide channel not caught"; exit 1; }
+	@echo "wide channel caught, as it should be"
 
 # the top's feed points, which sign-off's configuration of the top repeats under [power]
 .PHONY: power-sources check-power-sources

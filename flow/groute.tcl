@@ -50,7 +50,7 @@ if {$diodes > 0} {
 # Capacity is cut most on the lower layers, where the pins are. A flat cut of 0.3 left the
 # partition's setup 1.5 ns worse at global route.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 $metal3_adjustment
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 
 global_route -congestion_report_file $stage_dir/congestion.rpt

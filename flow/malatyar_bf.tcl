@@ -1,15 +1,21 @@
 # outline from the partitions: stubs between them, the spine across the middle
-set edge_gap 30.0
-# The north stub carries the AXI and register wires between the north pins and the spine past
-# its own logic: at 100 um it overflowed at global route, at 200 um it routes. The partitions'
-# stripe pitch divides 1,900 um as well.
-set stub_width 200.0
-# spine: auto until the RTL is frozen; the west pins need 163 um of it on two layers
-set spine_height auto
-set spine_least_height 180.0
-# The spine is mostly a channel for the wires between the two halves: at 180 um its west half
-# had 690 tracks for 917 nets that cross it, and at 280 um it routes with room.
-set logic_utilization 0.39
+# The north and south gaps hold the supply bars along the edges; the west and east ones only the
+# partitions' halos.
+set edge_gap_x 5.0
+set edge_gap_y 30.0
+# The north stub carries the north pins' wires to the spine past the AXI slave and a transmit
+# engine. The partitions' stripe pitch of 100 um has to divide the 1,800 um between their origins.
+set stub_width 100.0
+# The spine would follow the cells at the target utilization within the aspect window of the
+# outline goals (auto), but at 194 and 210 um global routing overflowed where the spine's wires
+# cross between the halves. It is set at 226 um, where the die meets its area goal.
+set logic_utilization 0.64
+set utilization_basis rows
+set plain_channel_limit 30.0
+set spine_height 226.0
+set spine_least_height 175.0
+set aspect_low 1.56
+set aspect_high 1.645
 
 # partitions by index: every partition's pin edge faces the spine
 set partition_cell bf_partition
@@ -35,16 +41,24 @@ set pin_width 0.2
 set pin_length 0.72
 
 # units fenced along the data flow, each in a box sized to its cells; the sequencer and the
-# transmit engines are left free between the spine's ends, where their wires draw them
+# transmit engines take the stubs, and the sequencer is left free between the spine's ends, where
+# its wires draw it
 set unit_density 0.65
 set region_least_length 40.0
 set unit_regions {
-  sample_input  {u_sample_input.*}                   spine_west
-  clock_reset   {u_clock_reset.*}                    spine_centre
-  psum_adder    {u_psum_adder.*}                     spine_east
-  registers     {u_axi_slave.* u_register_file.*}    stub_north
-  bist          {u_mbist_controller.*}               stub_south
+  sample_input   {u_sample_input.*}                  spine_west
+  clock_reset    {u_clock_reset.*}                   spine_centre
+  registers      {u_register_file.*}                 spine_stub_west
+  psum_adder     {u_psum_adder.*}                    spine_east
+  axi            {u_axi_slave.*}                     stub_north
+  transmit_north {u_tx_engine0.*}                    stub_north
+  bist           {u_mbist_controller.*}              stub_south
+  transmit_south {u_tx_engine1.*}                    stub_south
 }
+
+# The spine's wires between the halves run on Metal3 and Metal5 only, so the top keeps more of
+# Metal3 for them than the partition, whose Metal3 serves its pins.
+set metal3_adjustment 0.35
 
 # routing
 set signal_layers Metal2-TopMetal1
@@ -59,6 +73,11 @@ set stripe_landing 4.0
 set inner_bar_width 9.0
 set tap_fractions {0.1 0.3 0.5 0.7 0.9}
 
+# Left free, the tree builder clocked the west input registers 0.36 ns after the mean arrival
+# that the port budgets count from, for their setup, and hold repair then took 1,800 buffers
+# there. The skew is bounded instead.
+set clock_max_skew 0.1
+
 # the phase counter runs the shift clocks and is left out of the chains
 set scan_exclude {u_clock_reset.phase_count*}
 
@@ -69,6 +88,10 @@ set place_density 0.70
 set setup_repair_options {-skip_pin_swap}
 # long nets get repeaters at this spacing
 set max_wire_length 500
+# The scan outputs are held low outside test mode, so the functional repairs never see the
+# long wires from their port buffers to the north pins. The test modes give those buffers the
+# drive that the wires need.
+set test_mode_limits_repair 1
 
 # early drop analysis: fed only at the taps, five a rail on each of the north and south edges,
 # on the stripe of that rail nearest each place

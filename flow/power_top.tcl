@@ -53,11 +53,11 @@ set inner_low [expr {$edge_margin + $stripe_landing + $spacing}]
 set inner_high [expr {$inner_low + $inner_bar_width}]
 set outer_low [expr {$inner_high + $spacing}]
 set jumper_high [expr {$outer_low + $stripe_landing}]
-if {$jumper_high > $edge_gap - $edge_margin} {
-  error "the edge bars need [expr {$jumper_high + $edge_margin}] um and the edge gap is $edge_gap um"
+if {$jumper_high > $edge_gap_y - $edge_margin} {
+  error "the edge bars need [expr {$jumper_high + $edge_margin}] um and the edge gap is $edge_gap_y um"
 }
-set south $edge_gap
-set north [expr {$die_height - $edge_gap}]
+set south $edge_gap_y
+set north [expr {$die_height - $edge_gap_y}]
 
 # distances from the partitions' edge outward, south then north
 set edges [list \
@@ -66,7 +66,7 @@ set edges [list \
 set stripe_ends [dict create]
 set jumpers {}
 foreach {edge sign base inner outer} $edges {
-  set bars [list $inner $inner_low $inner_high $outer $outer_low [expr {$edge_gap - $edge_margin}]]
+  set bars [list $inner $inner_low $inner_high $outer $outer_low [expr {$edge_gap_y - $edge_margin}]]
   foreach {net_name near far} $bars {
     set swire [lindex [[$block findNet $net_name] getSWires] 0]
     set y1 [expr {$base + $sign * $near}]
@@ -86,13 +86,13 @@ foreach net_name {VDD VSS} {
   set low [dict get $stripe_ends $net_name south]
   set high [dict get $stripe_ends $net_name north]
   set swire [lindex [[$block findNet $net_name] getSWires] 0]
-  for {set x [expr {$edge_gap + [dict get $stripes $net_name]}]} {$x < $die_width - $edge_gap} {set x [expr {$x + $stripe_pitch}]} {
+  for {set x [expr {$edge_gap_x + [dict get $stripes $net_name]}]} {$x < $die_width - $edge_gap_x} {set x [expr {$x + $stripe_pitch}]} {
     odb::dbSBox_create $swire $top_layer [expr {[um $x] - $half}] [um $low] [expr {[um $x] + $half}] [um $high] STRIPE
   }
 }
 foreach {net_name y1 y2} $jumpers {
   set swire [lindex [[$block findNet $net_name] getSWires] 0]
-  for {set x [expr {$edge_gap + [dict get $stripes $net_name]}]} {$x < $die_width - $edge_gap} {set x [expr {$x + $stripe_pitch}]} {
+  for {set x [expr {$edge_gap_x + [dict get $stripes $net_name]}]} {$x < $die_width - $edge_gap_x} {set x [expr {$x + $stripe_pitch}]} {
     odb::dbSBox_create $swire $jumper_layer [expr {[um $x] - $half}] [um [expr {min($y1, $y2)}]] \
       [expr {[um $x] + $half}] [um [expr {max($y1, $y2)}]] STRIPE
   }

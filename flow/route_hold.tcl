@@ -12,9 +12,17 @@ set report $stage_dir/route.rpt
 
 extract_corners $stage_dir
 report_line $report "$mode mode: [timing_figures]"
+# slew and load on nets that the functional mode holds constant, then hold
+set repairs {}
+if {$test_mode_limits_repair && [electrical_misses] > 0} {
+  lappend repairs strengthen_port_buffers
+}
 if {[worst_slack -min] < 0} {
-  repair_routed repair_test_mode_hold $::env(FLOW_OUTPUT_NAME)
-  report_line $report "$mode mode after hold repair: [timing_figures]"
+  lappend repairs repair_test_mode_hold
+}
+if {[llength $repairs] > 0} {
+  repair_routed $repairs $::env(FLOW_OUTPUT_NAME)
+  report_line $report "$mode mode after repair: [timing_figures]"
 } else {
   # extraction has dropped the router's patches from this session's layout, so the input is
   # passed on as it is

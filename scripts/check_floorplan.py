@@ -3,10 +3,13 @@
 
 import argparse
 import fnmatch
+import math
 import re
 import subprocess
 import sys
 import tomllib
+
+import numpy
 
 SETTINGS = [
     "logic_utilization",
@@ -18,6 +21,8 @@ SETTINGS = [
     "pin_edge",
     "pin_groups",
     "pin_edges",
+    "utilization_basis",
+    "plain_channel_limit",
 ]
 
 ORIENTATIONS = {"N": "R0", "FS": "MX"}
@@ -477,11 +482,83 @@ def check_scan(check, design, directions, settings, args):
                      f"clock {'shift_ph' + index.group(1) if index else None}, {len(faults)} faults {faults[:2]}")
 
 
+def read_pending(path, design):
+    """Rows of the pending list that name this script's items: KEY REASON, with KEY
+    check-floorplan/DESIGN/ITEM and no colon."""
+    rows = {}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            key, _, reason = line.strip().partition(" ")
+            if ":" in key or not key.startswith("check-floorplan/"):
+                continue
+            parts = key.split("/")
+            if len(parts) != 3 or not reason.strip():
+                raise SystemExit(f"{path}:{number}: can't read '{line.strip()}'")
+            if parts[1] == design:
+                rows[parts[2]] = reason.strip()
+    return rows
+
+
+def free_square(sums, side):
+    """Where a square of side cells holds no covered cell, from the integral image of free cells."""
+    window = sums[side:, side:] - sums[:-side, side:] - sums[side:, :-side] + sums[:-side, :-side]
+    places = numpy.argwhere(window == side * side)
+    return places[0] if len(places) else None
+
+
+def widest_channel(design, sizes, size, units):
+    die = design["die"]
+    width = int(round((die[2] - die[0]) / units))
+    height = int(round((die[3] - die[1]) / units))
+    covered = numpy.zeros((height, width), dtype=bool)
+
+    # a grid cell is covered when its centre is
+    def cover(x1, y1, x2, y2):
+        columns = slice(max(0, math.ceil((x1 - die[0]) / units - 0.5)), max(0, math.ceil((x2 - die[0]) / units - 0.5)))
+        lines = slice(max(0, math.ceil((y1 - die[1]) / units - 0.5)), max(0, math.ceil((y2 - die[1]) / units - 0.5)))
+        covered[lines, columns] = True
+
+    row_height = min(sizes[component["master"]][1] for component in design["components"]
+                     if component["master"].startswith("sg13g2_")) * units
+    for row in design["rows"]:
+        cover(row[1], row[2], row[1] + row[4] * row[6], row[2] + row_height)
+    for component in design["components"]:
+        if not component["master"].startswith("sg13g2_"):
+            block_width, block_height = size(component)
+            cover(component["x"], component["y"], component["x"] + block_width, component["y"] + block_height)
+    free = ~covered
+    if not free.any():
+        return 0, "nowhere"
+
+    # A channel's width is the side of the largest free square that fits in it.
+    sums = numpy.zeros((height + 1, width + 1), dtype=numpy.int64)
+    sums[1:, 1:] = free.cumsum(axis=0).cumsum(axis=1)
+    low, high, place = 1, min(width, height), free_square(sums, 1)
+    while low < high:
+        middle = (low + high + 1) // 2
+        found = free_square(sums, middle)
+        if found is None:
+            high = middle - 1
+        else:
+            low, place = middle, found
+    return low, f"({place[1] + die[0] / units:.0f}, {place[0] + die[1] / units:.0f}) um"
+
+
 class Check:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failures = 0
+        self.open = 0
+        self.pending = pending or {}
+        self.used = set()
 
     def report(self, name, passed, detail):
+        if not passed and name in self.pending:
+            self.open += 1
+            self.used.add(name)
+            print(f"OPEN {name}: {detail} (pending: {self.pending[name]})")
+            return
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         if not passed:
             self.failures += 1
@@ -503,6 +580,7 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True, help="the level's RTL, where the synchronizers stand")
     parser.add_argument("--scan-chains", nargs=3, required=True, metavar=("FIRST", "COUNT", "PHASE"),
                         help="the level's chains: first scan_in bit, number of chains and their clock in shift")
+    parser.add_argument("--pending", required=True, help="the list of open items")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -511,7 +589,7 @@ def main():
     layers, sizes, directions = read_lefs(args.lef)
     design = read_def(args.def_file)
     units = design["units"]
-    check = Check()
+    check = Check(read_pending(args.pending, args.design))
 
     if design["die"] is None or not design["components"]:
         check.report("design", False, f"{args.def_file} has no die area or no components")
@@ -547,15 +625,37 @@ def main():
         area = sum(size(cell)[0] * size(cell)[1] for cell in standard) / units ** 2
         return area / (core - blocked), area, core - blocked
 
+    # A top level is held by the rows outside its partitions, a partition by its core outside the
+    # memories, whose channels have no rows.
+    def row_utilization(level):
+        standard = [component for component in level["components"] if component["master"].startswith("sg13g2_")
+                    and not component["master"].startswith(FILL_CELLS)]
+        row_height = min(sizes[cell["master"]][1] for cell in standard) * units
+        rows = sum(row[4] * row[6] * row_height for row in level["rows"]) / units ** 2
+        area = sum(size(cell)[0] * size(cell)[1] for cell in standard) / units ** 2
+        return area / rows, area, rows
+
+    basis = settings.get("utilization_basis", "core")
+    if basis == "rows":
+        utilization = row_utilization
+    elif basis != "core":
+        raise SystemExit(f"unknown utilization basis {basis}")
     target = float(settings["logic_utilization"])
     sized, sized_area, free = utilization(read_def(args.scan_def))
     check.report("utilization", abs(sized - target) <= OUTLINE_TOLERANCE,
-                 f"{100 * sized:.1f}% of {free:.0f} um2 outside the macros ({sized_area:.0f} um2 of cells "
+                 f"{100 * sized:.1f}% of {free:.0f} um2 of {'rows' if basis == 'rows' else 'core'} outside the macros ({sized_area:.0f} um2 of cells "
                  f"with scan flops), target {100 * target:.0f}% within {100 * OUTLINE_TOLERANCE:.0f} points")
     placed, placed_area, free = utilization(design)
     check.report("placed utilization", placed <= target + REPAIR_HEADROOM,
                  f"{100 * placed:.1f}% ({placed_area:.0f} um2 of cells after repair), "
                  f"at most {100 * (target + REPAIR_HEADROOM):.0f}%")
+
+    # plain channels: the widest gap without rows or blocks, on a grid of 1 um
+    if settings.get("plain_channel_limit"):
+        limit = float(settings["plain_channel_limit"])
+        width, place = widest_channel(design, sizes, size, units)
+        check.report("plain channels", width <= limit,
+                     f"widest gap without rows or blocks {width} um at {place}, at most {limit:.0f} um")
 
     # macro keep-outs
     halo_setting = float(settings.get("macro_halo") or settings.get("partition_halo") or 0)
@@ -638,7 +738,9 @@ def main():
 
     check_scan(check, design, directions, settings, args)
 
-    print(f"{args.design}: {check.failures} check(s) failed")
+    for name in sorted(set(check.pending) - check.used):
+        print(f"NOTE pending row check-floorplan/{args.design}/{name} excuses nothing here")
+    print(f"{args.design}: {check.failures} check(s) failed, {check.open} open on the pending list")
     return 1 if check.failures else 0
 
 

@@ -79,6 +79,9 @@ def read_pending(path):
             continue
         key, *reason = line.split(None, 1)
         reason = reason[0] if reason else ""
+        # a key without a colon names an item of another of the project's scripts
+        if ":" not in key:
+            continue
         parts = key.split(":", 2)
         if len(parts) < 2 or not all(parts) or not reason.strip():
             raise InputFault(f"{path}:{number}: can't read '{line}'")

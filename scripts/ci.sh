@@ -28,6 +28,7 @@ function_pid=$!
 
 step layout make layout
 step check-floorplan make check-floorplan
+step check-floorplan-demo make check-floorplan-demo
 step early-bf_partition make early-bf_partition
 step early-malatyar_bf make early-malatyar_bf
 step check-layout make check-layout

@@ -68,5 +68,5 @@ reason = "outside pin, taken through the two-stage start synchronizer of the BIS
 # of that rail. Written by flow/power_sources.tcl from the routed top (make power-sources);
 # make check-power-sources compares them with the routed top.
 [power]
-sources.VDD = [["TopMetal1", 355.960, 18.860], ["TopMetal1", 355.960, 2213.140], ["TopMetal1", 1055.960, 18.860], ["TopMetal1", 1055.960, 2213.140], ["TopMetal1", 1855.960, 18.860], ["TopMetal1", 1855.960, 2213.140], ["TopMetal1", 2555.960, 18.860], ["TopMetal1", 2555.960, 2213.140], ["TopMetal1", 3255.960, 18.860], ["TopMetal1", 3255.960, 2213.140]]
-sources.VSS = [["TopMetal1", 405.960, 6.860], ["TopMetal1", 405.960, 2201.140], ["TopMetal1", 1105.960, 6.860], ["TopMetal1", 1105.960, 2201.140], ["TopMetal1", 1805.960, 6.860], ["TopMetal1", 1805.960, 2201.140], ["TopMetal1", 2605.960, 6.860], ["TopMetal1", 2605.960, 2201.140], ["TopMetal1", 3305.960, 6.860], ["TopMetal1", 3305.960, 2201.140]]
+sources.VDD = [["TopMetal1", 330.960, 18.860], ["TopMetal1", 330.960, 2159.140], ["TopMetal1", 1030.960, 18.860], ["TopMetal1", 1030.960, 2159.140], ["TopMetal1", 1730.960, 18.860], ["TopMetal1", 1730.960, 2159.140], ["TopMetal1", 2430.960, 18.860], ["TopMetal1", 2430.960, 2159.140], ["TopMetal1", 3130.960, 18.860], ["TopMetal1", 3130.960, 2159.140]]
+sources.VSS = [["TopMetal1", 380.960, 6.860], ["TopMetal1", 380.960, 2147.140], ["TopMetal1", 1080.960, 6.860], ["TopMetal1", 1080.960, 2147.140], ["TopMetal1", 1780.960, 6.860], ["TopMetal1", 1780.960, 2147.140], ["TopMetal1", 2480.960, 6.860], ["TopMetal1", 2480.960, 2147.140], ["TopMetal1", 3180.960, 6.860], ["TopMetal1", 3180.960, 2147.140]]

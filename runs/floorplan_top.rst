@@ -1,0 +1,104 @@
+Top floorplan at the outline goals
+==================================
+
+The outline goals set at RTL freeze hold the top to 7,610,000 um2 and an
+aspect ratio of 1.55 to 1.65, and the specification holds its logic to 64% of
+the rows outside the partitions. The earlier top (3,660 x 2,220 um, a 280 um
+spine and 200 um stubs) filled 38.7% of that area. The runs below are the
+attempts to reach the goals, each judged at global route before detailed
+routing, on the RTL with one shared command, configuration and BIST bus.
+
+Crossing nets and tracks
+------------------------
+
+The wires between the west and east halves run along the spine, which has
+horizontal tracks on Metal3 and Metal5 only, at 0.42 um. A spine of ``h`` um
+has ``2 (h - 10) / 0.42`` of them inside the partitions' halos: 876 at
+194 um and 1,029 at 226 um, before the global router keeps 50% (35% from run
+a3 on) of Metal3 and 15% of Metal5 for pin access and detours. Nets crossing
+three vertical cuts of run a2, counted from its netlist and placement by
+``scripts/crossing_nets.tcl`` (repeaters followed to the pins they join):
+
+==============================================  =========  ==========  =========
+Interface                                       x = 900    x = 1,705   x = 2,450
+==============================================  =========  ==========  =========
+Sample buses (partition ``smp``)                196        196         0
+Commands, shared (``cmd``)                      120        119         0
+Partial sums to the adder (``psum``)            70         69          70
+Configuration, shared (``cfg``)                 35         35          22
+Status (``stat``)                               20         20          19
+BIST, shared (``bist``)                         15         15          0
+Scan chains to the partitions and ports         42         94          0
+Sequencer to register file and engines          42         148         0
+Inside the sequencer and register file          118        122         1
+Other                                           11         17          14
+Total                                           669        835         126
+==============================================  =========  ==========  =========
+
+Before the buses were shared, the same cuts carried about 500 more nets, most of
+them command copies.
+
+Runs
+----
+
+======  ==========================  =========  ==========  ======  ===============================  ==========================
+Run     Change                      Spine, um  Rows used   Aspect  Global route                     After detailed route
+======  ==========================  =========  ==========  ======  ===============================  ==========================
+a1      outline from the target     194        61.0%       1.645   overflow: 996 nets across        not routed
+        (aspect window's end),                                     x = 1,807 um, 774 tracks,
+        engines, AXI and BIST in                                   192% near the north stub's
+        the stubs                                                  mouth
+a2      spine at the area goal      226        53.1%       1.620   no overflow; setup -0.884 ns     not routed
+                                                                   (AXI request into the register
+                                                                   file 900 um away), hold -2.730
+a3      a1 with the AXI slave at    194        61.0%       1.645   overflow: 1,176 nets, 1,101      not routed
+        the stub's foot, register                                  tracks, 170% near (1382, 950)
+        file fenced by the stub,
+        Metal3 kept 35%
+a4      a3 at 210 um                210        57.2%       1.633   overflow: 1,210 nets, 1,139      not routed
+                                                                   tracks, 149% near (1685, 1195)
+b1      a3 at 226 um                226        53.1%       1.620   no overflow, setup +0.503        setup +0.121, hold
+                                                                                                    +0.075; hold buffers
+                                                                                                    3.42% of cell area
+b2      b1, tree skew bounded to    226        53.1%       1.620   setup +0.337, hold +0.051        setup +0.321, hold
+        0.1 ns                                                                                      +0.047; hold buffers
+                                                                                                    1.98%; 17 port buffers
+                                                                                                    over their load limit in
+                                                                                                    the test modes
+c1      b2 with two plain channels  226        64.2%       1.620   no overflow, setup +0.252;       not routed
+        of six rows (22.7 um)                                      hold buffers 3.1%
+c2      c1 with delay cells in the  226        64.2%       1.620   no overflow, setup +0.310        setup -0.367 (scan input
+        routed hold repair                                                                          through delay cells), hold
+                                                                                                    buffers 2.00%
+c3      c2 with the shortest delay  226        64.2%       1.620   no overflow                      setup -1.150, hold buffers
+        cell only                                                                                   3.69%
+======  ==========================  =========  ==========  ======  ===============================  ==========================
+
+Every die is 3,510 um wide. Its height is 1,940 um plus the spine, so the area
+is 7,490,340 um2 at 194 um, 7,546,500 um2 at 210 um and 7,602,660 um2 at
+226 um, all within the goal.
+
+Diagnosis
+---------
+
+At 194 and 210 um the spine holds its logic at 57 to 61% and carries 800 to
+1,200 nets across its middle, where the router counts 770 to 1,140 tracks. The
+hot spots sit where the stubs' wires enter the spine and where the register
+file meets the sequencer. Sharing the partitions' buses removed the largest
+group of copies, and moving the AXI slave and the register file moved the hot
+spot without removing it. The remaining long wires (the east partitions'
+samples, the west partitions' sums, one command bus) are needed by the data
+flow.
+
+At 226 um the spine routes. Run b1 showed a second cause of trouble: the tree
+builder clocked the west input registers 0.36 ns after the mean arrival that
+the port budgets count from, to give their inputs setup, and 1,767 of the 2,100
+hold buffers then sat on those inputs. Bounding the skew to 0.1 ns (b2)
+brought hold buffers to 1.98%. Two plain channels of 22.7 um along the spine
+(c1 to c3) gave the rows 64.2% and routed globally, but denser west-end rows
+again took hold buffers over the limit, and delay cells that mended that cost
+the scan inputs their setup.
+
+The top is therefore built as run b2, with the test modes' port buffers given
+the drive that their wires need (the final run below). The utilization miss is
+on the pending list with its best figure.

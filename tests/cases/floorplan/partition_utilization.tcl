@@ -1,0 +1,2 @@
+source flow/bf_partition.tcl
+set logic_utilization 0.50
