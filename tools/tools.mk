@@ -1,10 +1,12 @@
 # synthesis by gatesyn, placement and routing by laypnr, simulation by Poppy, pictures by OpenROAD's viewer,
-# GDS by KLayout
+# GDS by KLayout, the hand-off parasitics by OpenROAD's extractor
 THREADS ?= 6
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
 VIEWER_TOOL := openroad
 STREAM_TOOL := klayout
+# laypnr's extractor gave a median 7.8% more capacitance a net than sign-off's on the same rules
+EXTRACT_TOOL := openroad
 PNR_HOOKS := tools/pnr_hooks.tcl
 # the scan shift bench, compiled and run from the file list that scripts/scan_shift.py writes
 SIM_TOOL := poppy
@@ -13,6 +15,7 @@ SDC_HELPER_DIR ?= /opt/signoff
 
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1) $(shell $(PNR_TOOL) -version 2>/dev/null | head -1)
 STREAM_VERSION = $(shell $(STREAM_TOOL) -v 2>/dev/null | head -1)
+EXTRACT_VERSION = $(shell $(EXTRACT_TOOL) -version 2>/dev/null | head -1)
 
 # $(call synthesize,top,rtl files,sdc,liberty files,modules to keep,dont-use cells)
 define synthesize
@@ -47,4 +50,12 @@ define stream
 	@echo "gds: $@"
 	@$(2) /usr/bin/time -f '%e s, %M kB' -o $(@D)/gds.time \
 	  $(STREAM_TOOL) -zz -r $(abspath $(1)) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# $(call extract,script,log name,stage variables,threads)
+define extract
+	@mkdir -p $(@D)
+	@echo "$(2): $(@D)/$(2).log"
+	@$(3) /usr/bin/time -f '%e s, %M kB' -o $(@D)/$(2).time \
+	  $(EXTRACT_TOOL) -no_init -threads $(4) -exit $(abspath $(1)) > $(@D)/$(2).log 2>&1 || { tail -20 $(@D)/$(2).log; exit 1; }
 endef
