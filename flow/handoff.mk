@@ -32,7 +32,10 @@ define copy_view
 	cp $< $@
 endef
 
-.PHONY: handoff handoff-broken
+STA ?= sta
+HANDOFF_TIMING_CORNERS := slow fast
+
+.PHONY: handoff handoff-broken handoff-timing
 
 # $(1) level
 define handoff_level
@@ -97,12 +100,28 @@ $$($(1)_HANDOFF)/manifest.tsv: $$(addprefix $$($(1)_HANDOFF)/,$$($(1)_HANDOFF_VI
 	  printf '%s\t%s\t%s\n' $$$$view $$$$(stat -c %s $$$$view) $$$$(sha256sum $$$$view | cut -d ' ' -f 1); done; } > $$(@F)
 	@echo "$$@: $$(words $$($(1)_HANDOFF_VIEWS)) views"
 
+# the level timed from its hand-off views alone, one mode and corner a session
+$(1)_HANDOFF_TIMING := $$(foreach mode,$(MODES),$$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
+  $$($(1)_HANDOFF_WORK)/timing/$$(mode)_$$(corner).figures))
+$$($(1)_HANDOFF_WORK)/timing/%.figures: $$($(1)_HANDOFF)/manifest.tsv flow/handoff_timing.tcl
+	@mkdir -p $$(@D)
+	@echo "timing of the $(1) views, $$*: $$(@D)/$$*.log"
+	@FLOW_HOME=$$(abspath flow) PDK_ROOT=$$(PDK_ROOT) FLOW_TECH_LEF=$$(TECH_LEF) FLOW_DESIGN=$(1) \
+	  FLOW_CORNER=$$(word 2,$$(subst _, ,$$*)) FLOW_NETLIST=$$($(1)_HANDOFF)/$(1).v \
+	  FLOW_EXTRA_LIBERTY='$$(filter %_$$(word 2,$$(subst _, ,$$*)).lib,$$($(1)_HANDOFF_LIBERTY))' \
+	  FLOW_SPEF=$$($(1)_HANDOFF)/$(1)_$$(word 2,$$(subst _, ,$$*)).spef \
+	  FLOW_SDC=$$($(1)_HANDOFF)/sdc/$(1).$$(word 1,$$(subst _, ,$$*)).sdc FLOW_OUTPUT=$$@ \
+	  $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_timing.tcl > $$(@D)/$$*.log 2>&1 \
+	  || { tail -20 $$(@D)/$$*.log; exit 1; }
 endef
 
 $(eval $(call handoff_level,$(PARTITION)))
 $(eval $(call handoff_level,$(TOP)))
 
 handoff: $(HANDOFF)/$(PARTITION)/manifest.tsv $(HANDOFF)/$(TOP)/manifest.tsv
+
+handoff-timing: $(foreach level,$(PARTITION) $(TOP),$($(level)_HANDOFF_TIMING))
+	@for figures in $^; do echo "$$figures: $$(cat $$figures)"; done
 
 # bad views, each of which the checks must catch with the line that names its fault
 HANDOFF_CASES := tests/cases/handoff
