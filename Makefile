@@ -32,6 +32,7 @@ help:
 	@echo "make handoff          GDS, LEF, Liberty, netlists, SPEF and SDC of both routed levels for integration"
 	@echo "make handoff-broken   the hand-off checks on bad views, each of which must be caught"
 	@echo "make handoff-timing   each level timed from its hand-off views alone"
+	@echo "make integration-tables  the figures of the integration notes that follow the floorplan"
 	@echo "make ci               everything that CI runs"
 	@echo "make signoff          the whole sign-off of the partition, then of the top"
 

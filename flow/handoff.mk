@@ -35,7 +35,7 @@ endef
 STA ?= sta
 HANDOFF_TIMING_CORNERS := slow fast
 
-.PHONY: handoff handoff-broken handoff-timing
+.PHONY: handoff handoff-broken handoff-timing integration-tables
 
 # $(1) level
 define handoff_level
@@ -122,6 +122,12 @@ handoff: $(HANDOFF)/$(PARTITION)/manifest.tsv $(HANDOFF)/$(TOP)/manifest.tsv
 
 handoff-timing: $(foreach level,$(PARTITION) $(TOP),$($(level)_HANDOFF_TIMING))
 	@for figures in $^; do echo "$$figures: $$(cat $$figures)"; done
+
+# the figures of the integration notes that follow the floorplan, from the routed build
+integration-tables: $(BUILD)/$(TOP)/route/power_sources.toml $(BUILD)/$(PARTITION)/route/final.def \
+    $(BUILD)/$(TOP)/route/final.def $(BUILD)/$(TOP)/timing/summary.rpt
+	scripts/integration_tables.py --top $(TOP) --partition $(PARTITION) --build $(BUILD) --sources $< \
+	  --output runs/integration_tables.rst
 
 # bad views, each of which the checks must catch with the line that names its fault
 HANDOFF_CASES := tests/cases/handoff
