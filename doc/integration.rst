@@ -1,0 +1,337 @@
+Integration notes
+=================
+
+``malatyar_bf`` is delivered as a hard block in IHP SG13G2 with its own power
+grid up to TopMetal1. The chip places it as one macro, feeds its two rails from
+the TopMetal2 ring at fixed taps on its north and south edges, and connects
+its ports as :doc:`interface` specifies them. This chapter gives what the chip
+team needs for that. The figures that follow the top's floorplan (outline, pin
+positions, taps, drop, chain lengths, clock latency and wire use by layer) are
+generated from each routed build by ``make integration-tables`` into
+``runs/integration_tables.rst``, which names the layouts that it was made
+from. Figures given here are those of the signed-off layouts.
+
+Views
+-----
+
+``make handoff`` writes the views of both routed levels into
+``build/handoff/malatyar_bf/`` and ``build/handoff/bf_partition/``, each with
+a ``manifest.tsv`` that lists every file with its size and sha256. The chip
+needs the block's views only. The partition's are delivered for flat analysis
+of the block with its four partitions as netlists.
+
+==========================  ==================================================================
+File                        Contents
+==========================  ==================================================================
+``LEVEL.gds``               Layout of ``make layout`` with the drawn cells and memories, and at
+                            the top the partitions' layouts, merged in
+``LEVEL.lef``               Abstract with every signal pin, the supply pins on TopMetal1 and
+                            obstructions over the whole outline on Metal1 to TopMetal1,
+                            TopMetal1 left open only on the pins
+``LEVEL_CORNER.lib``        Timing model at ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C)
+                            and ``fast`` (1.32 V, -40 C), functional mode
+``LEVEL.v``                 Final netlist without supply pins and without the cells that have
+                            no signal pin (fill)
+``LEVEL.supply.v``          Final netlist with ``VDD`` and ``VSS`` and every cell, for LVS
+``LEVEL_CORNER.spef``       Parasitics of the routed level at each corner
+``sdc/LEVEL.MODE.sdc``      Constraints of ``func``, ``shift`` and ``capture`` as the timer
+                            holds them on the routed layout, with no script to source
+``sdc/constraints/``        The project's constraint files of that level, as committed
+==========================  ==================================================================
+
+Each corner's timing model is written in a session of its own, from the
+functional constraints without their driving cells, so that no corner's delays
+reach another view and the model's arcs start at the pins. The parasitics are
+extracted as sign-off extracts them: the kit's nominal rules on the layout as
+read from DEF with the technology LEF, and the capacitance scaled by 1.12 at
+the slow corner and 0.88 at the fast one. On the signed-off layouts
+(``route/final.odb`` starting ``b092f4969625`` for the partition and
+``90bd5502d8b8`` for the top) all six files equal those of a sign-off run of
+the ``corners`` check, but for their date line. The top's timing models read
+the partition through its hand-off models.
+
+``make handoff`` holds each abstract to the layout (size, every port as a pin,
+``VDD`` and ``VSS`` on TopMetal1, every layer up to TopMetal1 closed but for
+the pins, nothing on TopMetal2) and each set of timing models to the kit's
+corners (conditions, and every clock-to-output arc faster at each faster
+corner). ``make handoff-broken`` shows each of these checks failing on a bad
+view kept under ``tests/cases/handoff/``. From a complete build, ``make
+handoff`` took 1 min 26 s on two threads, and ``make handoff-timing`` took
+2 min 34 s after it.
+
+Outline and pins
+----------------
+
+The block is a rectangle of about 1.6 : 1, long east to west, with its origin
+at the lower left corner. Pins lie on three edges, in the order of
+:doc:`interface`: the four sample buses with their valids and ``tx_strobe`` on
+the west edge, ``bf_data`` and ``bf_valid``
+on the east edge, and AXI4-Lite, clocks, resets, test and BIST on the north
+edge. The south edge has no pin. Every pin is 0.2 um wide and reaches 0.72 um
+into the block. Consecutive pins on the west and east edges stand 0.42 um
+apart and alternate between Metal3 and Metal5, those on the north edge 0.48 um
+apart on Metal2 and Metal4. The position of each bus is given in the generated
+integration figures, since it follows the floorplan.
+
+Supplies
+--------
+
+=======  ========================================================================
+Net      Use
+=======  ========================================================================
+``VDD``  Core supply, 1.2 V nominal, for cells and memories (``VDD!`` and
+         ``VDDARRAY!`` of the SRAMs are tied to it)
+``VSS``  Ground
+=======  ========================================================================
+
+The block has no supply pad and no supply port of its own. Each rail has a
+TopMetal1 bar along the north and the south edge and full-height TopMetal1
+stripes, which lie on the partitions' own stripes. The chip's TopMetal2 ring
+feeds each rail at ten taps, five on each of the two edges, at the rail's
+stripe nearest 1/10, 3/10, 1/2, 7/10 and 9/10 of the block's width, on that
+rail's bar. These taps are the only sources in every drop analysis of the
+block, so the chip places its TopVia2 there. The LEF gives every TopMetal1
+shape of both rails as a pin, and the figures below hold for feeding at the
+taps alone.
+
+Static drop must stay under 2% of the supply per rail at 1.25 times the power
+of the sustained workload and of shift, which is 1.6% at the measured power.
+The levels share it as follows, and every analysis takes the taps as ideal
+sources, so the chip's own drop from the pads to the taps is not included.
+
+==================  ============  ====================  =====================
+Level               Share         Functional, measured  Shift, measured
+==================  ============  ====================  =====================
+``malatyar_bf``     1.0%          0.358%                0.50% (``VSS``)
+``bf_partition``    0.6%          0.549%                0.12% (``VSS``)
+==================  ============  ====================  =====================
+
+The functional figures are the worst rail of sign-off's ``ir`` check in the
+runs of ``runs/signoff_1.rst`` (the top's with each partition's own power).
+At 1.25 times the power they become 0.45% and 0.69%, so the partition is over
+its share and the sum of 1.13% is within the limit. The shift figures are the
+flow's analysis of the routed levels with every net toggling on half the
+edges of its shift clock (``make ir-shift``). The generated integration
+figures list the taps with their coordinates and the drop of the build that
+they were made from.
+
+Clocks
+------
+
+===============  =====  =========  ===================================================
+Clock            Dir    Period     Relation
+===============  =====  =========  ===================================================
+``clk``          in     6.667 ns   Core clock. Every functional register runs on it or
+                                   on its gated branch.
+``axi_aclk``     out    13.334 ns  ``clk`` divided by two in the block's AXI clock gate
+                                   and forwarded for the AXI4-Lite master, synchronous
+                                   to ``clk``. It is held low while ``test_mode`` is
+                                   high.
+``test_clk``     in     20 ns      Test clock, asynchronous to ``clk``, and the only
+                                   clock in shift and capture
+===============  =====  =========  ===================================================
+
+The chip's AXI4-Lite master must run on ``axi_aclk`` as the block drives it.
+The AXI ports are timed against ``axi_aclk`` at the block's pin. In the
+timing model, ``axi_aclk`` is a combinational arc from ``clk`` and the AXI
+ports have their checks against ``clk``, so the chip's constraints create
+``axi_aclk`` as a clock generated at the block's pin, divided by two from
+``clk``. After every core reset ``axi_aclk`` has a fixed phase: counting
+``clk`` rising edges from the release of ``rst_n``, it rises on edges 5, 7, 9
+and so on, as section "Resets" of :doc:`interface` gives in full.
+
+In shift, the block splits ``test_clk`` into four phases of 80 ns period,
+20 ns apart. The phase counter is cleared while ``rst_n`` is low, so
+``test_clk`` pulse ``k`` after the release of ``rst_n`` (counted from 0)
+clocks phase ``k mod 4``. Phase ``p`` clocks partition ``u_partp``, and phase
+0 also clocks the top's own flops. ``test_phase[1:0]`` shows the phase of the
+next pulse. In capture every pulse reaches every phase.
+
+Resets
+------
+
+================  =============  ======================  ===========================================
+Reset             Domain         Minimum low time        What it does alone
+================  =============  ======================  ===========================================
+``rst_n``         ``clk``        16 ``clk`` cycles       Clears every core register, the register
+                                                         file, the partitions and the test phase
+                                                         counter, drops every interval in flight and
+                                                         answers AXI transfers with SLVERR.
+                                                         ``axi_aclk`` keeps running.
+``axi_aresetn``   ``axi_aclk``   8 ``axi_aclk`` cycles   Clears the AXI slave only. The core keeps
+                                                         running and the registers keep their values.
+================  =============  ======================  ===========================================
+
+Both resets may change at any time, since each passes the block's own
+synchronizers. ``rst_n`` is asserted at once in the core and released through
+two flip-flops. ``axi_aresetn`` passes two flip-flops on ``axi_aclk`` both
+ways, so it needs ``axi_aclk`` running, which a core reset alone does not
+stop. After the release of ``rst_n`` samples are discarded until the first ``tx_strobe``. An access
+may start in the first ``axi_aclk`` cycle after either reset ends. With
+``test_mode`` high the synchronizers are bypassed, and ``rst_n`` clears every
+register directly, so the tester changes both resets only while ``test_clk``
+is stopped.
+
+Port timing
+-----------
+
+Every budget but those of the AXI ports counts from the clock's mean arrival
+at the block's registers, as sign-off takes it: an input delay is the time after that edge at which the
+chip's data arrives at the pin, and an output delay the time that the chip
+needs from the pin to its own capturing edge. The minimum of every budget is
+0. The generated integration figures give the mean arrival of each clock.
+Inputs are driven by ``sg13g2_buf_4`` and every output has a load of 20 fF.
+The budgets assume 200 ps of setup uncertainty, 50 ps of hold uncertainty and
+5% on-chip variation.
+
+=======================================  =========  ===========================  ==========
+Ports                                    Mode       Clock                        Budget
+=======================================  =========  ===========================  ==========
+``adc*_data``, ``adc*_valid``,           func       ``clk``                      2.7 ns in
+``tx_strobe``
+``bf_data``, ``bf_valid``                func       ``clk``                      3.0 ns out
+``s_axi_*``                              func       ``axi_aclk`` at its pin      7.3 ns in
+                                                                                 and out
+``scan_en``, ``test_mode``, ``scan_in``  func       ``clk``                      8.0 ns in
+``scan_out``, ``bist_done``,             func       ``clk``                      8.0 ns out
+``bist_fail``
+``test_phase``                           all        ``test_clk``                 8.0 ns out
+``scan_in``, ``scan_out`` bits 8p        shift      ``shift_php``                8.0 ns
+to 8p + 7
+``scan_in``, ``scan_out`` bits 32        shift      ``shift_ph0``                8.0 ns
+to 35
+every other port                         shift      ``shift_ph0``                8.0 ns
+every port                               capture    ``test_clk``                 8.0 ns
+=======================================  =========  ===========================  ==========
+
+``rst_n`` and ``bist_start`` are asynchronous and need only reach their
+synchronizers within one ``clk`` period (6.667 ns), ``axi_aresetn`` within one
+``axi_aclk`` period (13.334 ns). In test mode all three are bounded by one
+``test_clk`` period. ``bist_done`` and ``bist_fail`` are levels, bounded to
+two ``clk`` periods inside the block. In functional mode ``scan_in`` has two
+cycles, since no register takes it there. The reasons for every exception
+are in :doc:`exceptions`.
+
+Scan
+----
+
+Every flop is a scan flop but the phase counter's two. The block has 36
+chains: eight in each partition and four in the top, each clocked by one
+phase only, so no chain needs a lockup latch. The floorplan check holds the
+chains of each level within 10% of each other in length.
+
+==================  ============  ===============  ==========================
+Block port bits     Chains        Phase            Pulses of ``test_clk``
+==================  ============  ===============  ==========================
+0 to 7              ``u_part0``   ``shift_ph0``    0, 4, 8, ...
+8 to 15             ``u_part1``   ``shift_ph1``    1, 5, 9, ...
+16 to 23            ``u_part2``   ``shift_ph2``    2, 6, 10, ...
+24 to 31            ``u_part3``   ``shift_ph3``    3, 7, 11, ...
+32 to 35            top           ``shift_ph0``    0, 4, 8, ...
+==================  ============  ===============  ==========================
+
+The tester works as follows.
+
+1. With ``test_clk`` stopped and low, set ``test_mode`` high, where it stays,
+   and ``scan_en`` high. Pulse ``rst_n`` low, which clears every register and
+   the phase counter, and keep ``rst_n`` and ``axi_aresetn`` high from then
+   on, since both act directly on the registers in test mode.
+2. Shift. Before each ``test_clk`` pulse of phase ``p``, drive the next bit of
+   every chain of that phase on its ``scan_in``, and read its ``scan_out``
+   after the pulse. A load takes four times the longest chain in pulses
+   (generated figures), since each phase shifts on one pulse in four.
+3. Capture. With ``test_clk`` low, set ``scan_en`` low and give the capture
+   pulses, each of which clocks every flop.
+4. Set ``scan_en`` high with ``test_clk`` low, and unload while loading the
+   next pattern.
+
+``scan_out`` and ``test_phase`` stay low while ``test_mode`` is low, and
+``axi_aclk`` stays low while it is high. In test mode ``clk`` is not used.
+
+Memory BIST
+-----------
+
+BIST runs March C- with solid backgrounds 0 and 1 over every word of all 28
+macros at once. It starts on a rising edge of ``bist_start``, which is
+synchronized inside, or on a write of 1 to ``CTRL.BIST_START``, while the
+block is idle (``CTRL.ENABLE`` = 0 and ``STATUS.BUSY`` = 0). A start at any
+other time is ignored. ``bist_done`` rises on the 5,144th rising edge of
+``clk`` after ``bist_start`` rises (34.3 us at 150 MHz), and stays high until
+the next start. ``bist_fail`` is valid with it and is high if any macro
+failed. The fail bit of each macro is in ``BIST_RESULT``:
+
+==============  ================================================
+Bit             Macro
+==============  ================================================
+``7p + m``      Sample bank ``m`` (0 to 5) of ``u_partp``
+``7p + 6``      Delay-state memory of ``u_partp``
+==============  ================================================
+
+BIST destroys the memories' contents, and beamforming starts again cleanly at
+the next strobe.
+
+Routing layers and keep-outs
+----------------------------
+
+The partitions route on Metal1 to Metal5 and carry their supply stripes on
+TopMetal1. The top routes signals on Metal2 to TopMetal1 and carries its grid
+on Metal1, Metal5 and TopMetal1. The block uses nothing on TopVia2 or
+TopMetal2. The abstract closes Metal1 to Metal5 over the whole outline and
+TopMetal1 everywhere but on the pins, so the chip may route on TopMetal2 over
+the block, with its ring and its vias onto the taps, and on no lower layer.
+
+The partition's abstract closes TopMetal1 the same way, though five of the
+top's TopMetal1 wires pass over a partition between its stripes, where the
+partition has no metal of its own on that layer.
+
+Timing from the views
+---------------------
+
+``make handoff-timing`` times each level in OpenSTA from its hand-off views
+alone, as the chip reads them: the netlist without supply pins, the kit's cell
+and memory libraries, at the top the partition's timing models, the SPEF and
+the generated SDC, one session a mode and corner. On the signed-off layouts it
+gave the worst slack below, in ns.
+
+================  =======  ===========  ===========  ==========  ==========
+Level             Mode     Setup, slow  Setup, fast  Hold, slow  Hold, fast
+================  =======  ===========  ===========  ==========  ==========
+``bf_partition``  func     +0.077       +1.418       +0.245      +0.048
+``bf_partition``  shift    +69.410      +70.751      +0.245      +0.048
+``bf_partition``  capture  +9.410       +10.751      +0.245      +0.048
+``malatyar_bf``   func     +0.368       +3.052       +0.290      +0.095
+``malatyar_bf``   shift    +9.673       +11.043      +0.290      +0.095
+``malatyar_bf``   capture  +6.462       +9.851       +0.290      +0.095
+================  =======  ===========  ===========  ==========  ==========
+
+Sign-off gave +0.150 ns of setup and +0.086 ns of hold at worst for the
+partition and +0.373 ns and +0.100 ns for the top (``runs/signoff_1.rst``).
+Sign-off reads the flow platform's copy of the kit's cell libraries, of
+revision 0.1.3, and the views are built on the kit's own, of revision 0.1.4.
+With the platform's copy in place of the kit's, the partition's views give
+exactly sign-off's figures in functional mode, so the difference is that of
+the libraries. The partition's worst setup path is the recovery of ``rst_n``
+at the registers of the delay engines.
+
+What is not checked
+-------------------
+
+* The timing models are of the functional mode only. ``scan_en``,
+  ``test_mode``, ``scan_out`` and ``test_phase`` have no arc in them, and the
+  test modes are timed from the SDC alone. The models leave out the
+  exceptions that end at a port (the two-cycle ``scan_out`` of the partition
+  and the bound on ``bist_done`` and ``bist_fail``), so those ports are
+  tighter in the model than in the SDC.
+* The generated SDC names each port budget's reference register, chosen as
+  the one nearest the mean clock arrival over all three corners together.
+  Sign-off chooses it at each corner, so a budget can differ from sign-off's
+  by the spread of arrival between those registers.
+* ``make handoff-timing`` prints the slack of the views but judges nothing.
+* The netlist with supply pins is not simulated, since the kit's cell models
+  have no supply pins. Both netlists are written from the signed-off layout
+  that sign-off's equivalence and LVS checks passed.
+* Coupling to the chip's wires on TopMetal2 above the block is not in the
+  SPEF, and the chip's drop from its pads to the taps and electromigration in
+  the block's grid are not analysed.
+* The GDS is not checked again after the copy. Its DRC and LVS are those of
+  sign-off.
