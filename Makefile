@@ -10,6 +10,7 @@ include tools/equiv.mk
 include scripts/flat_timing.mk
 include scripts/layout_checks.mk
 include scripts/netlist_checks.mk
+include flow/handoff.mk
 
 # sign-off runs, each with its own output folder
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -37,6 +38,10 @@ help:
 	@echo "make reset-x-broken   the same on a partition with a register left without reset, which must fail"
 	@echo "make bist-fail        memory BIST with a stuck cell in a bank and in a delay-state memory"
 	@echo "make bist-fail-broken the bank case with two fail bits swapped at the top, which must fail"
+	@echo "make handoff          GDS, LEF, Liberty, netlists, SPEF and SDC of both routed levels for integration"
+	@echo "make handoff-broken   the hand-off checks on bad views, each of which must be caught"
+	@echo "make handoff-timing   each level timed from its hand-off views alone"
+	@echo "make integration-tables  the figures of the integration notes that follow the floorplan"
 	@echo "make ci               everything that CI runs"
 	@echo "make signoff          the whole sign-off of the partition, then of the top"
 
