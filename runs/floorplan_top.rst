@@ -102,3 +102,25 @@ the scan inputs their setup.
 The top is therefore built as run b2, with the test modes' port buffers given
 the drive that their wires need (the final run below). The utilization miss is
 on the pending list with its best figure.
+
+Final run
+---------
+
+Run b2 left 17 port buffers on the scan outputs over their load limit in the
+shift and capture modes (``max_length5645`` at 0.41 pF against 0.30 pF). The
+scan outputs are held low outside test mode, so the functional repairs never
+timed those wires, and the port buffers are kept from repair. The test modes'
+routed sessions now give such a buffer a ``sg13g2_buf_4`` in place.
+
+===============================  =========  =========
+Figure                           b2         final
+===============================  =========  =========
+Setup, func, slow (ns)           +0.321     +0.320
+Hold, worst mode and corner      +0.047     +0.047
+Hold buffers, share of cells     1.98%      1.98%
+Pins over a limit, test modes    17         0
+Router DRC, antennas             0, 0       0, 0
+===============================  =========  =========
+
+The figures are the flow's own timing of ``make layout``; sign-off's are in
+its run record.

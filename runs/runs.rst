@@ -131,9 +131,6 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
    * - netlist-checks
      - both, top with partitions
      - final netlists, simulated
-   * - scan-shift-1
-     - both
-     - final netlists, simulation
      - 
      - 
      - 
@@ -141,4 +138,113 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 
      - 
      - :doc:`netlist_checks`
+   * - scan-shift-1
+     - both
+     - final netlists, simulated
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
      - :doc:`scan_shift`
+   * - floorplan-a1
+     - malatyar_bf
+     - global route
+     - 
+     - 
+     - 
+     - overflow, 996 nets across the middle, 774 tracks
+     - 
+     - 
+     - :doc:`floorplan_top`
+   * - floorplan-a2
+     - malatyar_bf
+     - global route
+     - -0.884
+     - 
+     - -2.730
+     - none
+     - 
+     - 
+     - :doc:`floorplan_top`
+   * - floorplan-a3
+     - malatyar_bf
+     - global route
+     - 
+     - 
+     - 
+     - overflow, 1,176 nets, 1,101 tracks
+     - 
+     - 
+     - :doc:`floorplan_top`
+   * - floorplan-a4
+     - malatyar_bf
+     - global route
+     - 
+     - 
+     - 
+     - overflow, 1,210 nets, 1,139 tracks
+     - 
+     - 
+     - :doc:`floorplan_top`
+   * - floorplan-b1
+     - malatyar_bf
+     - routed
+     - +0.121
+     - 0.000
+     - +0.075
+     - none
+     - 0
+     - 562,179
+     - :doc:`floorplan_top`
+   * - floorplan-b2
+     - malatyar_bf
+     - routed
+     - +0.321
+     - 0.000
+     - +0.047
+     - none
+     - 0
+     - 552,971
+     - :doc:`floorplan_top`
+   * - floorplan-c1
+     - malatyar_bf
+     - global route
+     - +0.252
+     - 0.000
+     - +0.065
+     - none
+     - 
+     - 561,883
+     - :doc:`floorplan_top`
+   * - floorplan-c2
+     - malatyar_bf
+     - routed
+     - -0.367
+     - 
+     - +0.038
+     - none
+     - 0
+     - 554,983
+     - :doc:`floorplan_top`
+   * - floorplan-c3
+     - malatyar_bf
+     - routed
+     - -1.150
+     - 
+     - +0.065
+     - none
+     - 0
+     - 567,330
+     - :doc:`floorplan_top`
+   * - floorplan-final
+     - malatyar_bf
+     - routed, GDS
+     - +0.320
+     - 0.000
+     - +0.047
+     - none
+     - 0
+     - 553,080
+     - :doc:`floorplan_top`
