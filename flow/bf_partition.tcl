@@ -102,3 +102,6 @@ proc ir_sources {net_name} {
   }
   return $sources
 }
+
+# no ECO after routing
+set eco_hold_ports {}

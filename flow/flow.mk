@@ -186,7 +186,7 @@ $$($(1)_DIR)/groute/groute.odb: $$($(1)_DIR)/groute/inputs.sha256
 
 # fill, detailed route and functional repair, then hold repair in each test mode, a session each
 $$($(1)_DIR)/route/inputs.sha256: $$($(1)_DIR)/groute/groute.odb $$($(1)_SDC) $$($(1)_TEST_SDC) $(CLOSING_SCRIPTS) \
-    flow/$(1).tcl flow/route.tcl flow/route_hold.tcl FORCE
+    flow/$(1).tcl flow/route.tcl flow/route_hold.tcl flow/eco.tcl FORCE
 	$$(call stamp,$$(TOOL_VERSIONS) $$(DONT_USE_CELLS))
 $$($(1)_DIR)/route/final.odb: $$($(1)_DIR)/route/inputs.sha256
 	$$(call place_and_route,flow/route.tcl,route,$$($(1)_ENV) \
@@ -195,8 +195,10 @@ $$($(1)_DIR)/route/final.odb: $$($(1)_DIR)/route/inputs.sha256
 	  FLOW_MODE=shift FLOW_MODE_SDC=$$(abspath $$(word 1,$$($(1)_TEST_SDC))) FLOW_OUTPUT_NAME=routed_shift \
 	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$(@D)/routed.odb))
 	$$(call place_and_route,flow/route_hold.tcl,hold_capture,$$($(1)_ENV) \
-	  FLOW_MODE=capture FLOW_MODE_SDC=$$(abspath $$(word 2,$$($(1)_TEST_SDC))) FLOW_OUTPUT_NAME=final \
+	  FLOW_MODE=capture FLOW_MODE_SDC=$$(abspath $$(word 2,$$($(1)_TEST_SDC))) FLOW_OUTPUT_NAME=routed_capture \
 	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$(@D)/routed_shift.odb))
+	$$(call place_and_route,flow/eco.tcl,eco,$$($(1)_ENV) \
+	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$(@D)/routed_capture.odb))
 $$($(1)_DIR)/route/final.def: $$($(1)_DIR)/route/final.odb ;
 
 # the kit's drawn cells and memories, and at the top the partition's own GDS, take the place of
