@@ -97,7 +97,7 @@ The signoff configuration runs ``workload``, ``tight``, ``collision``,
 ``overrun``, ``bist``, ``axi``, ``config``, ``reset_core``, ``reset_axi``,
 ``reset_both`` twice, with ``+seed=3 +verilator+rand+reset+2
 +verilator+seed+3`` (random initial state) and with ``+seed=4
-+verilator+rand+reset+1`` (all ones), and ``capture``. Together they took 31
++verilator+rand+reset+1`` (all ones), and ``capture``. Together they took 18
 seconds of simulation in the last bench check, against a budget of 40.
 
 Netlist checks
