@@ -387,19 +387,30 @@ proc route_figures {} {
     router_violations [router_violations] antenna_nets $antenna_nets wire_length_um [format %.0f [dbu $wire_length]]
 }
 
-# Port buffers are kept from repair, so one over its slew or load limit in a test mode is given a
-# stronger cell in place.
-proc strengthen_port_buffers {} {
+# Port buffers are kept from repair, so one over a load limit in a test mode is given a stronger
+# cell in place. The limit is set for the design while they are listed, and loosened again after,
+# so that the cells' own limits stand for every other pin.
+proc weak_port_buffers {limit} {
+  set_max_capacitance $limit [current_design]
   with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -violators
   }
+  set_max_capacitance 10.0 [current_design]
   set block [ord::get_db_block]
-  set names [lsort -unique [regexp -all -inline -line {^\S+(?=/X\s)} $text]]
-  foreach name $names {
+  set weak {}
+  foreach name [lsort -unique [regexp -all -inline -line {^\S+(?=/X\s)} $text]] {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} {
-      continue
+    if {$inst ne "NULL" && [$inst isDoNotTouch] && [regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} {
+      lappend weak $name
     }
+  }
+  return $weak
+}
+
+proc strengthen_port_buffers {limit} {
+  set block [ord::get_db_block]
+  foreach name [weak_port_buffers $limit] {
+    set inst [$block findInst $name]
     $inst setDoNotTouch 0
     replace_cell [get_cells $name] sg13g2_buf_4
     $inst setDoNotTouch 1

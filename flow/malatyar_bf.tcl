@@ -92,6 +92,9 @@ set max_wire_length 500
 # long wires from their port buffers to the north pins. The test modes give those buffers the
 # drive that the wires need.
 set test_mode_limits_repair 1
+# Sign-off's extraction read one such wire at 301.5 fF where the flow read it under the cells'
+# 300 fF, so the test modes hold these buffers to 270 fF.
+set test_mode_load_limit 0.27
 
 # early drop analysis: fed only at the taps, five a rail on each of the north and south edges,
 # on the stripe of that rail nearest each place

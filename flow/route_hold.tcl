@@ -14,8 +14,8 @@ extract_corners $stage_dir
 report_line $report "$mode mode: [timing_figures]"
 # slew and load on nets that the functional mode holds constant, then hold
 set repairs {}
-if {$test_mode_limits_repair && [electrical_misses] > 0} {
-  lappend repairs strengthen_port_buffers
+if {$test_mode_limits_repair && [llength [weak_port_buffers $test_mode_load_limit]] > 0} {
+  lappend repairs [list strengthen_port_buffers $test_mode_load_limit]
 }
 if {[worst_slack -min] < 0} {
   lappend repairs repair_test_mode_hold
