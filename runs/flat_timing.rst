@@ -1,7 +1,7 @@
 Flat timing
 ===========
 
-Static timing of ``malatyar_bf`` with every ``bf_partition`` instance read as its netlist, one OpenSTA session for each mode and corner, from ``make flat-timing BUILD=build NETLIST_STAGE=route/final`` on 2026-12-23 18:44 UTC. The parasitics are extracted at each corner, the partition's once for each instance. Clocks are propagated, so each partition's registers see the clock through the top's clock multiplexer. Times are in ns.
+Static timing of ``malatyar_bf`` with every ``bf_partition`` instance read as its netlist, one OpenSTA session for each mode and corner, from ``make flat-timing BUILD=build NETLIST_STAGE=route/final`` on 2026-12-24 00:24 UTC. The parasitics are extracted at each corner, the partition's once for each instance. Clocks are propagated, so each partition's registers see the clock through the top's clock multiplexer. Times are in ns.
 
 Layouts
 -------
@@ -9,7 +9,7 @@ Layouts
 ============  ======================================  =================
 Level         Layout                                  SHA-256, first 12
 ============  ======================================  =================
-malatyar_bf   ``build/malatyar_bf/route/final.def``   5b47de43ce6c
+malatyar_bf   ``build/malatyar_bf/route/final.def``   786cd146c0a1
 bf_partition  ``build/bf_partition/route/final.def``  29d371b7dce4
 ============  ======================================  =================
 
@@ -19,23 +19,23 @@ Summary
 =======  ======  =========  =========  ========  ========  ========
 Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Run time
 =======  ======  =========  =========  ========  ========  ========
-func     slow    0.111      0.000      0.229     0.000     185.45 s
-func     fast    3.080      0.000      0.054     0.000     163.56 s
-shift    slow    9.693      0.000      0.266     0.000     161.85 s
-shift    fast    11.057     0.000      0.082     0.000     152.36 s
-capture  slow    6.409      0.000      0.181     0.000     154.61 s
-capture  fast    9.929      0.000      0.041     0.000     157.77 s
+func     slow    0.111      0.000      0.234     0.000     119.25 s
+func     fast    2.973      0.000      0.005     0.000     129.63 s
+shift    slow    8.349      0.000      0.262     0.000     147.02 s
+shift    fast    11.306     0.000      0.079     0.000     157.42 s
+capture  slow    6.263      0.000      0.258     0.000     165.64 s
+capture  fast    9.909      0.000      0.018     0.000     172.28 s
 =======  ======  =========  =========  ========  ========  ========
 
 Mode func, slow corner
 ----------------------
 
-=====  ==========================================  ====================================================  =====
-Check  Worst path from                             To                                                    Slack
-=====  ==========================================  ====================================================  =====
-setup  ``u_part0/u_geometry.s1_y[2]$_DFF_PN0_/Q``  ``u_part0/u_geometry.s2_product_y[18]$_DFF_PN0_/D``   0.111
-hold   ``scan_in[34]``                             ``u_line_sequencer.active_dir_y[5]$_DFFE_PN0P_/SCD``  0.229
-=====  ==========================================  ====================================================  =====
+=====  ==========================================  ===================================================  =====
+Check  Worst path from                             To                                                   Slack
+=====  ==========================================  ===================================================  =====
+setup  ``u_part2/u_geometry.s1_y[2]$_DFF_PN0_/Q``  ``u_part2/u_geometry.s2_product_y[18]$_DFF_PN0_/D``  0.111
+hold   ``adc3_data[21]``                           ``u_sample_input.input_data[309]$_DFF_PN0_/D``       0.234
+=====  ==========================================  ===================================================  =====
 
 The constraint check (check_setup) reports the following.
 
@@ -47,22 +47,22 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  3.020     3.309
-``u_part0``      1.497     2.996
-``u_part1``      1.526     3.025
-``u_part2``      1.569     3.068
-``u_part3``      1.533     3.032
+``malatyar_bf``  3.047     3.316
+``u_part0``      1.634     3.133
+``u_part1``      1.647     3.146
+``u_part2``      1.631     3.131
+``u_part3``      1.591     3.090
 ===============  ========  ======
 
 Mode func, fast corner
 ----------------------
 
-=====  =========================================  ====================================================  =====
-Check  Worst path from                            To                                                    Slack
-=====  =========================================  ====================================================  =====
-setup  ``u_psum_adder.bf_data[4]$_DFFE_PN0P_/Q``  ``bf_data[4]``                                        3.080
-hold   ``scan_in[34]``                            ``u_line_sequencer.active_dir_y[5]$_DFFE_PN0P_/SCD``  0.054
-=====  =========================================  ====================================================  =====
+=====  ==========================================  ==============================================  =====
+Check  Worst path from                             To                                              Slack
+=====  ==========================================  ==============================================  =====
+setup  ``u_psum_adder.bf_data[12]$_DFFE_PN0P_/Q``  ``bf_data[12]``                                 2.973
+hold   ``adc3_data[93]``                           ``u_sample_input.input_data[381]$_DFF_PN0_/D``  0.005
+=====  ==========================================  ==============================================  =====
 
 The constraint check (check_setup) reports the following.
 
@@ -74,22 +74,22 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  1.265     1.367
-``u_part0``      0.686     1.312
-``u_part1``      0.673     1.299
-``u_part2``      0.677     1.303
-``u_part3``      0.674     1.300
+``malatyar_bf``  1.267     1.371
+``u_part0``      0.714     1.340
+``u_part1``      0.710     1.336
+``u_part2``      0.706     1.332
+``u_part3``      0.682     1.308
 ===============  ========  ======
 
 Mode shift, slow corner
 -----------------------
 
-=====  ============================================  ============================================  =====
-Check  Worst path from                               To                                            Slack
-=====  ============================================  ============================================  =====
-setup  ``u_clock_reset.phase_count[0]$_DFF_PN0_/Q``  ``test_phase[0]``                             9.693
-hold   ``s_axi_wvalid``                              ``u_axi_slave.s_axi_awready$_SDFFE_PP0P_/D``  0.266
-=====  ============================================  ============================================  =====
+=====  ======================================================  ======================================================  =====
+Check  Worst path from                                         To                                                      Slack
+=====  ======================================================  ======================================================  =====
+setup  ``rst_n``                                               ``u_register_file.cfg_valid[0]$_SDFF_PP0_/D``           8.349
+hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.262
+=====  ======================================================  ======================================================  =====
 
 The constraint check (check_setup) finds nothing.
 
@@ -98,22 +98,22 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  3.217     3.431
-``u_part0``      1.665     3.164
-``u_part1``      21.766    23.265
-``u_part2``      41.742    43.242
-``u_part3``      61.713    63.212
+``malatyar_bf``  3.223     3.444
+``u_part0``      1.937     3.436
+``u_part1``      21.896    23.395
+``u_part2``      41.819    43.318
+``u_part3``      61.773    63.273
 ===============  ========  ======
 
 Mode shift, fast corner
 -----------------------
 
-=====  ============================================  ====================================================  ======
-Check  Worst path from                               To                                                    Slack
-=====  ============================================  ====================================================  ======
-setup  ``u_clock_reset.phase_count[0]$_DFF_PN0_/Q``  ``test_phase[0]``                                     11.057
-hold   ``scan_in[34]``                               ``u_line_sequencer.active_dir_y[5]$_DFFE_PN0P_/SCD``  0.082
-=====  ============================================  ====================================================  ======
+=====  ======================================================  ======================================================  ======
+Check  Worst path from                                         To                                                      Slack
+=====  ======================================================  ======================================================  ======
+setup  ``u_clock_reset.phase_count[1]$_DFF_PN0_/Q``            ``test_phase[1]``                                       11.306
+hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.079
+=====  ======================================================  ======================================================  ======
 
 The constraint check (check_setup) finds nothing.
 
@@ -122,22 +122,22 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  1.329     1.378
-``u_part0``      0.739     1.365
-``u_part1``      20.758    21.384
-``u_part2``      40.732    41.358
-``u_part3``      60.732    61.358
+``malatyar_bf``  1.317     1.414
+``u_part0``      0.819     1.445
+``u_part1``      20.796    21.422
+``u_part2``      40.767    41.393
+``u_part3``      60.740    61.366
 ===============  ========  ======
 
 Mode capture, slow corner
 -------------------------
 
-=====  ============================================================  ============================================  =====
-Check  Worst path from                                               To                                            Slack
-=====  ============================================================  ============================================  =====
-setup  ``u_part0/g_lane[0].u_engine.write_state[14]$_DFFE_PN0P_/Q``  ``scan_out[7]``                               6.409
-hold   ``s_axi_wvalid``                                              ``u_axi_slave.s_axi_awready$_SDFFE_PP0P_/D``  0.181
-=====  ============================================================  ============================================  =====
+=====  ============================================================  ==============================================  =====
+Check  Worst path from                                               To                                              Slack
+=====  ============================================================  ==============================================  =====
+setup  ``u_part1/g_lane[0].u_engine.write_state[14]$_DFFE_PN0P_/Q``  ``scan_out[15]``                                6.263
+hold   ``adc3_data[21]``                                             ``u_sample_input.input_data[309]$_DFF_PN0_/D``  0.258
+=====  ============================================================  ==============================================  =====
 
 The constraint check (check_setup) finds nothing.
 
@@ -146,22 +146,22 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  3.217     3.431
-``u_part0``      1.665     3.164
-``u_part1``      1.766     3.265
-``u_part2``      1.742     3.242
-``u_part3``      1.713     3.212
+``malatyar_bf``  3.223     3.444
+``u_part0``      1.937     3.436
+``u_part1``      1.895     3.395
+``u_part2``      1.819     3.318
+``u_part3``      1.773     3.273
 ===============  ========  ======
 
 Mode capture, fast corner
 -------------------------
 
-=====  ============================================================  ====================================================  =====
-Check  Worst path from                                               To                                                    Slack
-=====  ============================================================  ====================================================  =====
-setup  ``u_part0/g_lane[0].u_engine.write_state[14]$_DFFE_PN0P_/Q``  ``scan_out[7]``                                       9.929
-hold   ``scan_in[34]``                                               ``u_line_sequencer.active_dir_y[5]$_DFFE_PN0P_/SCD``  0.041
-=====  ============================================================  ====================================================  =====
+=====  ============================================================  ==============================================  =====
+Check  Worst path from                                               To                                              Slack
+=====  ============================================================  ==============================================  =====
+setup  ``u_part1/g_lane[0].u_engine.write_state[14]$_DFFE_PN0P_/Q``  ``scan_out[15]``                                9.909
+hold   ``adc3_data[93]``                                             ``u_sample_input.input_data[381]$_DFF_PN0_/D``  0.018
+=====  ============================================================  ==============================================  =====
 
 The constraint check (check_setup) finds nothing.
 
@@ -170,9 +170,9 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  1.329     1.378
-``u_part0``      0.739     1.365
-``u_part1``      0.758     1.384
-``u_part2``      0.732     1.358
-``u_part3``      0.732     1.358
+``malatyar_bf``  1.317     1.414
+``u_part0``      0.819     1.445
+``u_part1``      0.796     1.422
+``u_part2``      0.767     1.393
+``u_part3``      0.740     1.366
 ===============  ========  ======

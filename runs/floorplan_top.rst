@@ -124,3 +124,54 @@ Router DRC, antennas             0, 0       0, 0
 
 The figures are the flow's own timing of ``make layout``; sign-off's are in
 its run record.
+
+ECO after routing
+-----------------
+
+Flat timing of the final run (``make flat-timing``) missed hold at the fast
+corner in the functional mode::
+
+    hold: worst slack -0.003875 from adc1_data[76] to u_sample_input.input_data[172]$_DFF_PN0_/D
+
+The top's own timing gave that path +0.079 ns. Flat timing counts the west
+port budgets from the mean clock arrival over every register of the die, the
+partitions' included, and the top's timing from the mean over its own
+registers, so the flat analysis reads the west inputs 0.083 ns tighter. The
+scripted ECO stage (``flow/eco.tcl``, run by ``make`` after the routed hold
+repairs) finds the port paths of ``adc*`` and ``tx_strobe`` with less than
+0.1 ns of hold slack on the routed top, puts one ``sg13g2_buf_1`` before each
+register pin, and routes the changed nets again. It found six.
+
+====================================  ===========  ===========
+Figure                                Before ECO   After ECO
+====================================  ===========  ===========
+Flat hold, func, fast (ns)            -0.004       +0.006
+Top's own hold, func, fast (ns)       +0.079       +0.079
+Top's own setup, func, slow (ns)      +0.320       +0.321
+Hold buffers, share of cell area      1.975%       1.983%
+Router DRC, antennas                  0, 0         0, 0
+====================================  ===========  ===========
+
+The flat figures are from the functional fast corner alone, run on each
+layout; the whole flat table of the final layout is in the flat timing record.
+
+Port buffers in the test modes, second round
+--------------------------------------------
+
+The first whole sign-off run of the ECO'd top failed one item class::
+
+    fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst max_length5680/X 301.5 fF (at most 300)
+    fail capacitance/capture/slow_1p08V_125C: 1 pins over; worst max_length5680/X 301.5 fF (at most 300)
+
+The flow's estimate had read that ``sg13g2_buf_1`` under 300 fF, and sign-off's
+extraction reads some wires heavier. The routed test-mode sessions now give every
+port buffer over 270 fF a ``sg13g2_buf_4`` in place, and touch no other cell.
+
+=======================================  ==========  =========
+Figure                                   Before      After
+=======================================  ==========  =========
+Port buffers over their limit, sign-off  1           see the sign-off record
+Setup, func, slow (ns, flow)             +0.321      +0.321
+Hold, func, fast (ns, flow)              +0.079      +0.079
+Hold buffers, share of cell area         1.983%      1.983%
+=======================================  ==========  =========

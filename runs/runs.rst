@@ -248,3 +248,23 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 0
      - 553,080
      - :doc:`floorplan_top`
+   * - floorplan-eco
+     - malatyar_bf
+     - routed, ECO, GDS
+     - +0.321
+     - 0.000
+     - +0.057
+     - none
+     - 0
+     - 553,123
+     - :doc:`floorplan_top`
+   * - mutants-3
+     - malatyar_bf
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants_3`
