@@ -24,18 +24,19 @@ malatyar_bf,bench_lane_issue_pct,68.27
 malatyar_bf,bench_lanes,3
 malatyar_bf,bench_steady_end_ns,610489
 malatyar_bf,bench_steady_start_ns,210409
-malatyar_bf,cell_area_um2,599734
-malatyar_bf,core_area_um2,7.76913e+06
-malatyar_bf,die_area_um2,8.1252e+06
-malatyar_bf,excepted_endpoints,23108
+malatyar_bf,cell_area_um2,560428
+malatyar_bf,core_area_um2,7.36844e+06
+malatyar_bf,die_area_um2,7.60266e+06
+malatyar_bf,die_aspect,1.6205
+malatyar_bf,excepted_endpoints,21122
 malatyar_bf,exceptions,20
 malatyar_bf,focal_points_per_lane,640
-malatyar_bf,hold_slack_ns,0.073091
+malatyar_bf,hold_slack_ns,0.078869
 malatyar_bf,max_delays_ns,40.001
 malatyar_bf,multicycles,3
 malatyar_bf,period_ns,6.667
-malatyar_bf,power_mw,342.007
-malatyar_bf,setup_slack_ns,0.486661
-malatyar_bf,synth_cells,25135
-malatyar_bf,timed_endpoints,53167
-malatyar_bf,wire_length_um,2.9241e+06
+malatyar_bf,power_mw,340.034
+malatyar_bf,setup_slack_ns,0.30376
+malatyar_bf,synth_cells,23317
+malatyar_bf,timed_endpoints,48985
+malatyar_bf,wire_length_um,2.82921e+06
