@@ -14,6 +14,11 @@ SDC_HELPER_DIR ?= /opt/signoff
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1) $(shell $(PNR_TOOL) -version 2>/dev/null | head -1)
 STREAM_VERSION = $(shell $(STREAM_TOOL) -v 2>/dev/null | head -1)
 
+# The top-level bench on final netlists, compiled and run from the file list that
+# scripts/netlist_bench.py writes. Registers start at random, as in sign-off's gate simulation,
+# since the kit's models leave a register without reset unknown until the bench's first checks.
+BENCH_SIMULATOR := $(SIM_TOOL) sim --threads 2 --build-threads 2 -nospecify -initreg random:1
+
 # $(call synthesize,top,rtl files,sdc,liberty files,modules to keep,dont-use cells)
 define synthesize
 	@mkdir -p $(@D)
