@@ -9,6 +9,7 @@ include model/model.mk
 include tools/equiv.mk
 include scripts/flat_timing.mk
 include scripts/layout_checks.mk
+include scripts/shift_run.mk
 
 # sign-off runs, each with its own output folder
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -28,6 +29,8 @@ help:
 	@echo "make flat-timing      timing across the hierarchy, every mode and corner"
 	@echo "make scan-shift       a pattern through every chain of both final netlists in test mode"
 	@echo "make scan-shift-broken  the same on a partition with a broken chain, which must fail"
+	@echo "make shift-run        the bench's shift run on both final netlists, every chain at once"
+	@echo "make shift-run-broken  the same with a broken chain in the partition, which must fail"
 	@echo "make ci               everything that CI runs"
 	@echo "make signoff          the whole sign-off of the partition, then of the top"
 

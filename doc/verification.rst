@@ -86,6 +86,11 @@ run's valid pattern (six characters, slot 0 first).
      - Workload geometry with 6 groups, written and enabled in functional mode; then ``test_mode`` high and ``scan_en`` low, switched while ``clk`` and ``test_clk`` are both low, two intervals on ``test_clk`` alone, and back to functional mode
      - Every word of both intervals; ``test_phase`` advancing by one on every ``test_clk`` edge; ``axi_aclk`` low throughout; afterwards every register kept, ``INTERVALS`` counting the strobes of capture mode, and a clean ``STATUS``
 
+   * - ``shift``
+     - 101011
+     - Power-on in functional mode; then ``test_mode`` and ``scan_en`` high with ``clk`` held low and ``rst_n`` pulsed, and 3,072 shifts of every phase (``+shifts=N``) with a random bit into every chain after each edge of its phase; ``+shift_chains=partitions`` or ``top`` limits the run to the chains of one level
+     - Every bit out of a chain equals the bit sent a fixed number of shifts before, which gives each chain's length; the lengths of each partition's eight chains and of the top's four within 10%; ``test_phase`` after every ``test_clk`` edge; prints the window in which every chain is full as ``shift_start_ns`` and ``shift_end_ns``
+
 Every run also checks that ``bf_data`` holds while ``bf_valid`` is low, that
 ``scan_out`` and ``test_phase`` stay low outside test mode, the AXI4-Lite
 handshake rules of :doc:`interface` (ready signals together and for one cycle,
@@ -99,3 +104,11 @@ The signoff configuration runs ``workload``, ``tight``, ``collision``,
 +verilator+seed+3`` (random initial state) and with ``+seed=4
 +verilator+rand+reset+1`` (all ones), and ``capture``. Together they took 31
 seconds of simulation in the last bench check, against a budget of 40.
+
+The ``shift`` run needs the final netlists, since the RTL has no chains, so it
+is not among those runs. It is the workload of the shift variant of both
+configurations (``-D variant=shift``), which takes the shift power from it, and
+``make shift-run`` runs it on both final netlists at once. ``make
+shift-run-broken`` runs it on a partition netlist whose first chain link is tied
+low (``tests/cases/shift_broken_chain.sed``) and passes only when exactly the
+four chains behind that link fail.

@@ -103,6 +103,8 @@ module malatyar_bf_tb;
 
   // in capture mode clk follows test_clk, so that the bench keeps time with the core
   bit clock_from_test = 1'b0;
+  // in shift mode clk stands low, as on the tester
+  bit clock_held = 1'b0;
 
   // results
   int checks = 0;
@@ -2292,6 +2294,146 @@ module malatyar_bf_tb;
     final_checks();
   endtask
 
+  // shift mode
+  localparam int SCAN_CHAINS = 36;
+  localparam int MAX_SHIFTS = 4096;
+  localparam int LENGTH_MARGIN = 64;
+
+  logic scan_sent [SCAN_CHAINS][MAX_SHIFTS];
+  logic scan_seen [SCAN_CHAINS][MAX_SHIFTS];
+  real shift_edge_ns [4 * MAX_SHIFTS];
+  int chain_length [SCAN_CHAINS];
+
+  function automatic int chain_phase(int chain);
+    return (chain < 32) ? chain / 8 : 0;
+  endfunction
+
+  // the shortest length at which every bit out is the bit sent that many shifts before
+  function automatic int measured_length(int chain, int shifts);
+    bit fits;
+    for (int length = 1; length <= shifts - LENGTH_MARGIN; length++) begin
+      fits = 1'b1;
+      for (int n = length - 1; n < shifts && fits; n++) begin
+        fits = scan_seen[chain][n] === scan_sent[chain][n - length + 1];
+      end
+      if (fits) begin
+        return length;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic check_chain_group(int first, int count, string name);
+    int shortest;
+    int longest;
+    string text;
+    shortest = 0;
+    longest = 0;
+    text = "";
+    for (int chain = first; chain < first + count; chain++) begin
+      text = {text, $sformatf(" %0d", chain_length[chain])};
+      if (chain_length[chain] > 0) begin
+        shortest = (shortest == 0 || chain_length[chain] < shortest) ? chain_length[chain] : shortest;
+        longest = (chain_length[chain] > longest) ? chain_length[chain] : longest;
+      end
+    end
+    note($sformatf("%s chain lengths:%s", name, text));
+    check(shortest > 0 && 10 * longest <= 11 * shortest,
+          $sformatf("%s chains of %0d to %0d flops, not within 10%%", name, shortest, longest));
+  endtask
+
+  // Random bits go through every chain of the selected netlists: +shift_chains=partitions for the
+  // partition's netlists under the top's RTL, top for the top's netlist with the partitions as RTL.
+  task automatic test_shift();
+    string selection;
+    int shifts;
+    int first_chain;
+    int last_chain;
+    int phase;
+    int n;
+    int longest;
+    real window_start;
+    real window_end;
+    selection = "all";
+    shifts = 3072;
+    void'($value$plusargs("shift_chains=%s", selection));
+    void'($value$plusargs("shifts=%d", shifts));
+    first_chain = (selection == "top") ? 32 : 0;
+    last_chain = (selection == "partitions") ? 31 : SCAN_CHAINS - 1;
+    check(selection == "all" || selection == "top" || selection == "partitions",
+          $sformatf("unknown chain selection %s", selection));
+    check(shifts > 2 * LENGTH_MARGIN && shifts <= MAX_SHIFTS, $sformatf("%0d shifts out of range", shifts));
+    if (shifts > MAX_SHIFTS) begin
+      shifts = MAX_SHIFTS;
+    end
+    power_on();
+
+    // test mode entered with both clocks low and rst_n low, so that the first test_clk edge after
+    // the release is phase 0
+    do begin
+      @(negedge clk);
+      #1;
+    end while (clk || test_clk);
+    clock_held = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    rst_n = 1'b0;
+    for (int chain = first_chain; chain <= last_chain; chain++) begin
+      scan_sent[chain][0] = 1'($urandom);
+      scan_in[chain] = scan_sent[chain][0];
+    end
+    repeat (4) @(negedge test_clk);
+    rst_n = 1'b1;
+
+    // one test_clk edge a phase; each chain takes its next bit after the edge of its phase
+    for (int k = 0; k < 4 * shifts; k++) begin
+      phase = k % 4;
+      n = k / 4;
+      @(posedge test_clk);
+      shift_edge_ns[k] = $realtime;
+      @(negedge test_clk);
+      check(test_phase == 2'(k + 1), $sformatf("test_phase %b after %0d shift edges", test_phase, k + 1));
+      for (int chain = first_chain; chain <= last_chain; chain++) begin
+        if (chain_phase(chain) == phase) begin
+          scan_seen[chain][n] = scan_out[chain];
+          if (n + 1 < shifts) begin
+            scan_sent[chain][n + 1] = 1'($urandom);
+            scan_in[chain] = scan_sent[chain][n + 1];
+          end
+        end
+      end
+    end
+
+    // lengths by chain, each group within 10%
+    longest = 0;
+    for (int chain = first_chain; chain <= last_chain; chain++) begin
+      chain_length[chain] = measured_length(chain, shifts);
+      check(chain_length[chain] > 0,
+            $sformatf("scan_out[%0d] follows scan_in[%0d] at no length up to %0d", chain, chain,
+                      shifts - LENGTH_MARGIN));
+      longest = (chain_length[chain] > longest) ? chain_length[chain] : longest;
+    end
+    if (first_chain == 0) begin
+      for (int partition = 0; partition < 4; partition++) begin
+        check_chain_group(8 * partition, 8, $sformatf("u_part%0d", partition));
+      end
+    end
+    if (last_chain == SCAN_CHAINS - 1) begin
+      check_chain_group(32, 4, "top");
+    end
+
+    // every chain full of random bits, a whole number of shift periods
+    if (longest == 0 || longest > shifts - LENGTH_MARGIN) begin
+      longest = shifts - LENGTH_MARGIN;
+    end
+    window_start = shift_edge_ns[4 * longest] - 10.0;
+    window_end = shift_edge_ns[4 * shifts - 1] + 10.0;
+    note($sformatf("%0d shifts, steady from %0.1f ns to %0.1f ns", shifts, window_start, window_end));
+    $display("FIGURE shift_start_ns %0.1f", window_start);
+    $display("FIGURE shift_end_ns %0.1f", window_end);
+    $display("FIGURE shift_longest_chain %0d", longest);
+  endtask
+
   // watchdog
   task automatic watchdog();
     forever begin
@@ -2346,7 +2488,7 @@ module malatyar_bf_tb;
           @(test_clk or clock_from_test);
         end else begin
           #(period_ns / 2.0);
-          if (!clock_from_test) begin
+          if (!clock_from_test && !clock_held) begin
             clk = ~clk;
           end
         end
@@ -2374,6 +2516,7 @@ module malatyar_bf_tb;
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
       "capture": test_capture();
+      "shift": test_shift();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
