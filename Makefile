@@ -32,7 +32,8 @@ help:
 	@echo "make shift-run        the bench's shift run on both final netlists, every chain at once"
 	@echo "make shift-run-broken  the same with a broken chain in the partition, which must fail"
 	@echo "make ci               everything that CI runs"
-	@echo "make signoff          the whole sign-off of the partition, then of the top"
+	@echo "make signoff          the whole sign-off of the partition, then of the top, each in the"
+	@echo "                      functional and in the shift variant"
 
 function:
 	signoff run signoff/malatyar_bf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/malatyar_bf.function
@@ -43,10 +44,13 @@ early-bf_partition: $(BUILD)/bf_partition/place/placed.def
 early-malatyar_bf: $(BUILD)/malatyar_bf/place/placed.def
 	signoff run signoff/malatyar_bf.toml --early $< --out $(SIGNOFF_OUT)/malatyar_bf.early
 
-# the partition first: the top's levels check reads its report
+# the partition first: the top's levels check and its power read the partition's report of the
+# same variant
 signoff: layout
 	signoff run signoff/bf_partition.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/bf_partition.toml -D variant=shift -j $(SIGNOFF_JOBS)
 	signoff run signoff/malatyar_bf.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/malatyar_bf.toml -D variant=shift -j $(SIGNOFF_JOBS)
 
 ci:
 	scripts/ci.sh

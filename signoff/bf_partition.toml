@@ -1,5 +1,9 @@
-include = "signoff/bf_partition.limits.toml"
+include = ["signoff/bf_partition.limits.toml", "signoff/bf_partition.$variant.toml"]
 design = "designs/bf_partition.json"
+
+# power and drop of the functional workload (func) or of a scan shift (shift)
+[vars]
+variant = "func"
 
 [files]
 synth = "build/bf_partition/synth/synth.v"

@@ -1,5 +1,11 @@
-include = "signoff/malatyar_bf.limits.toml"
+include = ["signoff/malatyar_bf.limits.toml", "signoff/malatyar_bf.$variant.toml"]
 design = "designs/malatyar_bf.json"
+
+# power and drop of the functional workload (func) or of a scan shift (shift); the shift variant
+# takes each partition's power from the partition's own shift run
+[vars]
+variant = "func"
+partition_shift_run = "build/signoff/bf_partition-shift"
 
 [files]
 synth = "build/malatyar_bf/synth/synth.v"
@@ -35,12 +41,6 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "bf_partition"
-lef = "build/bf_partition/views/bf_partition.lef"
-gds = "build/bf_partition/gds/bf_partition.gds"
-lib = { slow = "build/bf_partition/views/bf_partition_slow.lib", typical = "build/bf_partition/views/bf_partition_typ.lib", fast = "build/bf_partition/views/bf_partition_fast.lib" }
 
 [[crossing]]
 scheme = "other"

@@ -1,0 +1,9 @@
+[[macro]]
+name = "bf_partition"
+lef = "build/bf_partition/views/bf_partition.lef"
+gds = "build/bf_partition/gds/bf_partition.gds"
+lib = { slow = "build/bf_partition/views/bf_partition_slow.lib", typical = "build/bf_partition/views/bf_partition_typ.lib", fast = "build/bf_partition/views/bf_partition_fast.lib" }
+
+[power]
+mode = "func"
+workload = "test=workload"
