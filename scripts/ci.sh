@@ -36,6 +36,8 @@ step check-power-sources make check-power-sources
 step equiv make equiv
 step scan-shift make scan-shift
 step scan-shift-broken make scan-shift-broken
+step shift-run make shift-run
+step shift-run-broken make shift-run-broken
 
 wait "$function_pid"
 cat build/ci/function.result
