@@ -11,6 +11,7 @@ include scripts/flat_timing.mk
 include scripts/layout_checks.mk
 include scripts/netlist_checks.mk
 include flow/handoff.mk
+include scripts/shift_run.mk
 
 # sign-off runs, each with its own output folder
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -42,8 +43,11 @@ help:
 	@echo "make handoff-broken   the hand-off checks on bad views, each of which must be caught"
 	@echo "make handoff-timing   each level timed from its hand-off views alone"
 	@echo "make integration-tables  the figures of the integration notes that follow the floorplan"
+	@echo "make shift-run        the bench's shift run on both final netlists, every chain at once"
+	@echo "make shift-run-broken  the same with a broken chain in the partition, which must fail"
 	@echo "make ci               everything that CI runs"
-	@echo "make signoff          the whole sign-off of the partition, then of the top"
+	@echo "make signoff          the whole sign-off of the partition, then of the top, each in the"
+	@echo "                      functional and in the shift variant"
 
 function:
 	signoff run signoff/malatyar_bf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/malatyar_bf.function
@@ -54,10 +58,13 @@ early-bf_partition: $(BUILD)/bf_partition/place/placed.def
 early-malatyar_bf: $(BUILD)/malatyar_bf/place/placed.def
 	signoff run signoff/malatyar_bf.toml --early $< --out $(SIGNOFF_OUT)/malatyar_bf.early
 
-# the partition first: the top's levels check reads its report
+# the partition first: the top's levels check and its power read the partition's report of the
+# same variant
 signoff: layout
 	signoff run signoff/bf_partition.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/bf_partition.toml -D variant=shift -j $(SIGNOFF_JOBS)
 	signoff run signoff/malatyar_bf.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/malatyar_bf.toml -D variant=shift -j $(SIGNOFF_JOBS)
 
 ci:
 	scripts/ci.sh

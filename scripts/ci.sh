@@ -43,6 +43,8 @@ step reset-x-bf_partition make reset-x-bf_partition
 step reset-x-broken make reset-x-broken
 step bist-fail make bist-fail
 step bist-fail-broken make bist-fail-broken
+step shift-run make shift-run
+step shift-run-broken make shift-run-broken
 
 wait "$function_pid"
 cat build/ci/function.result
