@@ -65,6 +65,9 @@ signoff: layout
 	signoff run signoff/bf_partition.toml -D variant=shift -j $(SIGNOFF_JOBS)
 	signoff run signoff/malatyar_bf.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/malatyar_bf.toml -D variant=shift -j $(SIGNOFF_JOBS)
+	$(MAKE) check-floorplan check-layout equiv flat-timing scan-shift latency reset-x-bf_partition bist-fail
+	@# on the pending list: still run and printed, and its failure does not stop the rest
+	-$(MAKE) reset-x-malatyar_bf
 
 ci:
 	scripts/ci.sh
