@@ -77,9 +77,10 @@ and `signoff run --release`, which were not run.
 | `make check-layout` | constraints, macros, supplies, wiring and slack of both routed levels |
 | `make scan-shift` | shifts through every chain of both final netlists, the top's through its phase generator, with the stagger and a capture edge checked |
 | `make ir-shift` | static drop of both routed levels in shift mode |
-| `make signoff` | the whole sign-off of the partition, then of the top |
+| `make signoff` | the whole sign-off of the partition, then of the top, each in the functional and the shift variant, then the project's own checks |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets, with the utilization of the top's rows and every plain channel |
 | `make check-floorplan-demo` | the floorplan check on a wrong utilization and on a channel over 30 um, each of which must be caught |
+| `make shift-run` | the bench's shift run on both final netlists, which is sign-off's shift workload |
 | `make latency` | west port to bank write and last partial sum to east port on the final netlists, for every partition instance |
 | `make reset-x` | four-state reset of both final netlists from an unknown state, at the resets' minimum lengths |
 | `make bist-fail` | memory BIST on the final netlists with a stuck cell in a bank and in a delay-state memory |
