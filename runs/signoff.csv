@@ -18,6 +18,25 @@ bf_partition,setup_slack_ns,0.150084
 bf_partition,synth_cells,28089
 bf_partition,timed_endpoints,67869
 bf_partition,wire_length_um,2.79877e+06
+bf_partition-shift,bench_cycles,92271
+bf_partition-shift,bench_focal_points_per_interval,1920
+bf_partition-shift,bench_lane_issue_pct,68.27
+bf_partition-shift,bench_lanes,3
+bf_partition-shift,bench_steady_end_ns,610489
+bf_partition-shift,bench_steady_start_ns,210409
+bf_partition-shift,cell_area_um2,749632
+bf_partition-shift,core_area_um2,1.57871e+06
+bf_partition-shift,die_area_um2,1.598e+06
+bf_partition-shift,excepted_endpoints,32
+bf_partition-shift,exceptions,8
+bf_partition-shift,hold_slack_ns,0.08557
+bf_partition-shift,multicycles,3
+bf_partition-shift,period_ns,6.667
+bf_partition-shift,power_mw,15.849
+bf_partition-shift,setup_slack_ns,0.150084
+bf_partition-shift,synth_cells,28089
+bf_partition-shift,timed_endpoints,67869
+bf_partition-shift,wire_length_um,2.79877e+06
 malatyar_bf,bench_cycles,92271
 malatyar_bf,bench_focal_points_per_interval,1920
 malatyar_bf,bench_lane_issue_pct,68.27

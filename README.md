@@ -41,7 +41,7 @@ run named in the last column.
 | West port to bank write / last partial sum to east port | at most 6 cycles | 4 (5 after a write wait) / 4 cycles, every partition instance | `make latency` |
 | SRAM clock lead, partition | about 1.1 ns | 1.28 ns slow, 0.50 ns fast corner | `make layout` timing |
 | Static IR at the workload's power, partition / top share (the memories' array supply is on VDD) | 0.6% / 1.0% (1.6% in all, 2% at 1.25 times) | partition VDD 0.549%, VSS 0.334%; top VDD 0.328%, VSS 0.517%; worst rails 1.07% in all, 1.33% at 1.25 times | `signoff run` (ir) |
-| Static IR in shift mode, partition / top share | 0.6% / 1.0% | not yet judged by sign-off: the shift variant of the configurations is not in the repository | |
+| Static IR in shift mode, partition / top share | 0.6% / 1.0% | partition VDD 0.071%, VSS 0.042% (SIGNOFF PASS of `bf_partition-shift`); top VDD 0.067%, VSS 0.099% with each partition at its 15.85 mW, from the power and drop checks of a whole top shift run that was stopped before its end | `signoff run -D variant=shift` |
 | Scan chains | 8 per partition, 4 in the top, within 10% | 8 of 903 to 904, 4 of 1,300 to 1,301 | `make check-floorplan` |
 | Scan shift on the final netlists | every chain, staggered phases | all 36 chains through the phase generator: 30,138 bits, 0 mismatches; 31,868 output changes on the own phase and 0 on another; capture edge equal to a functional edge in every known flop | `make scan-shift` |
 | Hold buffers | under 2% of cell area | 0.91% partition, 1.98% top | route and ECO figures |
