@@ -69,6 +69,7 @@
       "rtl/top/mbist_controller.sv",
       "rtl/top/psum_adder.sv",
       "rtl/top/register_file.sv",
+      "rtl/top/register_reset_sync.sv",
       "rtl/top/sample_input.sv",
       "rtl/top/tx_delay_engine.sv",
       "model/bf_model_pkg.sv",

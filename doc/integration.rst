@@ -169,8 +169,11 @@ ways, so it needs ``axi_aclk`` running, which a core reset alone does not
 stop. After the release of ``rst_n`` samples are discarded until the first ``tx_strobe``. An access
 may start in the first ``axi_aclk`` cycle after either reset ends. With
 ``test_mode`` high the synchronizers are bypassed, and ``rst_n`` clears every
-register directly, so the tester changes both resets only while ``test_clk``
-is stopped.
+register with an asynchronous reset directly, so the tester changes both
+resets only while ``test_clk`` is stopped. The register file's clear passes
+its synchronizer in every mode and leaves its clear 12 ``clk`` edges after
+the release of ``rst_n``, so AXI transfers are answered with SLVERR until
+then.
 
 Port timing
 -----------

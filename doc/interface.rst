@@ -213,15 +213,21 @@ Reset             Domain       Minimum low time          What it clears
 
 ``rst_n`` is taken through two synchronizers in the core domain: one with
 asynchronous assertion and synchronous release, which clears the partitions,
-the data path and the BIST controller, and one of two flip-flops with no
-asynchronous clear, whose output is the synchronous clear of the register file.
-The first releases 2 cycles after ``rst_n`` rises, the second 2 cycles after,
-and it also asserts 2 cycles after ``rst_n`` falls. ``axi_aresetn`` passes two
-flip-flops with no asynchronous clear on ``axi_aclk``; the slave is cleared
-synchronously by their output. The minimum low times cover these
-synchronizers, the clear cycle and the deepest pipeline that a reset empties
-(the partial-sum path, 9 cycles), with margin. With ``test_mode`` high the
-synchronizers are bypassed and ``rst_n`` acts directly.
+the data path and the BIST controller, and one of flip-flops with no
+asynchronous clear, fed from the first, whose output is the synchronous clear
+of the register file. The first releases 2 cycles after ``rst_n`` rises. The
+second asserts 2 cycles after the first and releases 10 cycles after it, so
+the register file leaves its clear on the 12th ``clk`` edge after the release
+of ``rst_n``. That is later than the AXI slave's first clear after power-up,
+on edge 9, so the register file never takes a request that the slave held
+before its clear. ``axi_aresetn`` passes two flip-flops with no asynchronous
+clear on ``axi_aclk``, and the slave is cleared synchronously by their output.
+The minimum low times cover these synchronizers, the clear cycle and the
+deepest pipeline that a reset empties (the partial-sum path, 9 cycles), with
+margin. With ``test_mode`` high the synchronizers with an asynchronous reset
+and the AXI reset synchronizer are bypassed and ``rst_n`` acts directly. The
+register file's synchronizer is never bypassed, since a synchronous clear needs
+no bypass for test.
 
 The AXI clock gate's enable flip-flop is never cleared by ``axi_aresetn``. It
 toggles in every ``clk`` cycle, also during a core reset, and is cleared for
@@ -364,7 +370,7 @@ A read and a new sample write on one bank      The read is granted; the write wa
 A read and a write that waited on one bank     The write is done; the read retries
 A new write and a write that waited, one bank  The waiting write is done; the new write
                                                waits one cycle
-A read of the word that a new write targets     The read is granted and returns the old
+A read of the word that a new write targets    The read is granted and returns the old
                                                word; this happens only to a request that
                                                has already overrun
 Delay-state read and write of one entry        Never at once: the write-back of a pair

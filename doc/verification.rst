@@ -167,11 +167,11 @@ run writes into the build folder, as ``tests/cases/bist_stuck_bit.toml``
 describes. Only the faulty instance gets the copy, through a renamed copy of
 its partition, so the other 27 macros keep the kit's model.
 
-The latency and BIST benches reset the core twice. The AXI clock runs only
-once the first core reset is released, and until the AXI reset has acted, the
-AXI slave's unknown request reaches the register file. The second core reset
-clears what it reached. ``reset-x`` resets once, as the specification allows,
-and shows that window at the top (run record "Netlist checks").
+The AXI clock runs only once the first core reset is released, so the AXI
+slave holds an unknown state until its first clear, three ``axi_aclk`` edges
+later. ``reset-x`` resets once, as the specification allows, and shows that the
+register file's longer clear keeps that state out of the core. The latency and
+BIST benches reset the core twice.
 
 Each check has a target with a bad input that it must catch:
 

@@ -95,8 +95,36 @@ release, failed at 125.0 ns, in the high phase after that edge, which confirms
 that the fourth edge is the first at which ``axi_aclk`` is known. That copy is
 not a make target. The fix, an asynchronously asserted AXI reset or a register
 file that ignores requests until the AXI synchronizer has released, is RTL work
-on the top and was not done, so ``reset-x-malatyar_bf`` fails and stays out of
-CI until it lands.
+on the top and was not done then, so ``reset-x-malatyar_bf`` failed and stayed
+out of CI until the fix of the next section.
+
+Four-state reset, after the register clear change
+-------------------------------------------------
+
+The register file's clear now passes a synchronizer of its own that releases
+10 cycles after the core synchronizer, and is not bypassed in test mode
+(specification, section "Resets"). At power-up the register file thus leaves
+its clear on the 12th ``clk`` edge after the release of ``rst_n``, after the AXI
+slave's first clear on edge 9. ``make reset-x-malatyar_bf`` on the final
+netlists of the top layout ``fd1d826c469e`` (partition ``29d371b7dce4``), at
+three simulator threads, took 13 s and passed both runs:
+
+================  ====  =========================================  =======
+Level             Mode  Signals checked                            Unknown
+================  ====  =========================================  =======
+``malatyar_bf``   func  290 core, 2 AXI clock, 8 AXI               0
+``malatyar_bf``   test  294 core, 2 AXI clock, 8 AXI               0
+================  ====  =========================================  =======
+
+::
+
+    malatyar_bf: four-state reset passed (end 0 unknown, 481 core, 474 axi clock and 443 axi samples, simulator exit 0)
+    malatyar_bf: four-state reset passed (end 0 unknown, 437 core, 430 axi clock and 399 axi samples, simulator exit 0)
+
+In test mode the slave's clock runs from the release of ``rst_n``, the AXI
+reset reaches the slave directly, and the slave is cleared within the register
+file's 10 cycles. ``reset-x-malatyar_bf`` now runs in CI and in
+``make signoff``. Its bad input stays the partition's (``reset-x-broken``).
 
 Memory BIST
 -----------

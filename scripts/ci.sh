@@ -40,6 +40,7 @@ step scan-shift-broken make scan-shift-broken
 step latency make latency
 step latency-broken make latency-broken
 step reset-x-bf_partition make reset-x-bf_partition
+step reset-x-malatyar_bf make reset-x-malatyar_bf
 step reset-x-broken make reset-x-broken
 step bist-fail make bist-fail
 step bist-fail-broken make bist-fail-broken

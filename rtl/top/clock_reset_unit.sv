@@ -115,12 +115,14 @@ module clock_reset_unit (
     .rst_n_out (core_rst_n)
   );
 
-  // fed from the first synchronizer, so the register file always leaves reset
-  // two cycles after the data path and never before it
-  reset_sync_full u_register_reset_sync (
+  // Fed from the first synchronizer, and released ten cycles after it, so that at power-up the
+  // register file takes no request before the AXI slave's first clear on the third axi_clk edge.
+  // A synchronous clear needs no test bypass, and in test mode the slave clears within that time.
+  register_reset_sync #(
+    .HOLD_CYCLES (8)
+  ) u_register_reset_sync (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
-    .bypass    (test_mode),
     .rst_n_out (register_rst_n)
   );
 
