@@ -317,11 +317,14 @@ cycle through both resets and is cleared for one cycle when the core reset is
 released (see "Resets" in :doc:`interface`).
 
 The register file and the AXI slave are cleared synchronously, by resets that
-pass both assertion and release through two flip-flops with no asynchronous
-clear. All other core registers use the asynchronously asserted, synchronously
-released core reset. The phase counter on ``test_clk`` has its own
-synchronizer on ``test_clk``. In ``test_mode`` every synchronizer is bypassed
-and ``rst_n`` acts directly.
+pass both assertion and release through flip-flops with no asynchronous
+clear. The register file's clear is released 10 cycles after the core reset,
+after the slave's first clear at power-up, which needs three ``axi_clk``
+edges once that clock runs (see "Resets" in :doc:`interface`). All other core
+registers use the asynchronously asserted, synchronously released core reset.
+The phase counter on ``test_clk`` has its own synchronizer on ``test_clk``. In
+``test_mode`` every synchronizer but the register file's is bypassed and
+``rst_n`` acts directly.
 
 Test
 ----
