@@ -36,6 +36,22 @@ detailed_placement
 # timing repair against the budgets that follow the tree
 read_constraints
 estimate_parasitics -placement
+
+# The west budgets give the input registers no hold margin, and the derate on the clock's latency,
+# which the budget's reference register does not share, takes about 0.2 ns of it at the fast
+# corner. One delay cell ahead of each such register gives that delay, where hold repair built it
+# from up to six small buffers.
+set west_hold_pins {}
+foreach path [find_timing_paths -path_delay min -from [get_ports $west_hold_ports] -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $west_hold_margin] {
+  lappend west_hold_pins [get_property $path endpoint]
+}
+foreach pin $west_hold_pins {
+  insert_buffer -buffer_cell $west_hold_cell -load_pins $pin -buffer_name west_hold -net_name west_hold
+}
+report_line $report "west input registers given a delay cell: [llength $west_hold_pins]"
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup {*}$::setup_repair_options
 repair_timing -hold -hold_margin [hold_margin]
 detailed_placement

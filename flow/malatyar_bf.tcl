@@ -78,6 +78,12 @@ set tap_fractions {0.1 0.3 0.5 0.7 0.9}
 # there. The skew is bounded instead.
 set clock_max_skew 0.1
 
+# delay cells for the west input registers, where hold slack after the tree is under the margin,
+# which covers the 0.1 ns that global routing takes as well
+set west_hold_ports {adc* tx_strobe}
+set west_hold_cell sg13g2_dlygate4sd3_1
+set west_hold_margin 0.15
+
 # the phase counter runs the shift clocks and is left out of the chains
 set scan_exclude {u_clock_reset.phase_count*}
 
