@@ -46,19 +46,19 @@ Every value below is exact integer arithmetic; ``>>>`` is an arithmetic shift
 Inputs
 ~~~~~~
 
-===========================  ===========  ====================================
-Quantity                     Width        Meaning
-===========================  ===========  ====================================
-``x(e)``, ``y(e)``           9, signed    element position, units
-``w(e)``                     10, unsigned apodization weight
-``ux(l)``, ``uy(l)``         12, signed   line direction, LSB 2^-14
-``uz(l)``                    16, unsigned line direction, LSB 2^-16
-``d0``                       14           first focal depth, units
-``S``                        4            focal step, 1 to 15 units
-``G``                        7            groups per interval, 1 to 127
-``zv``                       10           virtual source distance behind the array
-``rmax``                     9            bound on ``sqrt(x^2 + y^2)`` over elements
-===========================  ===========  ====================================
+===========================  ============  ==========================================
+Quantity                     Width         Meaning
+===========================  ============  ==========================================
+``x(e)``, ``y(e)``           9, signed     element position, units
+``w(e)``                     10, unsigned  apodization weight
+``ux(l)``, ``uy(l)``         12, signed    line direction, LSB 2^-14
+``uz(l)``                    16, unsigned  line direction, LSB 2^-16
+``d0``                       14            first focal depth, units
+``S``                        4             focal step, 1 to 15 units
+``G``                        7             groups per interval, 1 to 127
+``zv``                       10            virtual source distance behind the array
+``rmax``                     9             bound on ``sqrt(x^2 + y^2)`` over elements
+===========================  ============  ==========================================
 
 The configuration is valid when ``d0 >= 128``, ``d0 + (4G - 1) S <= 8191``,
 ``|ux| <= 2047``, ``|uy| <= 2047``, and ``rmax`` lies between
@@ -232,27 +232,27 @@ with a valid configuration the release rule never holds a group that long.
 Top units
 ---------
 
-===================  ===========================================================
-Unit                 Function
-===================  ===========================================================
-``clock_reset_unit`` AXI clock gate and forwarded ``axi_aclk``, reset
-                     synchronizers, phase generator, five clock muxes
-``sample_input``     West input registers and one spine stage per bus, equal
-                     depth for all four buses
-``tx_delay_engine``  Two engines; engine ``m`` computes ``T(l,k)`` for lines
-                     ``l`` with ``l mod 2 = m``, one focal point at a time, by the
-                     same add-and-compare search as the receive engines
-``line_sequencer``   Copies the shadowed registers at each strobe, keeps the
-                     history position ``h``, releases groups, sends commands
-                     on one bus to all four partitions
-``psum_adder``       Four 8-word FIFOs, adds the four partial sums of one tag,
-                     rounds and drives the east port
-``axi_lite_slave``   AXI4-Lite slave in the AXI domain
-``register_file``    Registers, in the core domain; element table writes on one
-                     bus with a valid for each partition
-``mbist_controller`` March C- over all 28 macros through the partitions'
-                     collars, on one bus that all partitions share
-===================  ===========================================================
+====================  =============================================================
+Unit                  Function
+====================  =============================================================
+``clock_reset_unit``  AXI clock gate and forwarded ``axi_aclk``, reset
+                      synchronizers, phase generator, five clock muxes
+``sample_input``      West input registers and one spine stage per bus, equal
+                      depth for all four buses
+``tx_delay_engine``   Two engines; engine ``m`` computes ``T(l,k)`` for lines
+                      ``l`` with ``l mod 2 = m``, one focal point at a time, by the
+                      same add-and-compare search as the receive engines
+``line_sequencer``    Copies the shadowed registers at each strobe, keeps the
+                      history position ``h``, releases groups, sends commands
+                      on one bus to all four partitions
+``psum_adder``        Four 8-word FIFOs, adds the four partial sums of one tag,
+                      rounds and drives the east port
+``axi_lite_slave``    AXI4-Lite slave in the AXI domain
+``register_file``     Registers, in the core domain; element table writes on one
+                      bus with a valid for each partition
+``mbist_controller``  March C- over all 28 macros through the partitions'
+                      collars, on one bus that all partitions share
+====================  =============================================================
 
 Group release
 ~~~~~~~~~~~~~
@@ -282,12 +282,12 @@ interval ``N`` is dropped and ``STATUS.SEQ_OVERRUN`` is set.
 Latencies
 ~~~~~~~~~
 
-===========================================  =========  =======
-Path                                         Edges      Limit
-===========================================  =========  =======
-West port to bank write                      4, +1 wait 6
-Last partial sum to east port                4          6
-===========================================  =========  =======
+===========================================  ==========  =======
+Path                                         Edges       Limit
+===========================================  ==========  =======
+West port to bank write                      4, +1 wait  6
+Last partial sum to east port                4           6
+===========================================  ==========  =======
 
 West: ``sample_input`` input register, spine register, partition port register,
 SRAM write (bank select is combinational ahead of it), and at most one cycle of
@@ -301,15 +301,15 @@ arriving in that cycle together.
 Clocks and resets
 -----------------
 
-===========  ==========  ===========================================================
-Clock        Period      Source
-===========  ==========  ===========================================================
-``clk``      6.667 ns    Port, north edge
-``axi_clk``  13.334 ns   Clock gate on the top's core clock, enable toggling every
-                         cycle; forwarded as ``axi_aclk``
-``test_clk`` 20 ns       Port, asynchronous to ``clk``, defined in every mode
-``shift_phN``80 ns       Phase gate ``N`` on ``test_clk``, shift mode
-===========  ==========  ===========================================================
+=============  ==========  ===========================================================
+Clock          Period      Source
+=============  ==========  ===========================================================
+``clk``        6.667 ns    Port, north edge
+``axi_clk``    13.334 ns   Clock gate on the top's core clock, enable toggling every
+                           cycle; forwarded as ``axi_aclk``
+``test_clk``   20 ns       Port, asynchronous to ``clk``, defined in every mode
+``shift_phN``  80 ns       Phase gate ``N`` on ``test_clk``, shift mode
+=============  ==========  ===========================================================
 
 ``axi_clk`` is a gated branch of the core tree, so its crossings with ``clk``
 are timed as synchronous paths. The gate's enable flip-flop toggles in every
@@ -467,19 +467,19 @@ spine short of tracks between the halves at the utilization target and the die
 over its area goal. Every port and register stays as specified. A later RTL
 change needs a reason from a report, a review or a failing test.
 
-=============================  ==================  ==================
-Figure                         ``bf_partition``    ``malatyar_bf``
-=============================  ==================  ==================
-Cells at synthesis             28,096              23,321
-Memory area                    521,366 um2         in the partitions
-Standard-cell area, synthesis  550,662 um2         415,053 um2
-Standard-cell area, scan flops 655,704 um2         490,764 um2
-Utilization target             62%                 64%
-Area at the target             1,578,953 um2 core  766,819 um2 of rows
-Outline at the target          1,641 x 962 um      3,510 x 2,134 um at 61.0%
-Outline built                  1,700 x 940 um      3,510 x 2,166 um
-Utilization built              62.0% of the core   53.1% of the rows
-=============================  ==================  ==================
+==============================  ==================  =========================
+Figure                          ``bf_partition``    ``malatyar_bf``
+==============================  ==================  =========================
+Cells at synthesis              28,096              23,321
+Memory area                     521,366 um2         in the partitions
+Standard-cell area, synthesis   550,662 um2         415,053 um2
+Standard-cell area, scan flops  655,704 um2         490,764 um2
+Utilization target              62%                 64%
+Area at the target              1,578,953 um2 core  766,819 um2 of rows
+Outline at the target           1,641 x 962 um      3,510 x 2,134 um at 61.0%
+Outline built                   1,700 x 940 um      3,510 x 2,166 um
+Utilization built               62.0% of the core   53.1% of the rows
+==============================  ==================  =========================
 
 The partition's area at the target is the memories' area plus the standard
 cells with scan flops at 62%, at the aspect ratio of the first floorplan

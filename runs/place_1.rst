@@ -5,12 +5,12 @@ Both levels were synthesized, floorplanned, swapped to scan flops, given their
 power grids and placed with repair at the slow corner by ``make flow`` at
 ``LANES`` = 3, in 40 s of wall time on six threads.
 
-=============  ===============  ============  =========  ==========  =============
-Level          Outline (um)     Logic util.   WNS (ns)   TNS (ns)    Worst path
-=============  ===============  ============  =========  ==========  =============
-bf_partition   1700 x 940       62.0% / 68.4%  +0.421    0.000       ``rst_n`` recovery into the queues
-malatyar_bf    3560 x 2130      63.1% / 70.2%  +0.984    0.000       reset synchronizer fan-out
-=============  ===============  ============  =========  ==========  =============
+=============  ===============  =============  =========  ==========  ==================================
+Level          Outline (um)     Logic util.    WNS (ns)   TNS (ns)    Worst path
+=============  ===============  =============  =========  ==========  ==================================
+bf_partition   1700 x 940       62.0% / 68.4%  +0.421     0.000       ``rst_n`` recovery into the queues
+malatyar_bf    3560 x 2130      63.1% / 70.2%  +0.984     0.000       reset synchronizer fan-out
+=============  ===============  =============  =========  ==========  ==================================
 
 Utilization is given at the synthesized area with scan flops and after repair.
 The worst register path in the partition is the pair-geometry multiply
