@@ -46,6 +46,7 @@ help:
 	@echo "make shift-run        the bench's shift run on both final netlists, every chain at once"
 	@echo "make shift-run-broken  the same with a broken chain in the partition, which must fail"
 	@echo "make ci               everything that CI runs"
+	@echo "make release          sign-off's release bars at both levels, in both variants"
 	@echo "make signoff          the whole sign-off of the partition, then of the top, each in the"
 	@echo "                      functional and in the shift variant"
 
@@ -58,16 +59,35 @@ early-bf_partition: $(BUILD)/bf_partition/place/placed.def
 early-malatyar_bf: $(BUILD)/malatyar_bf/place/placed.def
 	signoff run signoff/malatyar_bf.toml --early $< --out $(SIGNOFF_OUT)/malatyar_bf.early
 
-# the partition first: the top's levels check and its power read the partition's report of the
-# same variant
+# The partition first, since the top's levels check and its power read the partition's report of
+# the same variant. The partition's two variants run side by side, the top's one after the other.
+SIGNOFF_VARIANT_func :=
+SIGNOFF_VARIANT_shift := -D variant=shift
+SIGNOFF_RUNS := $(foreach level,$(PARTITION) $(TOP),$(foreach variant,func shift,signoff-$(level)-$(variant)))
+.PHONY: $(SIGNOFF_RUNS) signoff-partition release
+
+$(foreach variant,func shift,signoff-$(PARTITION)-$(variant)): signoff-$(PARTITION)-%: layout
+	signoff run signoff/$(PARTITION).toml $(SIGNOFF_VARIANT_$*) $(SIGNOFF_ARGS) -j $(SIGNOFF_PARTITION_JOBS)
+
+signoff-partition: $(foreach variant,func shift,signoff-$(PARTITION)-$(variant))
+
+signoff-$(TOP)-func: signoff-partition
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_TOP_JOBS)
+
+signoff-$(TOP)-shift: signoff-partition signoff-$(TOP)-func
+	signoff run signoff/$(TOP).toml -D variant=shift $(SIGNOFF_ARGS) -j $(SIGNOFF_TOP_JOBS)
+
+SIGNOFF_PARTITION_JOBS ?= 7
+SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_ARGS ?=
+
 signoff: layout
-	signoff run signoff/bf_partition.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/bf_partition.toml -D variant=shift -j $(SIGNOFF_JOBS)
-	signoff run signoff/malatyar_bf.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/malatyar_bf.toml -D variant=shift -j $(SIGNOFF_JOBS)
-	$(MAKE) check-floorplan check-layout equiv flat-timing scan-shift latency reset-x-bf_partition bist-fail
-	@# on the pending list: still run and printed, and its failure does not stop the rest
-	-$(MAKE) reset-x-malatyar_bf
+	$(MAKE) -j 2 signoff-$(TOP)-shift
+	$(MAKE) check-floorplan check-layout equiv flat-timing scan-shift latency reset-x bist-fail
+
+# the release bars on the same builds, in the same order
+release: layout
+	$(MAKE) -j 2 signoff-$(TOP)-shift SIGNOFF_ARGS=--release
 
 ci:
 	scripts/ci.sh
