@@ -100,3 +100,24 @@ replaced. The bench check (``--only design,bench``) passes with 18 s of
 simulation, and coverage (``--only coverage``) passes with 99.6% of lines
 (1,689 of 1,695) and 99.4% of branches (516 of 519). The gate-level runs
 were not repeated, since neither the RTL nor the bench changed.
+
+Runs after the register file's clear change
+-------------------------------------------
+
+Sign-off 1.6d was asked to decide survivor 13 again on the RTL of ``edc1116``,
+with ``patience = 4`` added to a scratch copy of the top's configuration, which
+multiplies every time-out of the command by four:
+
+::
+
+    signoff run signoff/malatyar_bf.toml --only mutants -j 6 --out build/signoff/mut_patience
+
+It took 530 s and gave the same verdict, with survivor 13 still undecided::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The setting was not kept. The function checks of CI (``make function``) on the
+RTL of ``88d8aef``, with the register file's new synchronizer, drew the same
+thirty and twenty mutants but for one renumbering (survivor 27 is now 28, the
+same inverted ``test_clk`` pin of ``u_partition_clock_mux2``), and caught 25 of
+30 and 18 of 20 in 524 s. The pending row keeps its ``tool:`` reason.

@@ -268,3 +268,43 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 
      - 
      - :doc:`mutants_3`
+   * - register-clear
+     - malatyar_bf
+     - routed, ECO, GDS
+     - +0.471
+     - 0.000
+     - +0.069
+     - none
+     - 0
+     - 556,665
+     - :doc:`west_hold`
+   * - west-hold
+     - malatyar_bf
+     - routed, ECO, GDS
+     - +0.417
+     - 0.000
+     - +0.073
+     - none
+     - 0
+     - 549,096
+     - :doc:`west_hold`
+   * - reset-x-2
+     - malatyar_bf, with partitions
+     - final netlists, simulated
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`netlist_checks`
+   * - mutants-4
+     - malatyar_bf
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants_3`
