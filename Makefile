@@ -60,34 +60,36 @@ early-malatyar_bf: $(BUILD)/malatyar_bf/place/placed.def
 	signoff run signoff/malatyar_bf.toml --early $< --out $(SIGNOFF_OUT)/malatyar_bf.early
 
 # The partition first, since the top's levels check and its power read the partition's report of
-# the same variant. The partition's two variants run side by side, the top's one after the other.
+# the same variant. The partition's two variants run side by side, the top's one after the other,
+# and a failing variant does not keep the other from its verdict.
 SIGNOFF_VARIANT_func :=
 SIGNOFF_VARIANT_shift := -D variant=shift
-SIGNOFF_RUNS := $(foreach level,$(PARTITION) $(TOP),$(foreach variant,func shift,signoff-$(level)-$(variant)))
-.PHONY: $(SIGNOFF_RUNS) signoff-partition release
+.PHONY: signoff-$(PARTITION)-func signoff-$(PARTITION)-shift signoff-partition signoff-$(TOP) release
 
 $(foreach variant,func shift,signoff-$(PARTITION)-$(variant)): signoff-$(PARTITION)-%: layout
 	signoff run signoff/$(PARTITION).toml $(SIGNOFF_VARIANT_$*) $(SIGNOFF_ARGS) -j $(SIGNOFF_PARTITION_JOBS)
 
 signoff-partition: $(foreach variant,func shift,signoff-$(PARTITION)-$(variant))
 
-signoff-$(TOP)-func: signoff-partition
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_TOP_JOBS)
-
-signoff-$(TOP)-shift: signoff-partition signoff-$(TOP)-func
-	signoff run signoff/$(TOP).toml -D variant=shift $(SIGNOFF_ARGS) -j $(SIGNOFF_TOP_JOBS)
+signoff-$(TOP): signoff-partition
+	@status=0; \
+	for variant in "$(SIGNOFF_VARIANT_func)" "$(SIGNOFF_VARIANT_shift)"; do \
+	  echo "signoff run signoff/$(TOP).toml $$variant $(SIGNOFF_ARGS) -j $(SIGNOFF_TOP_JOBS)"; \
+	  signoff run signoff/$(TOP).toml $$variant $(SIGNOFF_ARGS) -j $(SIGNOFF_TOP_JOBS) || status=1; \
+	done; \
+	exit $$status
 
 SIGNOFF_PARTITION_JOBS ?= 7
 SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_ARGS ?=
 
 signoff: layout
-	$(MAKE) -j 2 signoff-$(TOP)-shift
+	$(MAKE) -k -j 2 signoff-$(TOP)
 	$(MAKE) check-floorplan check-layout equiv flat-timing scan-shift latency reset-x bist-fail
 
 # the release bars on the same builds, in the same order
 release: layout
-	$(MAKE) -j 2 signoff-$(TOP)-shift SIGNOFF_ARGS=--release
+	$(MAKE) -k -j 2 signoff-$(TOP) SIGNOFF_ARGS=--release
 
 ci:
 	scripts/ci.sh
