@@ -99,21 +99,22 @@ of the sustained workload and of shift, which is 1.6% at the measured power.
 The levels share it as follows, and every analysis takes the taps as ideal
 sources, so the chip's own drop from the pads to the taps is not included.
 
-==================  ============  ====================  =====================
-Level               Share         Functional, measured  Shift, measured
-==================  ============  ====================  =====================
-``malatyar_bf``     1.0%          0.358%                0.50% (``VSS``)
-``bf_partition``    0.6%          0.549%                0.12% (``VSS``)
-==================  ============  ====================  =====================
+==================  =======  =========================  =========================
+Level               Share    Workload, measured         Shift, measured
+==================  =======  =========================  =========================
+``malatyar_bf``     1.0%     VDD 0.284%, VSS 0.559%     VDD 0.052%, VSS 0.103%
+``bf_partition``    0.6%     VDD 0.549%, VSS 0.334%     VDD 0.071%, VSS 0.042%
+In all              1.6%     VDD 0.833%, VSS 0.893%     VDD 0.123%, VSS 0.145%
+==================  =======  =========================  =========================
 
-The functional figures are the worst rail of sign-off's ``ir`` check in the
-runs of ``runs/signoff_1.rst`` (the top's with each partition's own power).
-At 1.25 times the power they become 0.45% and 0.69%, so the partition is over
-its share and the sum of 1.13% is within the limit. The shift figures are the
-flow's analysis of the routed levels with every net toggling on half the
-edges of its shift clock (``make ir-shift``). The generated integration
-figures list the taps with their coordinates and the drop of the build that
-they were made from.
+The figures are sign-off's ``ir`` check at the measured power, in the runs of
+release 1.0 (run record "Sign-off and release runs of release 1.0"): the
+workload at 340.1 mW for the top with each partition at its own 71.6 mW, and
+shift at 72.3 mW with each partition at 15.85 mW, from the bench's shift run
+through every chain. At 1.25 times the power the worst rail is 1.12% in the
+workload and 0.18% in shift, within the 2% limit, and each level stays within
+its share. The generated integration figures list the taps with their
+coordinates and the drop of the build that they were made from.
 
 Clocks
 ------
@@ -302,13 +303,14 @@ Level             Mode     Setup, slow  Setup, fast  Hold, slow  Hold, fast
 ``bf_partition``  func     +0.077       +1.418       +0.245      +0.048
 ``bf_partition``  shift    +69.410      +70.751      +0.245      +0.048
 ``bf_partition``  capture  +9.410       +10.751      +0.245      +0.048
-``malatyar_bf``   func     +0.368       +3.052       +0.290      +0.095
-``malatyar_bf``   shift    +9.673       +11.043      +0.290      +0.095
-``malatyar_bf``   capture  +6.462       +9.851       +0.290      +0.095
+``malatyar_bf``   func     +0.434       +2.992       +0.241      +0.073
+``malatyar_bf``   shift    +9.892       +11.084      +0.241      +0.073
+``malatyar_bf``   capture  +5.855       +9.723       +0.241      +0.073
 ================  =======  ===========  ===========  ==========  ==========
 
 Sign-off gave +0.150 ns of setup and +0.086 ns of hold at worst for the
-partition and +0.373 ns and +0.100 ns for the top (``runs/signoff_1.rst``).
+partition and +0.435 ns and +0.073 ns for the top (run record "Sign-off and
+release runs of release 1.0").
 Sign-off reads the flow platform's copy of the kit's cell libraries, of
 revision 0.1.3, and the views are built on the kit's own, of revision 0.1.4.
 With the platform's copy in place of the kit's, the partition's views give

@@ -154,6 +154,22 @@ def signoff_figures(path):
     return report.get("verdict", ""), checks["ir"].get("status", ""), report.get("figures", {})
 
 
+# {rail: percent} of a sign-off report's ir check, from its items drop/RAIL
+def signoff_rails(path):
+    if not os.path.exists(path):
+        return {}
+    with open(path) as source:
+        report = json.load(source)
+    rails = {}
+    for item in report.get("checks", {}).get("ir", {}).get("items", []):
+        if item.get("name", "").startswith("drop/"):
+            found = re.match(r"\s*([0-9.]+) %", item.get("text", ""))
+            if not found:
+                raise ValueError(f"{path}: drop item {item['name']} has no percentage: {item.get('text')}")
+            rails[item["name"][len("drop/"):]] = float(found.group(1))
+    return rails
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -235,11 +251,17 @@ def main():
                 functional = f"{max(drops):.3f}% ({status}, sign-off {verdict})"
             else:
                 functional = f"ir check {status}, with no ir_drop_pct figure"
-        shifted = ", ".join(f"{net} {percent:.3f}%" for net, (_, percent) in sorted(shift.items())) or "not run"
+        shift_rails = signoff_rails(f"{args.build}/signoff/{level}-shift/report.json")
+        if shift_rails:
+            shifted = ", ".join(f"{net} {percent:.3f}%" for net, percent in sorted(shift_rails.items()))
+        else:
+            shifted = ", ".join(f"{net} {percent:.3f}% (flow)" for net, (_, percent) in sorted(shift.items())) \
+                or "not run"
         rows.append((f"``{level}``", f"{shares[level]:.1f}%", functional, shifted))
     lines += ["Each level's share of the 2% drop limit, and the worst drop at the measured power (the limits "
               "hold at 1.25 times that power). The functional figure is sign-off's ``ir`` check, the shift figure "
-              "the flow's own analysis of the routed level (``make ir-shift``).", ""]
+              "that of sign-off's shift variant, or, marked (flow), the flow's own analysis of the routed level "
+              "(``make ir-shift``) where the build has no such run.", ""]
     lines += table(("Level", "Share", "Functional, worst rail", "Shift mode"), rows)
 
     lines += ["Scan chains", "-----------", ""]
