@@ -308,3 +308,33 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 
      - 
      - :doc:`mutants_3`
+   * - handoff-2
+     - both
+     - hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`handoff_2`
+   * - signoff-3
+     - both, both variants
+     - sign-off, clean checkout
+     - +0.150 / +0.435
+     - 0.000
+     - +0.086 / +0.073
+     - none
+     - 0
+     - 749,632 / 556,313
+     - :doc:`signoff_3`
+   * - release-1.0
+     - both, both variants
+     - sign-off at the release bars, clean checkout
+     - +0.150 / +0.435
+     - 0.000
+     - +0.086 / +0.073
+     - none
+     - 0
+     - 749,632 / 556,313
+     - :doc:`signoff_3`

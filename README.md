@@ -14,57 +14,68 @@ and memory BIST.
 
 ## Status
 
-The RTL was frozen at `709141f`; one change to the top followed, which shares
-the partitions' command, configuration and BIST buses (`b1a14b9`, reason in the
-specification's RTL freeze section). The top was then floorplanned again for the
-outline goals set at freeze: 3,510 x 2,166 um, 7,602,660 um2 at an aspect ratio
-of 1.620. Its logic fills 53.1% of the rows outside the partitions, which misses
-the 64% target, because lower spines overflowed at global route
-(`runs/floorplan_top.rst`). A scripted ECO stage after routing mends the last
-flat-timing hold miss on the west inputs. The figures below come from the
-layouts of commit `c370bde`, which later commits leave unchanged, each from the
-run named in the last column.
+Release 1.0 is commit `202bb6e`. Every figure below comes from one `make
+signoff` and one `make release`, each run from a clean checkout of that commit
+on 2026-12-24 (`runs/signoff_3.rst`), unless its last column names another run.
+Later commits change records and documents, the generator of the integration
+figures, and the make recipe that orders the sign-off runs, not the design,
+flow or configuration.
+
+The RTL was frozen at `709141f`. Two changes to the top followed: the
+partitions' command, configuration and BIST buses come from one register set
+each (`b1a14b9`), and the register file's clear is released 10 cycles after
+the core reset, so that at power-up it takes no request from the AXI slave
+before the slave's first clear (`2c47f09`). The top is 3,510 x 2,166 um,
+7,602,660 um2 at an aspect ratio of 1.620.
+
+Closed: `bf_partition` is signed off (SIGNOFF PASS in the functional and the
+shift variant, and at the release bars), and every project script passes on
+the final netlists and layouts of both levels, but for the top's utilization.
+Open, and on `signoff/pending`:
+
+- The top's utilization: its logic fills 53.3% of the rows outside the
+  partitions, against 64%. Three floorplans were tried; lower spines overflowed
+  at global route and two plain channels missed setup
+  (`runs/floorplan_top.rst`).
+- The top's mutant score: 25 of 30 against 26. Survivor 13 changes no output
+  under any inputs (a k-induction proof in `runs/mutants_3.rst`), but
+  sign-off's own proof of it does not finish, also with four times the
+  patience, so the row starts with `tool:`. The other four survivors cannot be
+  reached at the ports.
+
+The top is therefore not signed off: `malatyar_bf` ends SIGNOFF OPEN in both
+variants with every other check passed, and both of its release runs end
+SIGNOFF FAIL on the mutant score alone, since the pending list does not stand
+at a release. The utilization is the project's own floorplan check, which the
+command does not judge.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Lanes per partition | 2 to 4 | 3 | bench `workload` |
 | Focal points per lane and interval | at least 640 | 640 (1,920 per interval) | bench `workload` |
 | Workload cycles per 30,000-cycle interval | about 27,000 | 24,839 busy (model, worst partition) | `make model` |
-| Cells per partition / top (synthesized) | 50,000 / 40,000 planned | 28,096 / 23,321 | synthesis reports |
-| Die area, partition / top | 1,600,000 / 7,610,000 um2 | 1,598,000 / 7,602,660 um2 | floorplan reports |
-| Top aspect ratio | 1.55 to 1.65 | 1.620 | floorplan report |
-| Utilization, partition core / top rows | 62% / 64%, within 3 points | 62.0% / 53.1%, **open** (on the pending list) | `make check-floorplan` |
+| Cells per partition / top (synthesized) | 50,000 / 40,000 planned | 28,089 / 23,396 | sign-off `size` |
+| Die area, partition / top | 1,600,000 / 7,610,000 um2 | 1,598,000 / 7,602,660 um2 | sign-off `goals` |
+| Top aspect ratio | 1.55 to 1.65 | 1.620 | sign-off `goals` |
+| Utilization, partition core / top rows | 62% / 64%, within 3 points | 62.0% / 53.3%, **open** (on the pending list) | `make check-floorplan` |
 | Plain channels | at most 30 um | 30 um at both levels (the edge gaps) | `make check-floorplan` |
-| Setup slack, slow corner, partition / top | 0 | +0.150 / +0.304 ns, every mode | `signoff run` (`runs/signoff_2.rst`) |
-| Hold slack, every corner and mode, partition / top | 0 | +0.086 / +0.079 ns | `signoff run` |
-| Flat timing, top with four partition netlists | 0 | setup +0.111 ns, hold +0.005 ns at worst, every mode and corner | `runs/flat_timing.rst` |
+| Setup slack, slow corner, partition / top | 0 | +0.150 / +0.435 ns, every mode | sign-off `slack` |
+| Hold slack, every corner and mode, partition / top | 0 | +0.086 / +0.073 ns | sign-off `slack` |
+| Flat timing, top with four partition netlists | 0 | setup +0.111 ns, hold +0.073 ns at worst, every mode and corner | `make flat-timing` (`runs/flat_timing.rst`) |
 | West port to bank write / last partial sum to east port | at most 6 cycles | 4 (5 after a write wait) / 4 cycles, every partition instance | `make latency` |
 | SRAM clock lead, partition | about 1.1 ns | 1.28 ns slow, 0.50 ns fast corner | `make layout` timing |
-| Static IR at the workload's power, partition / top share (the memories' array supply is on VDD) | 0.6% / 1.0% (1.6% in all, 2% at 1.25 times) | partition VDD 0.549%, VSS 0.334%; top VDD 0.328%, VSS 0.517%; worst rails 1.07% in all, 1.33% at 1.25 times | `signoff run` (ir) |
-| Static IR in shift mode, partition / top share | 0.6% / 1.0% | partition VDD 0.071%, VSS 0.042% (SIGNOFF PASS of `bf_partition-shift`); top VDD 0.067%, VSS 0.099% with each partition at its 15.85 mW, from the power and drop checks of a whole top shift run that was stopped before its end | `signoff run -D variant=shift` |
-| Scan chains | 8 per partition, 4 in the top, within 10% | 8 of 903 to 904, 4 of 1,300 to 1,301 | `make check-floorplan` |
-| Scan shift on the final netlists | every chain, staggered phases | all 36 chains through the phase generator: 30,138 bits, 0 mismatches; 31,868 output changes on the own phase and 0 on another; capture edge equal to a functional edge in every known flop | `make scan-shift` |
-| Hold buffers | under 2% of cell area | 0.91% partition, 1.98% top | route and ECO figures |
-| Memory BIST on the final netlist | all 28 macros pass, a stuck cell found | bench `bist` passes; a stuck bank bit and a stuck delay-state bit each set exactly their `BIST_RESULT` bit | `signoff run` (gatesim), `make bist-fail` |
-| Four-state reset of the final netlists | no control output unknown | partition passes; top **open**: 167 (functional) and 171 (test mode) unknown outputs | `make reset-x` |
-| Line and branch coverage | 90% | 99.6% / 99.4% | `make function` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), **open** (on the pending list: survivor 13 is equivalent, but sign-off's proof of it timed out); 90% (18 of 20) in control | `make function`, `runs/mutants_3.rst` |
-| Equivalence of the routed netlists with the RTL | proved | proved at both levels | `make equiv` |
-| Router DRC, antennas, unrouted nets | 0 | 0 at both levels | `make check-layout` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, every check passed but the mutant score on the pending list | `runs/signoff_2.rst` |
-
-Open, and on `signoff/pending`: the top's utilization (53.1% against 64%); the
-top's mutant score, 25 of 30 against 26, whose new survivor is equivalent at the
-ports but which sign-off's own proof could not decide (a `tool:` row, with the
-project's proof in `runs/mutants_3.rst` standing in); and the top's four-state
-reset. In a four-state simulation `axi_clk` is unknown until the first core
-reset release, so the AXI slave's synchronous clear has not acted when the
-register file leaves its own clear, and the register file takes the slave's
-unknown request (`runs/netlist_checks.rst`). The RTL has no fix for it yet.
-The top is therefore not signed off. The sign-off runs above were made from the
-working build, not from a clean checkout, and release 1.0 is not declared: it
-needs one `make signoff` from a clean checkout of both levels in both variants
-and `signoff run --release`, which were not run.
+| Static IR at the workload's power, partition / top share (the memories' array supply is on VDD) | 0.6% / 1.0% (1.6% in all, 2% at 1.25 times) | partition VDD 0.549%, VSS 0.334%; top VDD 0.284%, VSS 0.559%; worst rail 0.893% in all, 1.12% at 1.25 times | sign-off `ir` |
+| Static IR in shift mode, partition / top share | 0.6% / 1.0% (2% in all at 1.25 times) | partition VDD 0.071%, VSS 0.042%; top VDD 0.052%, VSS 0.103%, with each partition at its 15.85 mW; worst rail 0.145% in all, 0.18% at 1.25 times | sign-off `ir`, shift variant |
+| Scan chains | 8 per partition, 4 in the top, within 10% | 8 of 903 to 904, 4 of 1,302 to 1,303 | `make check-floorplan` |
+| Scan shift on the final netlists | every chain, staggered phases | all 36 chains through the phase generator: 30,266 bits, 0 mismatches; 31,761 output changes on the own phase and 0 on another; at the capture edge 33,731 flops equal to a functional edge, 384 unknown in both, 0 differ | `make scan-shift` |
+| Hold buffers | under 2% of cell area | 0.91% partition, 1.48% top | route and ECO figures (`runs/west_hold.rst`) |
+| Memory BIST on the final netlist | all 28 macros pass, a stuck cell found | bench `bist` passes; a stuck bank bit and a stuck delay-state bit each set exactly their `BIST_RESULT` bit | sign-off `gatesim`, `make bist-fail` |
+| Four-state reset of the final netlists | no control output unknown | 0 unknown at both levels, functional and test mode | `make reset-x` |
+| Line and branch coverage | 90% | 99.6% / 99.2% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), **open** (a `tool:` row on the pending list); 90% (18 of 20) in control | sign-off `mutants`, `runs/mutants_3.rst` |
+| Equivalence of the routed netlists with the RTL | proved | proved at both levels | sign-off `equiv`, `make equiv` |
+| Router DRC, antennas, unrouted nets | 0 | 0 at both levels | `make check-layout`, sign-off `drc`, `antenna` |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS in both variants and at the release bars; top SIGNOFF OPEN in both variants with 30 checks passed and only the mutant score open, and SIGNOFF FAIL at the release bars on that item alone | `runs/signoff_3.rst` |
 
 ## Use
 
@@ -78,6 +89,7 @@ and `signoff run --release`, which were not run.
 | `make scan-shift` | shifts through every chain of both final netlists, the top's through its phase generator, with the stagger and a capture edge checked |
 | `make ir-shift` | static drop of both routed levels in shift mode |
 | `make signoff` | the whole sign-off of the partition, then of the top, each in the functional and the shift variant, then the project's own checks |
+| `make release` | sign-off's release bars at both levels, in both variants, in the same order |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets, with the utilization of the top's rows and every plain channel |
 | `make check-floorplan-demo` | the floorplan check on a wrong utilization and on a channel over 30 um, each of which must be caught |
 | `make shift-run` | the bench's shift run on both final netlists, which is sign-off's shift workload |
