@@ -17,9 +17,9 @@ and memory BIST.
 Release 1.0 is commit `202bb6e`. Every figure below comes from one `make
 signoff` and one `make release`, each run from a clean checkout of that commit
 on 2026-12-24 (`runs/signoff_3.rst`), unless its last column names another run.
-Later commits change records and documents, the generator of the integration
-figures, and the make recipe that orders the sign-off runs, not the design,
-flow or configuration.
+Later commits change records and documents (the wording of the pending list
+among them), the generator of the integration figures, and the make recipe
+that orders the sign-off runs, not the design, flow or configuration.
 
 The RTL was frozen at `709141f`. Two changes to the top followed: the
 partitions' command, configuration and BIST buses come from one register set
