@@ -71,7 +71,7 @@ command does not judge.
 | Hold buffers | under 2% of cell area | 0.91% partition, 1.48% top | route and ECO figures (`runs/west_hold.rst`) |
 | Memory BIST on the final netlist | all 28 macros pass, a stuck cell found | bench `bist` passes; a stuck bank bit and a stuck delay-state bit each set exactly their `BIST_RESULT` bit | sign-off `gatesim`, `make bist-fail` |
 | Four-state reset of the final netlists | no control output unknown | 0 unknown at both levels, functional and test mode | `make reset-x` |
-| Line and branch coverage | 90% | 99.6% / 99.2% | sign-off `coverage` |
+| Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches (100% of both in the partition's run) | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), **open** (a `tool:` row on the pending list); 90% (18 of 20) in control | sign-off `mutants`, `runs/mutants_3.rst` |
 | Equivalence of the routed netlists with the RTL | proved | proved at both levels | sign-off `equiv`, `make equiv` |
 | Router DRC, antennas, unrouted nets | 0 | 0 at both levels | `make check-layout`, sign-off `drc`, `antenna` |
