@@ -45,6 +45,8 @@ help:
 	@echo "make integration-tables  the figures of the integration notes that follow the floorplan"
 	@echo "make shift-run        the bench's shift run on both final netlists, every chain at once"
 	@echo "make shift-run-broken  the same with a broken chain in the partition, which must fail"
+	@echo "make check-docs       every document under doc/ and runs/ parsed, a warning failing it"
+	@echo "make check-docs-broken  the same on a malformed table, which must fail"
 	@echo "make ci               everything that CI runs"
 	@echo "make release          sign-off's release bars at both levels, in both variants"
 	@echo "make signoff          the whole sign-off of the partition, then of the top, each in the"
@@ -93,3 +95,15 @@ release: layout
 
 ci:
 	scripts/ci.sh
+
+# documents parsed with any warning a failure
+.PHONY: check-docs check-docs-broken
+check-docs:
+	scripts/check_docs.py doc runs
+
+check-docs-broken:
+	@output=$$(scripts/check_docs.py tests/cases/docs/misaligned_table.rst); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL tests/cases/docs/misaligned_table.rst:[0-9]*: ERROR Malformed table' <<< "$$output"; \
+	then echo "misaligned table not caught"; exit 1; fi; \
+	echo "misaligned table caught, as it should be"

@@ -26,6 +26,8 @@ step() {
 ( step function make function SIGNOFF_JOBS=6 ) > build/ci/function.result &
 function_pid=$!
 
+step check-docs make check-docs
+step check-docs-broken make check-docs-broken
 step layout make layout
 step check-floorplan make check-floorplan
 step check-floorplan-demo make check-floorplan-demo
