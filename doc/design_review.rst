@@ -166,17 +166,17 @@ same terms.
      - Fix
      - Covered by
    * - T1
-     - The top's 490,764 um2 of cells in 923,687 um2 of rows is 53.1%
-       against 64%. A spine low enough for 64% (183 um) puts the die's
+     - The top's 490,764 um2 of cells in 923,687 um2 of rows of a plain
+       spine is 53.1% against 64%. A spine low enough for 64% (183 um) puts the die's
        aspect ratio at 1.653, over 1.65, and lower spines overflowed at
        global route.
      - serious
-     - None found. Two plain channels of six rows (22.7 um) along the spine
-       gave 64.2% on the same die and routed globally, but missed setup by
-       1.15 ns and the hold-buffer limit after detailed routing. The miss
-       stays open at 53.1%.
-     - ``make check-floorplan`` (utilization, open); the floorplan runs'
-       record
+     - Two plain channels of seven rows along the spine, one row off the
+       partitions' halos and clear of the stubs, give 63.0% on the same
+       die. An earlier set of channels had missed setup and the hold-buffer
+       limit after routing, before the west input registers got their
+       delay cells after the tree.
+     - ``make check-floorplan`` (utilization); the floorplan runs' record
    * - T2
      - The adder returned a credit "when it pops a word", but the last sum of
        a tag is added straight from its input register and never enters its

@@ -414,11 +414,15 @@ ratio then exceeds 1.65. The lowest spine in the flow's aspect window is
 194 um, at 61.0%. Global routing overflowed there and at
 210 um, because the spine's wires between the west and east halves run only on
 Metal3 and Metal5 over dense logic. The spine is therefore 226 um tall, where
-the die just meets its area goal, and the top's logic fills 53.1% of its rows,
-which misses the target. Two plain channels of 22.7 um along the spine brought
-the rows to 64.2% and routed globally, but after detailed routing the top
-missed setup by 1.15 ns and hold buffers took 3.7% of the cell area. The runs
-and their figures are in the project's run records.
+the die just meets its area goal, and on its own the top's logic would fill
+53.3% of its rows. Two plain channels of seven rows (26.5 um) take out the rows
+that the target leaves empty, which brings the rows to 63.0%. They run one row
+off the partitions' halos, where the partitions' pin wires fan out, and stop
+350 um short of the stubs on either side, so that the register file, the
+clock and reset unit and the stubs' mouths keep every row. Channels across the
+whole spine overflowed at global route around the register file and at the
+north stub's mouth. The runs and their figures are in the project's run
+records.
 
 The four partitions' command, configuration and BIST inputs come from one
 register set each, because the partitions take every command in the same cycle
@@ -478,7 +482,7 @@ Utilization target              62%                 64%
 Area at the target              1,578,953 um2 core  766,819 um2 of rows
 Outline at the target           1,641 x 962 um      3,510 x 2,134 um at 61.0%
 Outline built                   1,700 x 940 um      3,510 x 2,166 um
-Utilization built               62.0% of the core   53.1% of the rows
+Utilization built               62.0% of the core   63.0% of the rows
 ==============================  ==================  =========================
 
 The partition's area at the target is the memories' area plus the standard
@@ -489,8 +493,9 @@ core outside the macros. The top's cells would need a spine of 183 um at 64%
 with 100 um stubs, which puts the die above the outline goals' highest aspect
 ratio, so the outline at the target is the lowest die that the aspect window
 (1.645 in the flow) allows. The built top has a taller spine, as the floorplan
-section says. The
-figures come from the synthesis and floorplan reports of ``make layout``.
+section says, and two plain channels along the spine take out the rows that its
+logic leaves empty. The figures come from the synthesis and floorplan reports
+of ``make layout``.
 
 Power
 -----

@@ -35,12 +35,26 @@ proc delay_endpoints {pins} {
   }
 }
 
-if {[llength $endpoints] == 0} {
+set repairs {}
+if {[llength $endpoints] > 0} {
+  lappend repairs [list delay_endpoints $endpoints]
+}
+
+# The test modes' hold repairs see only their own mode's setup, so a buffer that they put on a
+# long wire can leave a functional path short. Such paths are mended by sizing alone, which
+# keeps every cell and net of the netlist.
+set setup_misses [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+report_line $report "[llength $setup_misses] functional setup misses: [lmap path $setup_misses {get_full_name [get_property $path endpoint]}]"
+if {[llength $setup_misses] > 0} {
+  lappend repairs [list repair_timing -setup -sequence size -skip_last_gasp -skip_pin_swap -setup_margin $eco_setup_margin]
+}
+
+if {[llength $repairs] == 0} {
   foreach suffix {odb def} {
     file copy -force $input.$suffix $stage_dir/final.$suffix
   }
 } else {
-  repair_routed [list [list delay_endpoints $endpoints]] final
+  repair_routed $repairs final
   report_line $report "after the ECO: [timing_figures]"
 }
 

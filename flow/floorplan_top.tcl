@@ -158,7 +158,46 @@ proc unit_cells {patterns} {
 
 set spine_low [expr {$spine_bottom + $partition_halo}]
 set spine_high [expr {$spine_top - $partition_halo}]
-set spine_width [expr {$spine_high - $spine_low}]
+
+# plain channels along the spine, each a band of rows taken out across the whole core
+set spine_rows {}
+foreach row [$block getRows] {
+  set y [dbu [[$row getBBox] yMin]]
+  if {$y >= $spine_low && $y + $row_height <= $spine_high} {
+    lappend spine_rows $y
+  }
+}
+set spine_rows [lsort -real -unique $spine_rows]
+set channel_bands {}
+set keep_west [snap [expr {$stub_west - $spine_channel_stub_clearance}] $site_width]
+set keep_east [snap [expr {$stub_east + $spine_channel_stub_clearance}] $site_width]
+foreach fraction $spine_channel_fractions {
+  set first [expr {int(round($fraction * ([llength $spine_rows] - $spine_channel_rows)))}]
+  set low [lindex $spine_rows $first]
+  set high [expr {$low + $spine_channel_rows * $row_height}]
+  lappend channel_bands [list $low $high]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [dbu [$box yMin]]
+    if {$y < $low - 0.001 || $y >= $high - 0.001} {
+      continue
+    }
+    set x1 [expr {max([dbu [$box xMin]], $keep_west)}]
+    set x2 [expr {min([dbu [$box xMax]], $keep_east)}]
+    set name [$row getName]
+    set site_master [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$x2 - $x1 >= $site_width} {
+      odb::dbRow_create $block ${name}_kept $site_master [um $x1] [um $y] $orient HORIZONTAL \
+        [expr {int(round(($x2 - $x1) / $site_width))}] [um $site_width]
+    }
+  }
+  report_line $report [format "plain channel along the spine from %.2f to %.2f um, rows kept from %.2f to %.2f um" \
+    $low $high $keep_west $keep_east]
+}
+set channel_share [expr {1.0 - max(0.0, $keep_east - $keep_west) / ($core_right - $core_left)}]
+set spine_width [expr {$spine_high - $spine_low - $channel_share * [llength $spine_channel_fractions] * $spine_channel_rows * $row_height}]
 set stub_low [expr {$stub_west + $partition_halo}]
 set stub_high [expr {$stub_east - $partition_halo}]
 set stub_span [expr {$stub_high - $stub_low}]

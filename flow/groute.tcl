@@ -82,6 +82,35 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
 }
 check_placement
 
+# At the top, an input pin on the die's edge can drive a gate hundreds of microns away on the
+# upper layers, and the router found no room for a diode beside five such gates. Each gate that
+# far from its pin gets a diode here, while the rows can still make room.
+if {[info exists port_diode_distance]} {
+  set before $diodes
+  global_route -start_incremental
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {![$load isInputSignal] || [$master isBlock] || [$master getName] eq [$diode_master getName]} {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > [um $port_diode_distance]} {
+        add_diode $load
+      }
+    }
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+  report_line $report "port diodes [expr {$diodes - $before}]"
+}
+
 repair_antennas sg13g2_antennanp -ratio_margin 30
 global_connect
 check_placement

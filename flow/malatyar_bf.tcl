@@ -13,6 +13,13 @@ set logic_utilization 0.64
 set utilization_basis rows
 set plain_channel_limit 30.0
 set spine_height 226.0
+# Two plain channels of seven rows take out the rows that the target utilization leaves empty.
+# They lie one row off the partitions' halos, where the partitions' pin wires fan out, so that no
+# gap passes 30 um, and rows stay within 350 um of the stub. Channels across the whole spine, or at a third and two thirds of its
+# height, overflowed at global route at the stub's mouth and around the register file.
+set spine_channel_rows 7
+set spine_channel_fractions {0.02 0.98}
+set spine_channel_stub_clearance 350.0
 set spine_least_height 175.0
 set aspect_low 1.56
 set aspect_high 1.645
@@ -61,6 +68,8 @@ set unit_regions {
 set metal3_adjustment 0.35
 
 # routing
+# gates this far from the input pin that drives them get a diode at global route
+set port_diode_distance 400.0
 set signal_layers Metal2-TopMetal1
 set top_signal_layer TopMetal1
 
@@ -144,3 +153,5 @@ proc ir_sources {net_name} {
 set eco_hold_ports {adc* tx_strobe}
 set eco_hold_margin 0.1
 set eco_hold_cell sg13g2_buf_1
+# sizing on functional paths that the test modes' hold repairs left short
+set eco_setup_margin 0.05

@@ -1,7 +1,7 @@
 Flat timing
 ===========
 
-Static timing of ``malatyar_bf`` with every ``bf_partition`` instance read as its netlist, one OpenSTA session for each mode and corner, from ``make flat-timing BUILD=build NETLIST_STAGE=route/final`` on 2026-12-24 06:12 UTC. The parasitics are extracted at each corner, the partition's once for each instance. Clocks are propagated, so each partition's registers see the clock through the top's clock multiplexer. Times are in ns.
+Static timing of ``malatyar_bf`` with every ``bf_partition`` instance read as its netlist, one OpenSTA session for each mode and corner, from ``make flat-timing BUILD=build NETLIST_STAGE=route/final`` on 2026-12-24 12:03 UTC. The parasitics are extracted at each corner, the partition's once for each instance. Clocks are propagated, so each partition's registers see the clock through the top's clock multiplexer. Times are in ns.
 
 Layouts
 -------
@@ -9,7 +9,7 @@ Layouts
 ============  ======================================  =================
 Level         Layout                                  SHA-256, first 12
 ============  ======================================  =================
-malatyar_bf   ``build/malatyar_bf/route/final.def``   fd1d826c469e
+malatyar_bf   ``build/malatyar_bf/route/final.def``   a968f91ddfff
 bf_partition  ``build/bf_partition/route/final.def``  29d371b7dce4
 ============  ======================================  =================
 
@@ -19,12 +19,12 @@ Summary
 =======  ======  =========  =========  ========  ========  ========
 Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Run time
 =======  ======  =========  =========  ========  ========  ========
-func     slow    0.111      0.000      0.242     0.000     119.00 s
-func     fast    3.010      0.000      0.073     0.000     131.95 s
-shift    slow    9.902      0.000      0.242     0.000     142.74 s
-shift    fast    11.110     0.000      0.073     0.000     155.06 s
-capture  slow    5.832      0.000      0.242     0.000     153.90 s
-capture  fast    9.780      0.000      0.073     0.000     152.69 s
+func     slow    0.111      0.000      0.252     0.000     146.14 s
+func     fast    2.977      0.000      0.075     0.000     135.88 s
+shift    slow    9.704      0.000      0.252     0.000     148.51 s
+shift    fast    11.066     0.000      0.076     0.000     163.64 s
+capture  slow    6.748      0.000      0.252     0.000     167.19 s
+capture  fast    9.958      0.000      0.076     0.000     175.18 s
 =======  ======  =========  =========  ========  ========  ========
 
 Mode func, slow corner
@@ -34,7 +34,7 @@ Mode func, slow corner
 Check  Worst path from                                         To                                                      Slack
 =====  ======================================================  ======================================================  =====
 setup  ``u_part0/u_geometry.s1_y[2]$_DFF_PN0_/Q``              ``u_part0/u_geometry.s2_product_y[18]$_DFF_PN0_/D``     0.111
-hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.242
+hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.252
 =====  ======================================================  ======================================================  =====
 
 The constraint check (check_setup) reports the following.
@@ -47,22 +47,22 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  2.913     3.378
-``u_part0``      1.629     3.128
-``u_part1``      1.598     3.097
-``u_part2``      1.594     3.093
-``u_part3``      1.596     3.095
+``malatyar_bf``  2.929     3.448
+``u_part0``      1.647     3.145
+``u_part1``      1.681     3.180
+``u_part2``      1.653     3.152
+``u_part3``      1.602     3.101
 ===============  ========  ======
 
 Mode func, fast corner
 ----------------------
 
-=====  ======================================================  ======================================================  =====
-Check  Worst path from                                         To                                                      Slack
-=====  ======================================================  ======================================================  =====
-setup  ``adc3_data[84]``                                       ``u_sample_input.input_data[372]$_DFF_PN0_/D``          3.010
-hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.073
-=====  ======================================================  ======================================================  =====
+=====  ==============================================  ==============================================  =====
+Check  Worst path from                                 To                                              Slack
+=====  ==============================================  ==============================================  =====
+setup  ``adc2_data[12]``                               ``u_sample_input.input_data[204]$_DFF_PN0_/D``  2.977
+hold   ``u_axi_slave.s_axi_rdata[27]$_SDFFE_PP0P_/Q``  ``s_axi_rdata[27]``                             0.075
+=====  ==============================================  ==============================================  =====
 
 The constraint check (check_setup) reports the following.
 
@@ -74,11 +74,11 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  1.189     1.399
-``u_part0``      0.700     1.326
-``u_part1``      0.678     1.304
-``u_part2``      0.678     1.304
-``u_part3``      0.667     1.293
+``malatyar_bf``  1.191     1.419
+``u_part0``      0.710     1.336
+``u_part1``      0.706     1.332
+``u_part2``      0.701     1.327
+``u_part3``      0.673     1.299
 ===============  ========  ======
 
 Mode shift, slow corner
@@ -87,8 +87,8 @@ Mode shift, slow corner
 =====  ======================================================  ======================================================  =====
 Check  Worst path from                                         To                                                      Slack
 =====  ======================================================  ======================================================  =====
-setup  ``u_clock_reset.phase_count[0]$_DFF_PN0_/Q``            ``test_phase[0]``                                       9.902
-hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.242
+setup  ``rst_n``                                               ``u_tx_engine0.shifted_root[18]$_DFFE_PN0P_/RESET_B``   9.704
+hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.252
 =====  ======================================================  ======================================================  =====
 
 The constraint check (check_setup) finds nothing.
@@ -98,11 +98,11 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  3.324     3.649
-``u_part0``      1.897     3.396
-``u_part1``      21.812    23.311
-``u_part2``      41.840    43.339
-``u_part3``      61.836    63.335
+``malatyar_bf``  3.389     3.591
+``u_part0``      1.999     3.497
+``u_part1``      21.959    23.458
+``u_part2``      41.921    43.420
+``u_part3``      61.937    63.436
 ===============  ========  ======
 
 Mode shift, fast corner
@@ -111,8 +111,8 @@ Mode shift, fast corner
 =====  ======================================================  ======================================================  ======
 Check  Worst path from                                         To                                                      Slack
 =====  ======================================================  ======================================================  ======
-setup  ``u_clock_reset.phase_count[0]$_DFF_PN0_/Q``            ``test_phase[0]``                                       11.110
-hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.073
+setup  ``u_clock_reset.phase_count[0]$_DFF_PN0_/Q``            ``test_phase[0]``                                       11.066
+hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.076
 =====  ======================================================  ======================================================  ======
 
 The constraint check (check_setup) finds nothing.
@@ -122,22 +122,22 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  1.353     1.444
-``u_part0``      0.809     1.435
-``u_part1``      20.767    21.393
-``u_part2``      40.781    41.407
-``u_part3``      60.766    61.392
+``malatyar_bf``  1.365     1.445
+``u_part0``      0.844     1.470
+``u_part1``      20.814    21.440
+``u_part2``      40.802    41.428
+``u_part3``      60.805    61.431
 ===============  ========  ======
 
 Mode capture, slow corner
 -------------------------
 
-=====  ============================================================  ======================================================  =====
-Check  Worst path from                                               To                                                      Slack
-=====  ============================================================  ======================================================  =====
-setup  ``u_part1/g_lane[0].u_engine.write_state[14]$_DFFE_PN0P_/Q``  ``scan_out[15]``                                        5.832
-hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``        ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.242
-=====  ============================================================  ======================================================  =====
+=====  ======================================================  ======================================================  =====
+Check  Worst path from                                         To                                                      Slack
+=====  ======================================================  ======================================================  =====
+setup  ``u_part1/u_elements.g_entry[17].row[15]$_DFF_PN0_/Q``  ``scan_out[9]``                                         6.748
+hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.252
+=====  ======================================================  ======================================================  =====
 
 The constraint check (check_setup) finds nothing.
 
@@ -146,22 +146,22 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  3.324     3.649
-``u_part0``      1.897     3.396
-``u_part1``      1.812     3.311
-``u_part2``      1.840     3.339
-``u_part3``      1.836     3.335
+``malatyar_bf``  3.389     3.591
+``u_part0``      1.999     3.497
+``u_part1``      1.959     3.458
+``u_part2``      1.921     3.420
+``u_part3``      1.937     3.436
 ===============  ========  ======
 
 Mode capture, fast corner
 -------------------------
 
-=====  ============================================================  ======================================================  =====
-Check  Worst path from                                               To                                                      Slack
-=====  ============================================================  ======================================================  =====
-setup  ``u_part1/g_lane[0].u_engine.write_state[14]$_DFFE_PN0P_/Q``  ``scan_out[15]``                                        9.780
-hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``        ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.073
-=====  ============================================================  ======================================================  =====
+=====  ======================================================  ===================================================================  =====
+Check  Worst path from                                         To                                                                   Slack
+=====  ======================================================  ===================================================================  =====
+setup  ``scan_in[13]``                                         ``u_part1/u_control.g_entry[0].g_line[3].tx_row[38]$_DFF_PN0_/SCD``  9.958
+hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``               0.076
+=====  ======================================================  ===================================================================  =====
 
 The constraint check (check_setup) finds nothing.
 
@@ -170,9 +170,9 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  1.353     1.444
-``u_part0``      0.809     1.435
-``u_part1``      0.767     1.393
-``u_part2``      0.781     1.407
-``u_part3``      0.766     1.392
+``malatyar_bf``  1.365     1.445
+``u_part0``      0.844     1.470
+``u_part1``      0.814     1.440
+``u_part2``      0.802     1.428
+``u_part3``      0.805     1.431
 ===============  ========  ======

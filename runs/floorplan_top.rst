@@ -99,9 +99,10 @@ brought hold buffers to 1.98%. Two plain channels of 22.7 um along the spine
 again took hold buffers over the limit, and delay cells that mended that cost
 the scan inputs their setup.
 
-The top is therefore built as run b2, with the test modes' port buffers given
-the drive that their wires need (the final run below). The utilization miss is
-on the pending list with its best figure.
+Up to release 1.0 the top was therefore built as run b2, with the test modes'
+port buffers given the drive that their wires need (the final run below), and
+the utilization miss stood on the pending list. The runs on the current flow,
+at the end of this record, replace it.
 
 Final run
 ---------
@@ -175,3 +176,86 @@ Setup, func, slow (ns, flow)             +0.321      +0.321
 Hold, func, fast (ns, flow)              +0.079      +0.079
 Hold buffers, share of cell area         1.983%      1.983%
 =======================================  ==========  =========
+
+Plain channels on the current flow
+----------------------------------
+
+The c runs were judged before the cause of their hold growth was found: the
+west input registers lacked hold margin against the derated clock latency,
+which the clock-tree stage now mends with one delay cell each. The channels
+were therefore built again on the current flow (delay cells after the tree,
+the bounded skew, the test modes' port buffers and the ECO stage). The
+spine's horizontal demand at global route of b2, summed from the route guides
+on Metal3 and Metal5 in bands of one row, is nearly even over its height (30
+to 56 mm a band on Metal3), so the position of the channels was chosen by the
+global router's result.
+
+======  ==================================  =========  ===================================  ================================
+Run     Channels                            Rows used  Global route                         After detailed route
+======  ==================================  =========  ===================================  ================================
+c4      six rows at a third and two thirds  64.3%      overflow: 1,733 gcell edges short,    not routed
+        of the spine, across the core                  204% near the north stub's mouth
+                                                       (1800, 1195)
+c5      c4 at seven rows, with the rows     63.0%      overflow: 323 edges, 166% at the     not routed
+        kept within 350 um of the stub                 stub's mouth
+c6      six rows along the partitions'      64.3%      overflow: 262 edges, 165% near       not routed
+        halos, across the core                         (1742, 1195)
+c7      seven rows along the halos, rows    63.0%      no overflow, setup +0.615, hold      not routed: 32 um from a
+        kept within 350 um of the stub                 +0.073, hold buffers 1.57%           partition's edge to the first
+                                                                                            row, against 30
+c8      c7 one row off the halos            63.0%      no overflow, setup +0.608, hold      setup -1.010 (a scan input),
+                                                       +0.074, hold buffers 1.48%           5 antenna nets
+c9      c8 with the two fixes below         63.0%      no overflow, setup +0.592 before     setup +0.320, hold +0.076,
+                                                       repair, hold +0.074                  hold buffers 1.56%, DRC and
+                                                                                            antennas 0
+======  ==================================  =========  ===================================  ================================
+
+Channels across the whole core pushed the spine's logic into fewer rows over
+its whole length. The placed wire length after the tree grew by a quarter
+(3.09 against 2.47 m in c4), and the overflow gathered around the register
+file and at the stub's mouth, where the crossing wires already meet. Keeping the rows within
+350 um of the stub left that place as in b2, and channels beside the halos
+leave the rows in the middle of the spine, where the sequencer's wires run,
+unbroken. Run c7 routed globally, but a channel that starts at the halo adds
+the halo's 5 um to its width.
+
+Run c8 missed setup after routing on one path, from ``scan_in[13]`` to
+``u_part1/scan_in[5]`` in the functional mode. The hold repair of the shift
+mode had put a ``sg13g2_buf_1`` at the start of the wire to the partition
+(1.34 ns into 0.284 pF), and a session of the shift mode does not see the
+functional mode's setup. The ECO stage now mends such paths by sizing alone,
+which keeps every cell and net; on c8 it took the path to +0.240 ns by one
+larger buffer, and the path then kept 0.57 ns of shift hold at the fast
+corner. The five antenna nets were scan input nets that run on TopMetal1 from
+the north pins to a gate in the spine, where the router found no free site
+for a diode. Every gate more than 400 um from the input pin that drives it now
+gets a diode at global route (37 in c9), while the rows can still make room.
+On c9 the ECO stage found no functional setup miss, so its sizing step did not
+run there.
+
+=======================================  =====================  ===================
+Figure                                   b2 (release 1.0)       c9
+=======================================  =====================  ===================
+Rows outside the partitions (um2)        923,687                780,829
+Rows used by the top's cells             53.3%                  63.0%
+Widest plain channel                     30 um                  30 um
+Die, aspect                              7,602,660 um2, 1.620   7,602,660 um2, 1.620
+Nets across x = 900 / 1,705 / 2,450 um   677 / 796 / 131        715 / 812 / 139
+Tracks along the spine (Metal3, Metal5)  1,029                  1,029
+Wire length after the tree (m)           2.47                   2.59
+Global route overflow                    none                   none
+Setup at global route, before repair     +0.427                 +0.592
+Setup, func, slow (ns)                   +0.420                 +0.320
+Hold, worst mode and corner (ns)         +0.073                 +0.076
+Hold buffers, share of cell area         1.48%                  1.56%
+Routed wire length (m)                   2.71                   2.88
+Router DRC, antennas                     0, 0                   0, 0
+Chains of the top                        1,302 to 1,303         1,302 to 1,303
+=======================================  =====================  ===================
+
+The figures are the flow's own (``make layout``), the crossing nets are counted
+on the global-route layouts by ``scripts/crossing_nets.tcl``, and the tracks
+are ``2 (h - 10) / 0.42`` for the 226 um spine. The floorplan check passes
+with 63.0% against 64% within 3 points, and every plain channel at 30 um or
+less, so the utilization row was taken off the pending list. Sign-off's,
+flat timing's and equivalence's figures for c9 are in their own records.
