@@ -107,6 +107,12 @@ Port                     Dir    Function
 The AXI4-Lite ports are timed against ``axi_aclk``. Addresses are byte
 addresses; bits 1 and 0 are ignored.
 
+With ``test_mode`` high and ``scan_en`` low (capture) the core runs cycle for
+cycle as in the functional mode, with rising edges of ``test_clk`` in place of
+those of ``clk``. From the same state, the same inputs at the same edge counts
+give the same outputs at the same edge counts. Only the held ``axi_aclk`` and
+the bypassed reset synchronizers (see "Resets") differ.
+
 AXI4-Lite transfers
 ~~~~~~~~~~~~~~~~~~~
 

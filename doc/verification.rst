@@ -83,13 +83,21 @@ run's valid pattern (six characters, slot 0 first).
      - As ``reset_core`` after every reset; the slot pattern is drawn afresh for every period
    * - ``capture``
      - 011011
-     - Workload geometry with 6 groups, written and enabled in functional mode; then ``test_mode`` high and ``scan_en`` low, switched while ``clk`` and ``test_clk`` are both low, two intervals on ``test_clk`` alone, and back to functional mode
-     - Every word of both intervals; ``test_phase`` advancing by one on every ``test_clk`` edge; ``axi_aclk`` low throughout; afterwards every register kept, ``INTERVALS`` counting the strobes of capture mode, and a clean ``STATUS``
+     - Tight geometry with 6 groups and ``FIRST_DEPTH`` = 400, in which partition 2 sends the last partial sum of most groups. Two intervals from the first strobe after a reset in functional mode; then a core reset, the same configuration written and enabled, ``test_mode`` high and ``scan_en`` low, switched while ``clk`` and ``test_clk`` are both low, the same two intervals on ``test_clk`` alone with the same samples, and back to functional mode
+     - Every word of all four intervals; every east word of capture mode equal to its functional counterpart and on the same edge, counted from its interval's strobe; prints the edge of each group's last word in both modes; ``test_phase`` advancing by one on every ``test_clk`` edge; ``axi_aclk`` low throughout; afterwards every register kept, ``INTERVALS`` counting the strobes of capture mode, and a clean ``STATUS``
 
    * - ``shift``
      - 101011
      - Power-on in functional mode; then ``test_mode`` and ``scan_en`` high with ``clk`` held low and ``rst_n`` pulsed, and 3,072 shifts of every phase (``+shifts=N``) with a random bit into every chain after each edge of its phase; ``+shift_chains=partitions`` or ``top`` limits the run to the chains of one level
      - Every bit out of a chain equals the bit sent a fixed number of shifts before, which gives each chain's length; the lengths of each partition's eight chains and of the top's four within 10%; ``test_phase`` after every ``test_clk`` edge; prints the window in which every chain is full as ``shift_start_ns`` and ``shift_end_ns``
+
+The ``capture`` run stamps every east word with its rising edge, counted from
+the edge that takes its interval's ``tx_strobe`` as the first. In that run the
+ADC source counts periods from the first strobe of each pass, and both passes
+start from a core reset, so they see the same samples on the same edges and
+must give the same words on the same edges (:doc:`interface`, section "North
+edge"). Which partition delivers last is not seen at the ports, so the run
+prints only the edge of each group's last word.
 
 Every run also checks that ``bf_data`` holds while ``bf_valid`` is low, that
 ``scan_out`` and ``test_phase`` stay low outside test mode, the AXI4-Lite
@@ -102,7 +110,7 @@ The signoff configuration runs ``workload``, ``tight``, ``collision``,
 ``overrun``, ``bist``, ``axi``, ``config``, ``reset_core``, ``reset_axi``,
 ``reset_both`` twice, with ``+seed=3 +verilator+rand+reset+2
 +verilator+seed+3`` (random initial state) and with ``+seed=4
-+verilator+rand+reset+1`` (all ones), and ``capture``. Together they took 18
++verilator+rand+reset+1`` (all ones), and ``capture``. Together they took 32
 seconds of simulation in the last bench check, against a budget of 40.
 
 Netlist checks

@@ -292,6 +292,7 @@ module malatyar_bf_tb;
   logic [5:0] pattern = 6'b001111;
   bit random_patterns = 1'b0;
   longint sample_period = -1;
+  longint source_origin = 0;
   int slot = 5;
   int beat = 0;
   longint next_strobe = -1;
@@ -315,7 +316,7 @@ module malatyar_bf_tb;
     logic [95:0] word;
     logic signed [11:0] value;
     for (int i = 0; i < 8; i++) begin
-      value = adc_sample(seed ^ salt, 32 * bus + 8 * beat_index + i, n);
+      value = adc_sample(seed ^ salt, 32 * bus + 8 * beat_index + i, n - source_origin);
       word[12 * i +: 12] = value;
     end
     return word;
@@ -363,6 +364,8 @@ module malatyar_bf_tb;
   typedef struct {
     bf_config_t setup;
     longint base;
+    longint origin;
+    longint strobe_cycle;
     int strobe;
     int group;
     int position;
@@ -371,6 +374,16 @@ module malatyar_bf_tb;
   } interval_t;
 
   interval_t pending [$];
+
+  // east words stamped with the rising edges since their interval's strobe
+  typedef struct {
+    longint stamp;
+    logic [31:0] word;
+  } stamped_t;
+
+  bit stamping = 1'b0;
+  stamped_t stamped [$];
+
   bit allow_drop = 1'b0;
   bit overrun_allowed = 1'b0;
   int late_words = 0;
@@ -395,6 +408,8 @@ module malatyar_bf_tb;
       if (mirror_enable()) begin
         interval.setup = snapshot();
         interval.base = sample_period;
+        interval.origin = source_origin;
+        interval.strobe_cycle = cycle;
         interval.strobe = strobe_total - 1;
         interval.group = 0;
         interval.position = 0;
@@ -425,11 +440,11 @@ module malatyar_bf_tb;
       end else begin
         l = pending[0].position / 4;
         k = 4 * pending[0].group + pending[0].position % 4;
-        expected = east_word(pending[0].setup, seed, l, k, pending[0].base);
+        expected = east_word(pending[0].setup, seed, l, k, pending[0].base - pending[0].origin);
         if (word == expected) begin
           words_checked++;
           checks++;
-          advance_word();
+          advance_word(word);
           done = 1'b1;
         end else if (word[31:20] == expected[31:20] && oldest_sample(pending[0], l, k) >= 191) begin
           if (late_words < 3) begin
@@ -440,7 +455,7 @@ module malatyar_bf_tb;
           checks++;
           late_words++;
           pending[0].bad_words++;
-          advance_word();
+          advance_word(word);
           done = 1'b1;
         end else if (pending[0].position == 0 && drop_allowed(pending[0])) begin
           note($sformatf("interval of strobe %0d dropped after %0d of %0d groups",
@@ -450,7 +465,7 @@ module malatyar_bf_tb;
         end else begin
           error($sformatf("east word %h, expected %h (line %0d focal %0d of the interval of strobe %0d, oldest sample %0d periods old)",
                           word, expected, l, k, pending[0].strobe, oldest_sample(pending[0], l, k)));
-          advance_word();
+          advance_word(word);
           done = 1'b1;
         end
       end
@@ -471,7 +486,10 @@ module malatyar_bf_tb;
     return oldest;
   endfunction
 
-  function automatic void advance_word();
+  function automatic void advance_word(logic [31:0] word);
+    if (stamping) begin
+      stamped.push_back('{cycle - pending[0].strobe_cycle, word});
+    end
     pending[0].words++;
     pending[0].position++;
     if (pending[0].position == 4 * lines) begin
@@ -2253,39 +2271,114 @@ module malatyar_bf_tb;
     clock_from_test = 1'b0;
   endtask
 
-  task automatic wait_words_capture(longint limit);
+  task automatic wait_words(longint limit, string mode);
     longint start;
     start = cycle;
     wait (pending.size() == 0 || cycle - start > limit);
     if (pending.size() > 0) begin
-      error($sformatf("missing east words in capture mode: interval of strobe %0d stopped at group %0d word %0d",
+      error($sformatf("missing east words in %s mode: interval of strobe %0d stopped at group %0d word %0d", mode,
                       pending[0].strobe, pending[0].group, pending[0].position));
     end
   endtask
 
-  task automatic test_capture();
-    bf_config_t c;
-    int edges_before;
+  // The source counts periods from the strobe, so that every pass from a core reset sees the same
+  // samples on the same edges. Samples before the first strobe after a reset are discarded.
+  task automatic strobe_from_origin(longint periods);
+    int count;
+    count = strobe_total;
+    strobe_spacing = 0;
+    next_strobe = sample_period + periods;
+    source_origin = next_strobe;
+    wait (strobe_total > count);
+  endtask
+
+  // two intervals from the first strobe after a core reset, every east word stamped
+  task automatic timed_pass(bf_config_t c, bit capture, output stamped_t words [$]);
+    string mode;
     int first;
-    power_on();
-    c = short_config(workload_config(lanes), 6, 400);
+    int done;
+    int edges_before;
+    mode = capture ? "capture" : "functional";
     configure(c);
     set_enable(1'b1);
     wait_cycles(20);
-
-    // two intervals formed on test_clk, with the configuration written before the switch
     edges_before = axi_edges_in_test;
-    enter_capture();
+    if (capture) begin
+      enter_capture();
+    end
     first = strobe_total;
-    strobe_after(5);
+    done = intervals_done;
+    stamped.delete();
+    stamping = 1'b1;
+    strobe_from_origin(5);
     strobe_following(interval_span(c));
-    wait_words_capture(6 * (interval_span(c) + 200));
-    check(intervals_done == 2, $sformatf("%0d of 2 intervals complete in capture mode", intervals_done));
-    check(strobe_total == first + 2, "strobe count in capture mode");
+    wait_words(6 * (interval_span(c) + 200), mode);
+    stamping = 1'b0;
+    words = stamped;
+    check(intervals_done == done + 2, $sformatf("%0d of 2 intervals complete in %s mode", intervals_done - done,
+                                                mode));
+    check(strobe_total == first + 2, $sformatf("strobe count in %s mode", mode));
     wait_cycles(20);
-    leave_capture();
-    check(axi_edges_in_test == edges_before,
-          $sformatf("axi_aclk gave %0d edges in capture mode", axi_edges_in_test - edges_before));
+    if (capture) begin
+      leave_capture();
+      check(axi_edges_in_test == edges_before,
+            $sformatf("axi_aclk gave %0d edges in capture mode", axi_edges_in_test - edges_before));
+    end
+  endtask
+
+  function automatic void compare_passes(bf_config_t c, stamped_t functional [$], stamped_t captured [$]);
+    int group_words;
+    int last;
+    int differing;
+    int first;
+    string text;
+    group_words = 4 * lines;
+    for (int g = 0; g < c.groups; g++) begin
+      last = (g + 1) * group_words - 1;
+      if (last < functional.size() && last < captured.size()) begin
+        note($sformatf("group %0d of the first interval: last word on edge %0d in the functional mode, %0d in capture mode",
+                       g, functional[last].stamp, captured[last].stamp));
+      end
+    end
+    check(captured.size() == functional.size(),
+          $sformatf("%0d east words in capture mode, %0d in the functional mode", captured.size(), functional.size()));
+    differing = 0;
+    first = -1;
+    for (int i = 0; i < functional.size() && i < captured.size(); i++) begin
+      checks++;
+      if (captured[i].stamp != functional[i].stamp || captured[i].word != functional[i].word) begin
+        differing++;
+        if (first < 0) begin
+          first = i;
+        end
+      end
+    end
+    note($sformatf("%0d east words compared edge for edge, %0d differ", functional.size(), differing));
+    if (first >= 0) begin
+      text = $sformatf("%0d east words differ between the modes; word %0d of group %0d of interval %0d", differing,
+                       first % group_words, (first / group_words) % c.groups, first / (group_words * c.groups));
+      error({text, $sformatf(" is %h on edge %0d in capture mode, %h on edge %0d in the functional mode",
+                             captured[first].word, captured[first].stamp, functional[first].word,
+                             functional[first].stamp)});
+    end
+  endfunction
+
+  task automatic test_capture();
+    bf_config_t c;
+    stamped_t functional [$];
+    stamped_t captured [$];
+    power_on();
+    c = short_config(tight_config(lanes), 6, 400);
+
+    // The same intervals in the functional mode and, after a core reset, on test_clk alone with the
+    // configuration written before the switch. The tight geometry is used because partition 2 sends
+    // the last partial sum of most of its groups, so a partition clocked off the others' edges shows.
+    timed_pass(c, 1'b0, functional);
+    @(negedge clk);
+    core_reset(16);
+    wait_cycles(12);
+    timed_pass(c, 1'b1, captured);
+    compare_passes(c, functional, captured);
 
     // registers kept, strobes counted and STATUS clean after capture mode
     wait_cycles(12);
