@@ -46,7 +46,7 @@ extracted as sign-off extracts them: the kit's nominal rules on the layout as
 read from DEF with the technology LEF, and the capacitance scaled by 1.12 at
 the slow corner and 0.88 at the fast one. On the signed-off layouts
 (``route/final.odb`` starting ``b092f4969625`` for the partition and
-``90bd5502d8b8`` for the top) all six files equal those of a sign-off run of
+``8c57bee02541`` for the top) all six files equal those of a sign-off run of
 the ``corners`` check, but for their date line. The top's timing models read
 the partition through its hand-off models.
 
@@ -294,36 +294,72 @@ Timing from the views
 ``make handoff-timing`` times each level in OpenSTA from its hand-off views
 alone, as the chip reads them: the netlist without supply pins, the kit's cell
 and memory libraries, at the top the partition's timing models, the SPEF and
-the generated SDC, one session a mode and corner. On the signed-off layouts it
-gave the worst slack below, in ns.
+the generated SDC, one session a mode and corner. The target times the slow and
+fast corners, and its recipe was also run at the typical corner for the table
+below. Sign-off's figures are those of its timing checks alone (``--only
+timing``) on the same layouts, partition ``final.def`` starting
+``29d371b7dce4`` and top ``fd1d826c469e``, with the kit's libraries at every
+corner. Worst slack in ns:
 
-================  =======  ===========  ===========  ==========  ==========
-Level             Mode     Setup, slow  Setup, fast  Hold, slow  Hold, fast
-================  =======  ===========  ===========  ==========  ==========
-``bf_partition``  func     +0.077       +1.418       +0.245      +0.048
-``bf_partition``  shift    +69.410      +70.751      +0.245      +0.048
-``bf_partition``  capture  +9.410       +10.751      +0.245      +0.048
-``malatyar_bf``   func     +0.434       +2.992       +0.241      +0.073
-``malatyar_bf``   shift    +9.892       +11.084      +0.241      +0.073
-``malatyar_bf``   capture  +5.855       +9.723       +0.241      +0.073
-================  =======  ===========  ===========  ==========  ==========
+================  =======  ======  ===========  ===========  ==========  ==========
+Level             Mode     Corner  Setup,       Setup,       Hold,       Hold,
+                                   views        sign-off     views       sign-off
+================  =======  ======  ===========  ===========  ==========  ==========
+``bf_partition``  func     slow    +0.077       +0.079       +0.245      +0.248
+``bf_partition``  func     typ     +0.938       +0.940       +0.118      +0.124
+``bf_partition``  func     fast    +1.418       +1.421       +0.048      +0.050
+``bf_partition``  shift    slow    +69.410      +69.412      +0.245      +0.248
+``bf_partition``  shift    typ     +70.271      +70.273      +0.118      +0.124
+``bf_partition``  shift    fast    +70.751      +70.754      +0.048      +0.050
+``bf_partition``  capture  slow    +9.410       +9.412       +0.245      +0.248
+``bf_partition``  capture  typ     +10.271      +10.273      +0.118      +0.124
+``bf_partition``  capture  fast    +10.751      +10.754      +0.048      +0.050
+``malatyar_bf``   func     slow    +0.434       +0.385       +0.241      +0.241
+``malatyar_bf``   func     typ     +2.182       +2.131       +0.135      +0.135
+``malatyar_bf``   func     fast    +2.992       +2.991       +0.073      +0.073
+``malatyar_bf``   shift    slow    +9.892       +9.892       +0.241      +0.241
+``malatyar_bf``   shift    typ     +10.640      +10.640      +0.135      +0.135
+``malatyar_bf``   shift    fast    +11.084      +11.084      +0.073      +0.073
+``malatyar_bf``   capture  slow    +5.855       +5.909       +0.241      +0.241
+``malatyar_bf``   capture  typ     +8.308       +8.379       +0.135      +0.135
+``malatyar_bf``   capture  fast    +9.723       +9.675       +0.073      +0.073
+================  =======  ======  ===========  ===========  ==========  ==========
 
-Sign-off gave +0.150 ns of setup and +0.086 ns of hold at worst for the
-partition and +0.435 ns and +0.073 ns for the top (run record "Sign-off and
-release runs of release 1.0").
-Sign-off reads the flow platform's copy of the kit's cell libraries, of
-revision 0.1.3, and the views are built on the kit's own, of revision 0.1.4.
-With the platform's copy in place of the kit's, the partition's views give
-exactly sign-off's figures in functional mode, so the difference is that of
-the libraries. The partition's worst setup path is the recovery of ``rst_n``
-at the registers of the delay engines.
+The flow, the views and sign-off all time the cells and memories with the
+kit's own libraries, revision 0.1.4, which is the revision that the chip times
+with. Sign-off's default is the flow platform's copy of the cell libraries,
+revision 0.1.3, so each level's sign-off configuration names the kit's files
+at every corner, for the cells and for both memories. The two revisions have
+the same cells and arcs, and their timing tables differ by at most 15 ps in any
+entry. Revision 0.1.4 gives most input pins a capacitance range, about 10%
+either side of the nominal value, where revision 0.1.3 gives a single value,
+and the timer loads each net with the upper end for setup and the lower end for
+hold. Against revision 0.1.3 this costs the partition 71 ps of setup and 36 ps
+of hold (+0.150 ns and +0.086 ns at worst in the run record "Sign-off and
+release runs of release 1.0"), and the top 50 ps of setup (+0.435 ns).
+
+The partition's views time within 6 ps of sign-off in every mode and corner.
+Its worst setup path is the recovery of ``rst_n`` at the registers of the
+delay engines, and its worst hold path starts at ``bist_cmp``. At the top, hold
+and shift agree exactly, but setup in the functional and capture modes differs
+by up to 71 ps. Sign-off reads the partition through the flow's timing models
+and the hand-off timing through the hand-off models, and their setup arcs at
+the partition's pins differ: at ``u_part1/scan_in[4]``, the end of the top's
+worst functional path, the arc is 0.655 ns in the flow's slow model and
+0.702 ns in the hand-off's, with the same arrival in both.
 
 What is not checked
 -------------------
 
 * The timing models are of the functional mode only. ``scan_en``,
-  ``test_mode``, ``scan_out`` and ``test_phase`` have no arc in them, and the
-  test modes are timed from the SDC alone. The models leave out the
+  ``test_mode``, ``scan_out`` and ``test_phase`` have no arc in them, and
+  ``scan_in`` has only its functional check. No models of the shift and
+  capture modes are delivered, since in shift the scan ports are timed against
+  the four phase clocks that the block generates from ``test_clk`` in its own
+  logic, and a timing model carries no clock generated inside the cell. The
+  chip must therefore time shift and capture from the hand-off netlists and
+  SPEF of both levels with the generated ``shift`` and ``capture`` SDC, and use
+  the models for the functional mode only. The models leave out the
   exceptions that end at a port (the two-cycle ``scan_out`` of the partition
   and the bound on ``bist_done`` and ``bist_fail``), so those ports are
   tighter in the model than in the SDC.
