@@ -299,7 +299,10 @@ fast corners, and its recipe was also run at the typical corner for the table
 below. Sign-off's figures are those of its timing checks alone (``--only
 timing``) on the same layouts, partition ``final.def`` starting
 ``29d371b7dce4`` and top ``fd1d826c469e``, with the kit's libraries at every
-corner. Worst slack in ns:
+corner. The top's figures are those of the release 1.0 layout. The top has
+since been laid out again with plain channels along its spine (``final.def``
+starting ``a968f91ddfff``), and its table has not been made again on that
+layout. Worst slack in ns:
 
 ================  =======  ======  ===========  ===========  ==========  ==========
 Level             Mode     Corner  Setup,       Setup,       Hold,       Hold,

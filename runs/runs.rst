@@ -338,3 +338,73 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 0
      - 749,632 / 556,313
      - :doc:`signoff_3`
+   * - c4
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 1,733 gcell edges short
+     - 
+     - 
+     - :doc:`floorplan_top`
+   * - c5
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 323 gcell edges short
+     - 
+     - 
+     - :doc:`floorplan_top`
+   * - c6
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 262 gcell edges short
+     - 
+     - 
+     - :doc:`floorplan_top`
+   * - c7
+     - top
+     - global route
+     - +0.615
+     - 0.000
+     - +0.073
+     - none
+     - 
+     - 552,536
+     - :doc:`floorplan_top`
+   * - c8
+     - top
+     - detailed route and ECO
+     - -1.010
+     - -1.010
+     - +0.076
+     - none
+     - 0
+     - 554,960
+     - :doc:`floorplan_top`
+   * - c9
+     - top
+     - detailed route and ECO
+     - +0.320
+     - 0.000
+     - +0.076
+     - none
+     - 0
+     - 554,873
+     - :doc:`floorplan_top`
+   * - mutants-4
+     - top
+     - mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants_4`

@@ -14,12 +14,32 @@ and memory BIST.
 
 ## Status
 
-Release 1.0 is commit `202bb6e`. Every figure below comes from one `make
-signoff` and one `make release`, each run from a clean checkout of that commit
-on 2026-12-24 (`runs/signoff_3.rst`), unless its last column names another run.
-Later commits change records and documents (the wording of the pending list
-among them), the generator of the integration figures, and the make recipe
-that orders the sign-off runs, not the design, flow or configuration.
+Release 1.0 is commit `202bb6e`, and it is the last release. Its figures come
+from one `make signoff` and one `make release`, each run from a clean checkout
+of that commit on 2026-12-24 (`runs/signoff_3.rst`). Release 1.1 is not
+declared: the changes below have not yet been through a whole `make signoff`
+and `make release` from a clean checkout.
+
+Changes since release 1.0, with the runs that measured them:
+
+- The top's rows: two plain channels of seven rows along the spine, one row
+  off the partitions' halos and clear of the stubs, bring its logic to 63.0%
+  of the rows against 64% within 3 points. A diode goes beside each gate far
+  from its input pin at global route, and the ECO stage mends by sizing any
+  functional setup miss that the test modes' hold repairs leave
+  (`runs/floorplan_top.rst`, run c9). `make check-floorplan`, `make
+  check-layout`, `make flat-timing`, `make equiv`, `make scan-shift`, `make
+  latency`, `make reset-x`, `make bist-fail`, `make shift-run` and `make
+  handoff` pass on this layout (commit `e1c4eea`), and the utilization row
+  left the pending list.
+- The capture run compares every east word's edge with the functional mode's
+  on the same inputs, as the interface now states, and sign-off's mutant check
+  catches 26 of 30 (`runs/mutants_4.rst`). The mutant row left the pending
+  list, so `signoff/pending` is empty.
+- Sign-off times both levels with the kit's own cell and memory libraries,
+  which the flow and the hand-off views read (`doc/integration.rst`, section
+  "Timing from the views").
+- CI parses every document under `doc/` and `runs/`.
 
 The RTL was frozen at `709141f`. Two changes to the top followed: the
 partitions' command, configuration and BIST buses come from one register set
@@ -28,51 +48,40 @@ the core reset, so that at power-up it takes no request from the AXI slave
 before the slave's first clear (`2c47f09`). The top is 3,510 x 2,166 um,
 7,602,660 um2 at an aspect ratio of 1.620.
 
-Closed: `bf_partition` is signed off (SIGNOFF PASS in the functional and the
-shift variant, and at the release bars), and every project script passes on
-the final netlists and layouts of both levels, but for the top's utilization.
-Open, and on `signoff/pending`:
+Closed at release 1.0: `bf_partition` is signed off (SIGNOFF PASS in the
+functional and the shift variant, and at the release bars). Open: the top is
+not signed off. At release 1.0 it ended SIGNOFF OPEN in both variants on the
+mutant score alone (25 of 30 against 26) and SIGNOFF FAIL at the release bars
+on the same item, and its rows were at 53.3%. Both items are mended on the
+current commit by the runs named above, but no whole sign-off run of the top
+has been made on it.
 
-- The top's utilization: its logic fills 53.3% of the rows outside the
-  partitions, against 64%. Three floorplans were tried; lower spines overflowed
-  at global route and two plain channels missed setup
-  (`runs/floorplan_top.rst`).
-- The top's mutant score: 25 of 30 against 26. Survivor 13 changes no output
-  under any inputs (a k-induction proof in `runs/mutants_3.rst`), but
-  sign-off's own proof of it does not finish, also with four times the
-  patience, so the row starts with `tool:`. The other four survivors cannot be
-  reached at the ports.
-
-The top is therefore not signed off: `malatyar_bf` ends SIGNOFF OPEN in both
-variants with every other check passed, and both of its release runs end
-SIGNOFF FAIL on the mutant score alone, since the pending list does not stand
-at a release. The utilization is the project's own floorplan check, which the
-command does not judge.
+The table gives release 1.0's figures unless a row names a later run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Lanes per partition | 2 to 4 | 3 | bench `workload` |
 | Focal points per lane and interval | at least 640 | 640 (1,920 per interval) | bench `workload` |
 | Workload cycles per 30,000-cycle interval | about 27,000 | 24,839 busy (model, worst partition) | `make model` |
-| Cells per partition / top (synthesized) | 50,000 / 40,000 planned | 28,089 / 23,396 | sign-off `size` |
+| Cells per partition / top (synthesized) | 50,000 / 40,000 at most, ceilings at twice the specification's estimates of 25,000 / 20,000 | 28,089 / 23,396, 12% / 17% above the estimates | sign-off `size`, `runs/signoff_3.rst` |
 | Die area, partition / top | 1,600,000 / 7,610,000 um2 | 1,598,000 / 7,602,660 um2 | sign-off `goals` |
 | Top aspect ratio | 1.55 to 1.65 | 1.620 | sign-off `goals` |
-| Utilization, partition core / top rows | 62% / 64%, within 3 points | 62.0% / 53.3%, **open** (on the pending list) | `make check-floorplan` |
+| Utilization, partition core / top rows | 62% / 64%, within 3 points | 62.0% / 63.0% (53.3% at release 1.0) | `make check-floorplan` at `e1c4eea` |
 | Plain channels | at most 30 um | 30 um at both levels (the edge gaps) | `make check-floorplan` |
 | Setup slack, slow corner, partition / top | 0 | +0.150 / +0.435 ns, every mode | sign-off `slack` |
 | Hold slack, every corner and mode, partition / top | 0 | +0.086 / +0.073 ns | sign-off `slack` |
-| Flat timing, top with four partition netlists | 0 | setup +0.111 ns, hold +0.073 ns at worst, every mode and corner | `make flat-timing` (`runs/flat_timing.rst`) |
+| Flat timing, top with four partition netlists | 0 | setup +0.111 ns, hold +0.075 ns at worst, every mode and corner | `make flat-timing` at `e1c4eea` (`runs/flat_timing.rst`) |
 | West port to bank write / last partial sum to east port | at most 6 cycles | 4 (5 after a write wait) / 4 cycles, every partition instance | `make latency` |
 | SRAM clock lead, partition | about 1.1 ns | 1.28 ns slow, 0.50 ns fast corner | `make layout` timing |
 | Static IR at the workload's power, partition / top share (the memories' array supply is on VDD) | 0.6% / 1.0% (1.6% in all, 2% at 1.25 times) | partition VDD 0.549%, VSS 0.334%; top VDD 0.284%, VSS 0.559%; worst rail 0.893% in all, 1.12% at 1.25 times | sign-off `ir` |
 | Static IR in shift mode, partition / top share | 0.6% / 1.0% (2% in all at 1.25 times) | partition VDD 0.071%, VSS 0.042%; top VDD 0.052%, VSS 0.103%, with each partition at its 15.85 mW; worst rail 0.145% in all, 0.18% at 1.25 times | sign-off `ir`, shift variant |
 | Scan chains | 8 per partition, 4 in the top, within 10% | 8 of 903 to 904, 4 of 1,302 to 1,303 | `make check-floorplan` |
 | Scan shift on the final netlists | every chain, staggered phases | all 36 chains through the phase generator: 30,266 bits, 0 mismatches; 31,761 output changes on the own phase and 0 on another; at the capture edge 33,731 flops equal to a functional edge, 384 unknown in both, 0 differ | `make scan-shift` |
-| Hold buffers | under 2% of cell area | 0.91% partition, 1.48% top | route and ECO figures (`runs/west_hold.rst`) |
+| Hold buffers | under 2% of cell area | 0.91% partition, 1.56% top (1.48% at release 1.0) | route and ECO figures at `e1c4eea` (`runs/floorplan_top.rst`) |
 | Memory BIST on the final netlist | all 28 macros pass, a stuck cell found | bench `bist` passes; a stuck bank bit and a stuck delay-state bit each set exactly their `BIST_RESULT` bit | sign-off `gatesim`, `make bist-fail` |
 | Four-state reset of the final netlists | no control output unknown | 0 unknown at both levels, functional and test mode | `make reset-x` |
 | Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches (100% of both in the partition's run) | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), **open** (a `tool:` row on the pending list); 90% (18 of 20) in control | sign-off `mutants`, `runs/mutants_3.rst` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) in control; 83.3% at release 1.0 | sign-off `mutants` at `2b93b3a` (`runs/mutants_4.rst`) |
 | Equivalence of the routed netlists with the RTL | proved | proved at both levels | sign-off `equiv`, `make equiv` |
 | Router DRC, antennas, unrouted nets | 0 | 0 at both levels | `make check-layout`, sign-off `drc`, `antenna` |
 | Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS in both variants and at the release bars; top SIGNOFF OPEN in both variants with 30 checks passed and only the mutant score open, and SIGNOFF FAIL at the release bars on that item alone | `runs/signoff_3.rst` |
@@ -86,6 +95,7 @@ command does not judge.
 | `make flow` | both levels from RTL through placement, with the partition's views |
 | `make layout` | both levels to GDS, with views, timing of every mode and corner, and pictures |
 | `make check-layout` | constraints, macros, supplies, wiring and slack of both routed levels |
+| `make check-docs` | parses every document under `doc/` and `runs/`, a warning failing it; `make check-docs-broken` sees a malformed table fail |
 | `make scan-shift` | shifts through every chain of both final netlists, the top's through its phase generator, with the stagger and a capture edge checked |
 | `make ir-shift` | static drop of both routed levels in shift mode |
 | `make signoff` | the whole sign-off of the partition, then of the top, each in the functional and the shift variant, then the project's own checks |
