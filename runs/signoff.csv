@@ -10,11 +10,11 @@ bf_partition,core_area_um2,1.57871e+06
 bf_partition,die_area_um2,1.598e+06
 bf_partition,excepted_endpoints,32
 bf_partition,exceptions,8
-bf_partition,hold_slack_ns,0.08557
+bf_partition,hold_slack_ns,0.049763
 bf_partition,multicycles,3
 bf_partition,period_ns,6.667
-bf_partition,power_mw,71.6084
-bf_partition,setup_slack_ns,0.150084
+bf_partition,power_mw,72.36
+bf_partition,setup_slack_ns,0.079416
 bf_partition,synth_cells,28089
 bf_partition,timed_endpoints,67869
 bf_partition,wire_length_um,2.79877e+06
@@ -29,11 +29,11 @@ bf_partition-shift,core_area_um2,1.57871e+06
 bf_partition-shift,die_area_um2,1.598e+06
 bf_partition-shift,excepted_endpoints,32
 bf_partition-shift,exceptions,8
-bf_partition-shift,hold_slack_ns,0.08557
+bf_partition-shift,hold_slack_ns,0.049763
 bf_partition-shift,multicycles,3
 bf_partition-shift,period_ns,6.667
-bf_partition-shift,power_mw,15.849
-bf_partition-shift,setup_slack_ns,0.150084
+bf_partition-shift,power_mw,15.9739
+bf_partition-shift,setup_slack_ns,0.079416
 bf_partition-shift,synth_cells,28089
 bf_partition-shift,timed_endpoints,67869
 bf_partition-shift,wire_length_um,2.79877e+06

@@ -40,6 +40,12 @@ Changes since release 1.0, with the runs that measured them:
   which the flow and the hand-off views read (`doc/integration.rst`, section
   "Timing from the views").
 - CI parses every document under `doc/` and `runs/`.
+- The partition's rows of the run record (`runs/signoff.csv`) were renewed
+  with `--record` on the figures' checks, which give setup +0.079 ns and hold
+  +0.050 ns with the kit's libraries. The same runs of the top gave setup
+  +0.201 ns and hold +0.076 ns on the new layout, but their power left out the
+  partitions (54.0 mW), so the top's rows keep release 1.0's figures and must
+  be renewed by a whole run.
 
 The RTL was frozen at `709141f`. Two changes to the top followed: the
 partitions' command, configuration and BIST buses come from one register set
