@@ -7,10 +7,10 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tools/equiv.mk
+include flow/handoff.mk
 include scripts/flat_timing.mk
 include scripts/layout_checks.mk
 include scripts/netlist_checks.mk
-include flow/handoff.mk
 include scripts/shift_run.mk
 
 # sign-off runs, each with its own output folder
@@ -29,6 +29,7 @@ help:
 	@echo "make function         sign-off's lock, design, bench and mutant checks"
 	@echo "make equiv            equivalence of each level's last netlist with the RTL"
 	@echo "make flat-timing      timing across the hierarchy, every mode and corner"
+	@echo "make partition-models the partition's two timing models against flat timing on boundary paths"
 	@echo "make scan-shift       a pattern through every chain of both final netlists in test mode, the"
 	@echo "                      top's through its shift phases, and a capture edge against a functional one"
 	@echo "make scan-shift-broken  the same on four netlists with a test-mode fault, each of which must fail"

@@ -56,7 +56,7 @@ switch [dict get $first parasitics] {
     set parasitics "The parasitics are the placement's wire estimate of each level, not an extraction."
   }
   default {
-    set parasitics "The parasitics are extracted at each corner, the partition's once for each instance."
+    set parasitics "The parasitics are extracted from each level's DEF by sign-off's rules at each corner, as the hand-off's are, and the partition's are read once for each instance."
   }
 }
 if {[dict get $first clocks] eq "propagated"} {

@@ -1,0 +1,123 @@
+# Setup and hold slack through chosen pins of the partitions' instances at the top, timed either
+# flat (the partition's netlist and parasitics in every instance) or through a timing model of the
+# partition, so that each model can be set against flat timing on the same boundary paths.
+#
+#   MP_TIMING     flat or model
+#   MP_CORNER     slow, typ or fast
+#   MP_SDC        the top's constraints of the mode
+#   MP_TOP_NETLIST, MP_TOP_SPEF
+#   MP_PARTITION_NETLIST, MP_PARTITION_SPEF   (flat)
+#   MP_PARTITION_LIBERTY                      (model)
+#   MP_PINS       a file of instance pins, one a line, or "worst N max" ("worst N min") to choose
+#                 the N signal pins of the partitions' instances with the least setup (hold) slack,
+#                 in model timing only
+#   MP_OUTPUT     the table written: pin, direction, setup slack, hold slack, setup path's start,
+#                 with the setup and hold paths in full beside it (MP_OUTPUT.rpt)
+source $::env(FLOW_HOME)/kit.tcl
+
+set timing $::env(MP_TIMING)
+set corner $::env(MP_CORNER)
+set top $::env(MP_TOP)
+set partition $::env(MP_PARTITION)
+if {$timing ni {flat model}} {
+  error "MP_TIMING is $timing, not flat or model"
+}
+
+foreach liberty [kit_liberty $corner] {
+  read_liberty $liberty
+}
+if {$timing eq "model"} {
+  read_liberty $::env(MP_PARTITION_LIBERTY)
+} else {
+  read_verilog $::env(MP_PARTITION_NETLIST)
+}
+read_verilog $::env(MP_TOP_NETLIST)
+link_design $top
+
+set instances [get_cells -filter "ref_name == $partition" *]
+if {[llength $instances] != 4} {
+  error "[llength $instances] instances of $partition in $top, not 4"
+}
+foreach instance $instances {
+  set hierarchical [get_property $instance is_hierarchical]
+  if {$hierarchical != ($timing eq "flat")} {
+    error "[get_full_name $instance] is hierarchical $hierarchical in $timing timing"
+  }
+}
+
+proc read_parasitics {} {
+  global timing instances
+  read_spef $::env(MP_TOP_SPEF)
+  if {$timing eq "flat"} {
+    foreach instance $instances {
+      read_spef -path [get_full_name $instance] $::env(MP_PARTITION_SPEF)
+    }
+  }
+}
+
+# The port budgets count from the clock tree's arrivals, so the tree's delays come before the
+# constraints, as in flat timing.
+set clock_tree_built 1
+read_parasitics
+read_sdc $::env(MP_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
+
+# the worst path through a pin, as slack and start point; none if no constrained path passes
+proc worst_through {pin delay} {
+  set ends [find_timing_paths -through [get_pins $pin] -path_delay $delay -group_path_count 1 \
+    -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return [list none none]
+  }
+  set worst [lindex $ends 0]
+  return [list [format %.3f [get_property $worst slack]] [get_full_name [get_property $worst startpoint]]]
+}
+
+if {[regexp {^worst (\d+) (max|min)$} $::env(MP_PINS) -> count delay]} {
+  if {$timing ne "model"} {
+    error "pins are chosen by slack in model timing only"
+  }
+  set slacks {}
+  foreach instance $instances {
+    foreach pin [get_pins -of_objects $instance] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slack [get_property $pin slack_$delay]
+      if {[string is double -strict $slack]} {
+        lappend slacks [list [get_full_name $pin] $slack]
+      }
+    }
+  }
+  set pins [lmap entry [lrange [lsort -real -index 1 $slacks] 0 [expr {$count - 1}]] {lindex $entry 0}]
+} else {
+  set channel [open $::env(MP_PINS)]
+  set pins [lsearch -all -inline -not [split [string trim [read $channel]] \n] {}]
+  close $channel
+}
+if {[llength $pins] == 0} {
+  error "no pins to time"
+}
+
+# the whole search first, which the searches through each pin then reuse
+sta::worst_slack -max
+sta::worst_slack -min
+
+file delete $::env(MP_OUTPUT).rpt
+set channel [open $::env(MP_OUTPUT) w]
+puts $channel "# $timing timing, corner $corner, constraints [file tail $::env(MP_SDC)]"
+foreach pin $pins {
+  if {[llength [get_pins -quiet $pin]] != 1} {
+    error "no pin $pin"
+  }
+  lassign [worst_through $pin max] setup start
+  lassign [worst_through $pin min] hold -
+  foreach delay {max min} {
+    report_checks -through [get_pins $pin] -path_delay $delay -format full_clock_expanded \
+      -fields {slew cap input_pin fanout} -digits 3 >> $::env(MP_OUTPUT).rpt
+  }
+  puts $channel [join [list $pin [get_property [get_pins $pin] direction] $setup $hold $start] \t]
+}
+close $channel
+puts "[llength $pins] pins: $::env(MP_OUTPUT)"
