@@ -46,8 +46,9 @@ extracted as sign-off extracts them: the kit's nominal rules on the layout as
 read from DEF with the technology LEF, and the capacitance scaled by 1.12 at
 the slow corner and 0.88 at the fast one. On the signed-off layouts
 (``route/final.odb`` starting ``b092f4969625`` for the partition and
-``8c57bee02541`` for the top) all six files equal those of a sign-off run of
-the ``corners`` check, but for their date line. The top's timing models read
+``c56082f66e71`` for the top) all six files equal those of the whole sign-off
+runs of ``make signoff`` from a clean checkout of ``de9b90f``, but for their
+date line. The top's timing models read
 the partition through its hand-off models.
 
 ``make handoff`` holds each abstract to the layout (size, every port as a pin,
@@ -296,13 +297,13 @@ alone, as the chip reads them: the netlist without supply pins, the kit's cell
 and memory libraries, at the top the partition's timing models, the SPEF and
 the generated SDC, one session a mode and corner. The target times the slow and
 fast corners, and its recipe was also run at the typical corner for the table
-below. Sign-off's figures are those of its timing checks alone (``--only
-timing``) on the same layouts, partition ``final.def`` starting
-``29d371b7dce4`` and top ``fd1d826c469e``, with the kit's libraries at every
-corner. The top's figures are those of the release 1.0 layout. The top has
-since been laid out again with plain channels along its spine (``final.def``
-starting ``a968f91ddfff``), and its table has not been made again on that
-layout. Worst slack in ns:
+below. Sign-off's figures are the partition's of its timing checks alone
+(``--only timing``) on partition ``final.def`` starting ``29d371b7dce4``, and
+the top's of the whole functional run of ``make signoff`` from a clean checkout
+of ``de9b90f`` on top ``final.def`` starting ``a968f91ddfff`` (the record
+"Sign-off and release runs of release 1.1"), with the kit's libraries at every
+corner. The views are those of ``make handoff`` on the same layouts. Worst
+slack in ns:
 
 ================  =======  ======  ===========  ===========  ==========  ==========
 Level             Mode     Corner  Setup,       Setup,       Hold,       Hold,
@@ -317,15 +318,15 @@ Level             Mode     Corner  Setup,       Setup,       Hold,       Hold,
 ``bf_partition``  capture  slow    +9.410       +9.412       +0.245      +0.248
 ``bf_partition``  capture  typ     +10.271      +10.273      +0.118      +0.124
 ``bf_partition``  capture  fast    +10.751      +10.754      +0.048      +0.050
-``malatyar_bf``   func     slow    +0.434       +0.385       +0.241      +0.241
-``malatyar_bf``   func     typ     +2.182       +2.131       +0.135      +0.135
-``malatyar_bf``   func     fast    +2.992       +2.991       +0.073      +0.073
-``malatyar_bf``   shift    slow    +9.892       +9.892       +0.241      +0.241
-``malatyar_bf``   shift    typ     +10.640      +10.640      +0.135      +0.135
-``malatyar_bf``   shift    fast    +11.084      +11.084      +0.073      +0.073
-``malatyar_bf``   capture  slow    +5.855       +5.909       +0.241      +0.241
-``malatyar_bf``   capture  typ     +8.308       +8.379       +0.135      +0.135
-``malatyar_bf``   capture  fast    +9.723       +9.675       +0.073      +0.073
+``malatyar_bf``   func     slow    +0.263       +0.201       +0.251      +0.251
+``malatyar_bf``   func     typ     +2.063       +2.009       +0.140      +0.140
+``malatyar_bf``   func     fast    +2.975       +2.961       +0.076      +0.076
+``malatyar_bf``   shift    slow    +9.638       +9.638       +0.251      +0.251
+``malatyar_bf``   shift    typ     +10.551      +10.551      +0.140      +0.140
+``malatyar_bf``   shift    fast    +11.037      +11.037      +0.076      +0.076
+``malatyar_bf``   capture  slow    +6.694       +6.652       +0.251      +0.251
+``malatyar_bf``   capture  typ     +8.606       +8.549       +0.140      +0.140
+``malatyar_bf``   capture  fast    +9.604       +9.547       +0.076      +0.076
 ================  =======  ======  ===========  ===========  ==========  ==========
 
 The flow, the views and sign-off all time the cells and memories with the
@@ -343,13 +344,83 @@ release runs of release 1.0"), and the top 50 ps of setup (+0.435 ns).
 
 The partition's views time within 6 ps of sign-off in every mode and corner.
 Its worst setup path is the recovery of ``rst_n`` at the registers of the
-delay engines, and its worst hold path starts at ``bist_cmp``. At the top, hold
-and shift agree exactly, but setup in the functional and capture modes differs
-by up to 71 ps. Sign-off reads the partition through the flow's timing models
-and the hand-off timing through the hand-off models, and their setup arcs at
-the partition's pins differ: at ``u_part1/scan_in[4]``, the end of the top's
-worst functional path, the arc is 0.655 ns in the flow's slow model and
-0.702 ns in the hand-off's, with the same arrival in both.
+delay engines, and its worst hold path starts at ``bist_cmp``. At the top,
+hold and shift agree exactly, but setup in the functional and capture modes
+differs by up to 62 ps, since sign-off reads each partition through the
+flow's timing models and the hand-off timing through the hand-off models. The
+next section says which of the two is right.
+
+The partition's models against flat timing
+------------------------------------------
+
+``make partition-models`` takes the 24 pins of the partitions' instances with
+the least slack in the flow's model, 16 by setup at the slow corner and 8 by
+hold at the fast one, and times the worst path through each pin in the
+functional mode at both corners, four ways: through the flow's model and
+through the hand-off model, each with the top's parasitics by sign-off's
+rules, and flat, with the partition's netlist in every instance and the
+parasitics of both levels either by sign-off's rules or by the flow's own
+extraction. Figures of that target on the layouts above (partition
+``final.def`` starting ``29d371b7dce4``, top ``a968f91ddfff``), worst slack in
+ns, for eight of the 24 paths:
+
+=========================  =====  ======  ======  ========  ======  ============
+Pin                        Check  Corner  Flow's  Hand-off  Flat    Flat, flow's
+                                          model   model             extraction
+=========================  =====  ======  ======  ========  ======  ============
+``u_part0/cmd_base[2]``    setup  slow    +0.537  +0.592    +0.592  +0.549
+``u_part0/psum_data[21]``  setup  slow    +0.741  +0.661    +0.662  +0.863
+``u_part0/rst_n``          setup  slow    +0.761  +0.746    +0.747  +0.745
+``u_part1/scan_in[5]``     setup  slow    +0.203  +0.267    +0.197  +0.277
+``u_part1/scan_in[4]``     setup  slow    +0.314  +0.363    +0.294  +0.722
+``u_part2/psum_credit``    hold   fast    +0.221  +0.144    +0.144  +0.197
+``u_part0/smp_data[67]``   hold   fast    +0.234  +0.175    +0.175  +0.228
+``u_part0/psum_data[21]``  hold   fast    +1.286  +1.353    +1.353  +1.256
+=========================  =====  ======  ======  ========  ======  ============
+
+* The hand-off model agrees with flat timing on sign-off's extraction within
+  1 ps, setup and hold at both corners, on the 13 paths that start at a
+  register. On the 11 from the ``scan_in`` ports it reads 69 ps better at the
+  slow corner and 34 ps at the fast one, which is not the model's error: a
+  port's budget counts from the register whose clock arrival lies nearest the
+  mean, and flat timing finds that register inside a partition
+  (``u_part2/g_lane[0].u_engine.t1_time[7]``, 3.097 ns at the slow corner),
+  where timing through a model can find it only at the top
+  (``u_register_file.dir_z[79]``, 3.028 ns). Counted from the same register,
+  the two agree within 1 ps there too.
+* The flow's model errs on every path, and always the same way: it has the
+  partition's clock arrive early. Paths from the top's registers into a
+  partition read setup 29 to 56 ps worse than flat timing at the slow corner
+  and hold 52 to 77 ps better at the fast one. Paths out of a partition read
+  setup 75 to 79 ps better and hold 62 to 67 ps worse. The reset input, a
+  recovery check, reads 14 ps better in setup and 40 ps better in hold.
+* The cause is the flow's extraction. The flow writes its models, and times
+  and repairs its layouts, from the routed database, whose cut layers keep
+  the wire estimate's resistance: 2 ohm a cut on Via1 to Via4 and 0.4 ohm on
+  TopVia1, a tenth of the technology LEF's 20 and 4 ohm, which sign-off and
+  the hand-off read. Inside ``u_part0`` the clock from its first buffer to
+  ``u_control.base_q[2]`` takes 1.766 ns at the slow corner by sign-off's
+  rules and 1.704 ns by the flow's.
+* The same extraction misreads the top's long nets with many cuts. The net
+  from ``max_length6106`` to ``hold10935`` on the path of ``scan_in[12]``
+  runs 1.5 mm on Metal5 with 68 jogs through Metal4; sign-off's rules give it
+  2,797 ohm and a wire delay of 0.677 ns at the slow corner, the flow's 944
+  ohm and 0.206 ns, so that flat timing on the flow's extraction reads the
+  path through ``u_part1/scan_in[4]`` 0.43 ns better. The same cause puts
+  the flow's own setup figure of the top (+0.320 ns) above sign-off's. The
+  project's flat timing (``make flat-timing``) therefore reads the parasitics
+  of both levels by sign-off's rules, extracted from each level's DEF as the
+  hand-off's are. With them it finds setup +0.165 ns and hold +0.076 ns at
+  worst over every mode and corner (the flat timing record).
+
+Sign-off of the top reads the flow's models, so at the partitions' pins its
+hold is up to 77 ps optimistic at the fast corner, and the setup of the
+partitions' outputs up to 79 ps optimistic at the slow corner. Flat timing on
+sign-off's extraction covers both and passes: the worst hold of the 24 paths
+is +0.144 ns, and the worst setup through an output +0.662 ns. The chip
+should read the hand-off models. Writing the flow's models and timing its
+repairs with the LEF's cut resistance would change the top's layout, and is
+left for a later release.
 
 What is not checked
 -------------------

@@ -43,41 +43,41 @@ malatyar_bf,bench_lane_issue_pct,68.27
 malatyar_bf,bench_lanes,3
 malatyar_bf,bench_steady_end_ns,610489
 malatyar_bf,bench_steady_start_ns,210409
-malatyar_bf,cell_area_um2,556313
+malatyar_bf,cell_area_um2,562221
 malatyar_bf,core_area_um2,7.36844e+06
 malatyar_bf,die_area_um2,7.60266e+06
 malatyar_bf,die_aspect,1.6205
-malatyar_bf,excepted_endpoints,19332
+malatyar_bf,excepted_endpoints,19338
 malatyar_bf,exceptions,20
 malatyar_bf,focal_points_per_lane,640
-malatyar_bf,hold_slack_ns,0.073047
+malatyar_bf,hold_slack_ns,0.07572
 malatyar_bf,max_delays_ns,40.001
 malatyar_bf,multicycles,3
 malatyar_bf,period_ns,6.667
-malatyar_bf,power_mw,340.11
-malatyar_bf,setup_slack_ns,0.435029
+malatyar_bf,power_mw,343.441
+malatyar_bf,setup_slack_ns,0.201192
 malatyar_bf,synth_cells,23396
-malatyar_bf,timed_endpoints,49030
-malatyar_bf,wire_length_um,2.70537e+06
+malatyar_bf,timed_endpoints,49033
+malatyar_bf,wire_length_um,2.86903e+06
 malatyar_bf-shift,bench_cycles,92271
 malatyar_bf-shift,bench_focal_points_per_interval,1920
 malatyar_bf-shift,bench_lane_issue_pct,68.27
 malatyar_bf-shift,bench_lanes,3
 malatyar_bf-shift,bench_steady_end_ns,610489
 malatyar_bf-shift,bench_steady_start_ns,210409
-malatyar_bf-shift,cell_area_um2,556313
+malatyar_bf-shift,cell_area_um2,562221
 malatyar_bf-shift,core_area_um2,7.36844e+06
 malatyar_bf-shift,die_area_um2,7.60266e+06
 malatyar_bf-shift,die_aspect,1.6205
-malatyar_bf-shift,excepted_endpoints,19332
+malatyar_bf-shift,excepted_endpoints,19338
 malatyar_bf-shift,exceptions,20
 malatyar_bf-shift,focal_points_per_lane,640
-malatyar_bf-shift,hold_slack_ns,0.073047
+malatyar_bf-shift,hold_slack_ns,0.07572
 malatyar_bf-shift,max_delays_ns,40.001
 malatyar_bf-shift,multicycles,3
 malatyar_bf-shift,period_ns,6.667
-malatyar_bf-shift,power_mw,72.3401
-malatyar_bf-shift,setup_slack_ns,0.435029
+malatyar_bf-shift,power_mw,73.0649
+malatyar_bf-shift,setup_slack_ns,0.201192
 malatyar_bf-shift,synth_cells,23396
-malatyar_bf-shift,timed_endpoints,49030
-malatyar_bf-shift,wire_length_um,2.70537e+06
+malatyar_bf-shift,timed_endpoints,49033
+malatyar_bf-shift,wire_length_um,2.86903e+06
