@@ -450,3 +450,13 @@ What is not checked
   the block's grid are not analysed.
 * The GDS is not checked again after the copy. Its DRC and LVS are those of
   sign-off.
+* The GDS carries no fill, and sign-off's DRC leaves the kit's density rules
+  out (its note "density was not checked"). One run of sign-off's DRC on the
+  partition with those rules added (``[decks] density = true`` in a
+  configuration of its own, on 2026-12-24, not kept) found Metal1 to Metal5 at
+  33.8%, 19.7%, 25.4%, 22.5% and 16.7% of the area against a minimum of 35%,
+  TopMetal2 empty against 25%, and 23 windows of 800 x 800 um under the
+  minimum coverage of 25% on Metal2 to Metal5. Activ (35.8%), GatPoly (17.9%) and TopMetal1 (60.0%) were
+  within their limits. The top's density was not run. The chip's fill must
+  therefore cover the block's area, or the block must be delivered with fill
+  of its own; neither is done here.

@@ -408,3 +408,73 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 
      - 
      - :doc:`mutants_4`
+   * - record-1.1
+     - both, both variants
+     - sign-off with ``--record``, clean checkout of ``de9b90f``
+     - +0.079 / +0.201
+     - 0.000
+     - +0.050 / +0.076
+     - none
+     - 0
+     - 749,632 / 562,221
+     - :doc:`signoff_4`
+   * - handoff-3
+     - both
+     - hand-off views of c9
+     - +0.263 (top, views)
+     - 
+     - +0.076 (top, views)
+     - 
+     - 
+     - 
+     - :doc:`handoff_3`
+   * - models-1
+     - both, flat and by model
+     - routed, extracted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`handoff_3`
+   * - flat-3
+     - both, flat
+     - routed, sign-off's extraction
+     - +0.165
+     - 0.000
+     - +0.076
+     - 
+     - 
+     - 
+     - :doc:`flat_timing`
+   * - signoff-4
+     - both, both variants
+     - sign-off, clean checkout of ``c3c804f``
+     - +0.079 / +0.201
+     - 0.000
+     - +0.050 / +0.076
+     - none
+     - 0
+     - 749,632 / 562,221
+     - :doc:`signoff_4`
+   * - release-1.1
+     - both, both variants
+     - sign-off at the release bars, clean checkout of ``c3c804f``
+     - +0.079 / +0.201
+     - 0.000
+     - +0.050 / +0.076
+     - none
+     - 0
+     - 749,632 / 562,221
+     - :doc:`signoff_4`
+   * - density-1
+     - partition
+     - sign-off's DRC with the kit's density rules, working build
+     - 
+     - 
+     - 
+     - 
+     - density: Metal1 to Metal5 under 35%
+     - 
+     - :doc:`signoff_4`
