@@ -1,8 +1,7 @@
 source $::env(FLOW_HOME)/closing.tcl
 
-# Port paths that sign-off times against the top's own registers but flat timing against every
-# register of the die get one delay buffer where their hold slack is below the margin, on the
-# routed layout; a level without such a margin is passed on as it is.
+# Port paths whose hold slack is below the margin in any mode, at either corner, get one delay
+# buffer on the routed layout; a level without such a margin is passed on as it is.
 read_corner_stage {slow fast}
 set report $stage_dir/eco.rpt
 file delete $report
@@ -27,7 +26,21 @@ foreach path [find_timing_paths -path_delay min -from [get_ports $eco_hold_ports
     -endpoint_path_count 1 -slack_max $eco_hold_margin] {
   lappend endpoints [get_full_name [get_property $path endpoint]]
 }
-report_line $report "[llength $endpoints] port paths under $eco_hold_margin ns of hold slack: $endpoints"
+report_line $report "func mode: [llength $endpoints] port paths under $eco_hold_margin ns of hold slack"
+
+# the test modes' own lists, written on this same layout
+foreach mode $::env(FLOW_ECO_MODES) {
+  set channel [open $stage_dir/eco_ports_$mode.txt]
+  set listed [split [string trim [read $channel]] \n]
+  close $channel
+  report_line $report "$mode mode: [llength $listed] port paths under $eco_hold_margin ns of hold slack"
+  foreach pin $listed {
+    if {[lsearch -exact $endpoints $pin] < 0} {
+      lappend endpoints $pin
+    }
+  }
+}
+report_line $report "[llength $endpoints] port paths under $eco_hold_margin ns of hold slack in some mode: $endpoints"
 
 proc delay_endpoints {pins} {
   foreach pin $pins {

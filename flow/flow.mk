@@ -192,7 +192,7 @@ $$($(1)_DIR)/groute/groute.odb: $$($(1)_DIR)/groute/inputs.sha256
 
 # fill, detailed route and functional repair, then hold repair in each test mode, a session each
 $$($(1)_DIR)/route/inputs.sha256: $$($(1)_DIR)/groute/groute.odb $$($(1)_SDC) $$($(1)_TEST_SDC) $(CLOSING_SCRIPTS) \
-    flow/$(1).tcl flow/route.tcl flow/route_hold.tcl flow/eco.tcl FORCE
+    flow/$(1).tcl flow/route.tcl flow/route_hold.tcl flow/eco_ports.tcl flow/eco.tcl FORCE
 	$$(call stamp,$$(TOOL_VERSIONS) $$(EXTRACT_VERSION) $$(DONT_USE_CELLS))
 $$($(1)_DIR)/route/final.odb: $$($(1)_DIR)/route/inputs.sha256
 	$$(call place_and_route,flow/route.tcl,route,$$($(1)_ENV) \
@@ -203,7 +203,13 @@ $$($(1)_DIR)/route/final.odb: $$($(1)_DIR)/route/inputs.sha256
 	$$(call place_and_route,flow/route_hold.tcl,hold_capture,$$($(1)_ENV) \
 	  FLOW_MODE=capture FLOW_MODE_SDC=$$(abspath $$(word 2,$$($(1)_TEST_SDC))) FLOW_OUTPUT_NAME=routed_capture \
 	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$(@D)/routed_shift.odb))
-	$$(call place_and_route,flow/eco.tcl,eco,$$($(1)_ENV) \
+	$$(call place_and_route,flow/eco_ports.tcl,eco_shift,$$($(1)_ENV) \
+	  FLOW_MODE=shift FLOW_MODE_SDC=$$(abspath $$(word 1,$$($(1)_TEST_SDC))) \
+	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$(@D)/routed_capture.odb))
+	$$(call place_and_route,flow/eco_ports.tcl,eco_capture,$$($(1)_ENV) \
+	  FLOW_MODE=capture FLOW_MODE_SDC=$$(abspath $$(word 2,$$($(1)_TEST_SDC))) \
+	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$(@D)/routed_capture.odb))
+	$$(call place_and_route,flow/eco.tcl,eco,$$($(1)_ENV) FLOW_ECO_MODES='shift capture' \
 	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$(@D)/routed_capture.odb))
 $$($(1)_DIR)/route/final.def: $$($(1)_DIR)/route/final.odb ;
 

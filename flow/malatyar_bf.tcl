@@ -147,9 +147,9 @@ proc ir_sources {net_name} {
   return $sources
 }
 
-# ECO after routing: flat timing, which counts the port budgets from the mean clock arrival over
-# every register of the die, read the west inputs' hold up to 0.083 ns worse than this level's
-# timing, so the paths with less than 0.1 ns get a delay buffer
+# ECO after routing: west port paths with less than 0.1 ns of hold slack in any mode get a delay
+# buffer. The flow counts the budgets from the register nearest the mean arrival at both corners
+# together, sign-off at each corner alone, and the fast corner's hold is repaired with no margin.
 set eco_hold_ports {adc* tx_strobe}
 set eco_hold_margin 0.1
 set eco_hold_cell sg13g2_buf_1
