@@ -307,7 +307,8 @@ Clock          Period      Source
 ``clk``        6.667 ns    Port, north edge
 ``axi_clk``    13.334 ns   Clock gate on the top's core clock, enable toggling every
                            cycle; forwarded as ``axi_aclk``
-``test_clk``   20 ns       Port, asynchronous to ``clk``, defined in every mode
+``test_clk``   20 ns       Port, south edge, asynchronous to ``clk``, defined in every
+                           mode
 ``shift_phN``  80 ns       Phase gate ``N`` on ``test_clk``, shift mode
 =============  ==========  ===========================================================
 
@@ -404,7 +405,10 @@ Stubs              a vertical band 100 um wide between the two north partitions
 The stubs are 100 um wide because the partitions' TopMetal1 stripes, at a
 pitch of 100 um, must line up with one top-level stripe grid, so the distance
 between the west and east partition origins is a multiple of 100 um. The north
-stub also carries the 196 north pins' wires to the spine. The north and south
+stub also carries the wires of the 119 north pins (AXI4-Lite, ``clk``, resets
+and BIST) to the spine, and the south stub those of the 77 south pins
+(``test_clk``, test controls and scan). With all 196 on the north edge, the
+north stub's mouth held more wires than tracks at global route. The north and south
 edge gaps hold the two supply bars of each edge, and the west and east gaps
 only the partitions' halos.
 

@@ -99,7 +99,7 @@ foreach {edge groups} $pin_edges {
   }
   set count [llength $names]
   set step [dict get $pin_steps $edge]
-  if {$edge eq "top"} {
+  if {$edge in {top bottom}} {
     set layers $pin_layers_vertical
     set size [list $pin_width $pin_length]
     set centre [expr {($stub_west + $stub_east) / 2.0}]
@@ -122,6 +122,7 @@ foreach {edge groups} $pin_edges {
       left  { set location [list [expr {$pin_length / 2}] $along] }
       right { set location [list [expr {$die_width - $pin_length / 2}] $along] }
       top   { set location [list $along [expr {$die_height - $pin_length / 2}]] }
+      bottom { set location [list $along [expr {$pin_length / 2}]] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     lappend placed_pins $name

@@ -34,16 +34,19 @@ set partition_slots {
   3 {east south MX}
 }
 
-# pins, in order along each edge (west and east from south to north, north from west to east)
+# pins, in order along each edge (west and east from south to north, north and south from west to
+# east). The test and scan pins stand on the south edge, under the south stub: with them on the north
+# edge as well, the north stub's mouth held more wires than tracks.
 set pin_edges {
   left   {{adc0_*} {adc3_*} {tx_strobe} {adc2_*} {adc1_*}}
   right  {{bf_valid} {bf_data*}}
-  top    {{s_axi_* axi_*} {clk rst_n} {test_* scan_en scan_in* scan_out*} {bist_*}}
+  top    {{s_axi_* axi_*} {clk rst_n} {bist_*}}
+  bottom {{test_* scan_en scan_in* scan_out*}}
 }
 # each edge alternates two layers, one track apart, so that each layer holds a pin every other track
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
-set pin_steps {left 0.42 right 0.42 top 0.48}
+set pin_steps {left 0.42 right 0.42 top 0.48 bottom 0.48}
 set pin_width 0.2
 set pin_length 0.72
 
