@@ -64,14 +64,15 @@ Outline and pins
 ----------------
 
 The block is a rectangle of about 1.6 : 1, long east to west, with its origin
-at the lower left corner. Pins lie on three edges, in the order of
+at the lower left corner. Pins lie on four edges, in the order of
 :doc:`interface`: the four sample buses with their valids and ``tx_strobe`` on
-the west edge, ``bf_data`` and ``bf_valid``
-on the east edge, and AXI4-Lite, clocks, resets, test and BIST on the north
-edge. The south edge has no pin. Every pin is 0.2 um wide and reaches 0.72 um
-into the block. Consecutive pins on the west and east edges stand 0.42 um
-apart and alternate between Metal3 and Metal5, those on the north edge 0.48 um
-apart on Metal2 and Metal4. The position of each bus is given in the generated
+the west edge, ``bf_data`` and ``bf_valid`` on the east edge, AXI4-Lite,
+``clk``, the resets and BIST on the north edge, and ``test_clk``, the test
+controls and the scan chains on the south edge. The north and south pins lie
+over the stubs between the partitions. Every pin is 0.2 um wide and reaches
+0.72 um into the block. Consecutive pins on the west and east edges stand
+0.42 um apart and alternate between Metal3 and Metal5, those on the north and
+south edges 0.48 um apart on Metal2 and Metal4. The position of each bus is given in the generated
 integration figures, since it follows the floorplan.
 
 Supplies
@@ -181,10 +182,22 @@ Port timing
 -----------
 
 Every budget but those of the AXI ports counts from the clock's mean arrival
-at the block's registers, as sign-off takes it: an input delay is the time after that edge at which the
-chip's data arrives at the pin, and an output delay the time that the chip
-needs from the pin to its own capturing edge. The minimum of every budget is
-0. The generated integration figures give the mean arrival of each clock.
+at the top level's own registers, outside the partitions, for the reason that
+:doc:`interface` gives under "Port timing reference". An input delay is the
+time after that edge at which the chip's data arrives at the pin, and an
+output delay the time that the chip needs from the pin to its own capturing
+edge. The minimum of every budget is 0. The generated integration figures
+give the mean arrival of each clock and name the register that stands for it.
+
+Every view counts from that point. The top's flow and the top's sign-off read
+the partitions as macros, so the committed constraints find the mean over the
+top's registers themselves (``at_mean_arrival``), the flow at its two corners
+together and sign-off at each corner alone. The generated SDC of the hand-off
+names the register nearest the mean at all three corners. Flat timing, which
+reads the partitions' netlists and would otherwise take their registers into
+the mean, reads the generated SDC and so counts from the named register. Its
+run record gives that register's arrival against the top's mean at each
+corner.
 Inputs are driven by ``sg13g2_buf_4`` and every output has a load of 20 fF.
 The budgets assume 200 ps of setup uncertainty, 50 ps of hold uncertainty and
 5% on-chip variation.

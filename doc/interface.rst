@@ -91,6 +91,20 @@ Port                     Dir    Function
 ``s_axi_rresp[1:0]``     out    OKAY (00) or SLVERR (10)
 ``s_axi_rvalid``         out
 ``s_axi_rready``         in
+``bist_start``           in     Starts memory BIST on a rising edge (synchronized)
+``bist_done``            out    High once a BIST run has ended, until the next start
+``bist_fail``            out    High with ``bist_done`` if any macro failed
+=======================  =====  ========================================================
+
+The AXI4-Lite ports are timed against ``axi_aclk``. Addresses are byte
+addresses; bits 1 and 0 are ignored.
+
+South edge
+~~~~~~~~~~
+
+=======================  =====  ========================================================
+Port                     Dir    Function
+=======================  =====  ========================================================
 ``test_clk``             in     Test clock, 50 MHz, asynchronous to ``clk``
 ``test_mode``            in     Static; high for shift and capture
 ``scan_en``              in     Shift enable
@@ -99,13 +113,31 @@ Port                     Dir    Function
 ``scan_out[35:0]``       out    Chain outputs, same numbering; low while ``test_mode`` is low
 ``test_phase[1:0]``      out    Phase counter of the shift clocks; low while ``test_mode``
                                 is low
-``bist_start``           in     Starts memory BIST on a rising edge (synchronized)
-``bist_done``            out    High once a BIST run has ended, until the next start
-``bist_fail``            out    High with ``bist_done`` if any macro failed
 =======================  =====  ========================================================
 
-The AXI4-Lite ports are timed against ``axi_aclk``. Addresses are byte
-addresses; bits 1 and 0 are ignored.
+Port timing reference
+~~~~~~~~~~~~~~~~~~~~~
+
+Every budget of a synchronous port counts from one point for each clock and
+mode: the clock's mean arrival at the registers of ``malatyar_bf`` itself,
+outside the four partitions. These top-level registers launch or capture
+every such port (the west input and east output registers, the register file
+and BIST status, the phase counter and the top's four chains). The chip
+clocks its own register at the other end of each port path from the same
+source as the block's ``clk`` or ``test_clk`` pin, and balances its tree
+against the arrival that this point gives, so the budget is the time between
+the chip's register and the block's. The partitions' registers are on no port
+path in the functional and capture modes. Their clock arrives earlier than
+the top's, and a mean over every register of the die would move the budget of
+every west and east port by that difference although none of those registers
+takes part. The AXI4-Lite
+ports count from ``axi_aclk`` at its pin, as a forwarded clock. In shift mode
+the chains of ``u_part1`` to ``u_part3`` are the only registers of the phase
+clocks ``shift_ph1`` to ``shift_ph3``, so their ``scan_in`` and ``scan_out``
+bits count from that phase's edge of ``test_clk`` at its pin. The constraints
+delivered with the block name, for each clock and mode, the top-level register
+nearest this mean, for tools that read the partitions as netlists and can't
+tell their registers from the top's (integration notes, "Port timing").
 
 With ``test_mode`` high and ``scan_en`` low (capture) the core runs cycle for
 cycle as in the functional mode, with rising edges of ``test_clk`` in place of

@@ -123,7 +123,8 @@ handoff-timing: $(foreach level,$(PARTITION) $(TOP),$($(level)_HANDOFF_TIMING))
 
 # the figures of the integration notes that follow the floorplan, from the routed build
 integration-tables: $(BUILD)/$(TOP)/route/power_sources.toml $(BUILD)/$(PARTITION)/route/final.def \
-    $(BUILD)/$(TOP)/route/final.def $(BUILD)/$(TOP)/timing/summary.rpt
+    $(BUILD)/$(TOP)/route/final.def $(BUILD)/$(TOP)/timing/summary.rpt \
+    $(foreach mode,$(MODES),$(HANDOFF)/$(TOP)/sdc/$(TOP).$(mode).sdc)
 	scripts/integration_tables.py --top $(TOP) --partition $(PARTITION) --build $(BUILD) --sources $< \
 	  --output runs/integration_tables.rst
 

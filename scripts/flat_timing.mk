@@ -19,7 +19,13 @@ FLAT_EXTRACTED = $(HANDOFF_WORK)/$(1)/spef/$(1)_$(2).spef
 FLAT_PARASITICS ?= $(if $(filter route/%,$(NETLIST_STAGE)),extracted,estimate)
 FLAT_SPEF = $(if $(filter extracted,$(FLAT_PARASITICS)),$(call FLAT_EXTRACTED,$(1),$(2)),$(EQFLAT)/$(1)/netlist/estimate.spef)
 
-FLAT_SDC_FILES := $(wildcard constraints/$(TOP).*.sdc constraints/boundary.sdc)
+# Routed, the top is timed with the hand-off's constraints, which name the register from which each
+# clock's port budgets count, since a session that reads the partitions' netlists can't find the
+# mean over the top's own registers. Before routing the clocks are ideal, and the committed
+# constraints serve.
+FLAT_SDC = $(if $(filter route/%,$(NETLIST_STAGE)),$(HANDOFF)/$(TOP)/sdc/$(TOP).$(1).sdc,constraints/$(TOP).$(1).sdc)
+FLAT_SDC_FILES := $(wildcard constraints/$(TOP).*.sdc constraints/boundary.sdc) \
+  $(if $(filter route/%,$(NETLIST_STAGE)),$(foreach mode,$(FLAT_MODES),$(call FLAT_SDC,$(mode))))
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
 .PHONY: flat-timing
@@ -40,7 +46,7 @@ $(FLAT_DIR)/%/summary.txt: $(EQFLAT)/$(PARTITION)/netlist/netlist.v $(EQFLAT)/$(
 	@FLOW_HOME=$(abspath flow) PDK_ROOT=$(PDK_ROOT) FLOW_TECH_LEF=$(TECH_LEF) \
 	  FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) \
 	  FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  FLAT_SDC=constraints/$(TOP).$(word 1,$(subst _, ,$*)).sdc \
+	  FLAT_SDC=$(call FLAT_SDC,$(word 1,$(subst _, ,$*))) \
 	  FLAT_TOP_NETLIST=$(EQFLAT)/$(TOP)/netlist/netlist.v FLAT_PARTITION_NETLIST=$(EQFLAT)/$(PARTITION)/netlist/netlist.v \
 	  FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	  FLAT_TOP_SPEF=$(call FLAT_SPEF,$(TOP),$(word 2,$(subst _, ,$*))) \
@@ -112,9 +118,9 @@ $(MODELS_DIR)/pins_%.txt: $(MODELS_INPUTS)
 
 # $(1) timing (model or flat), $(2) mode, $(3) corner
 define model_session
-$(MODELS_DIR)/$(1)_$(2)_$(3).tsv: $(MODELS_DIR)/pins_$(2).txt
+$(MODELS_DIR)/$(1)_$(2)_$(3).tsv: $(MODELS_DIR)/pins_$(2).txt $(if $(filter flat,$(1)),$$(call FLAT_SDC,$(2)))
 	$$(MODELS_RUN) MP_TIMING=$(1) MP_CORNER=$(3) MP_PINS=$$(abspath $$<) MP_OUTPUT=$$(abspath $$@) \
-	  MP_SDC=constraints/$(TOP).$(2).sdc MP_PARTITION_LIBERTY=$$(call PARTITION_LIBERTY,$(3)) \
+	  MP_SDC=$(if $(filter flat,$(1)),$$(call FLAT_SDC,$(2)),constraints/$(TOP).$(2).sdc) MP_PARTITION_LIBERTY=$$(call PARTITION_LIBERTY,$(3)) \
 	  MP_TOP_SPEF=$$(call FLAT_EXTRACTED,$(TOP),$(3)) MP_PARTITION_SPEF=$$(call FLAT_EXTRACTED,$(PARTITION),$(3)) \
 	  $(STA) -no_init -no_splash -threads $(if $(filter flat,$(1)),$(FLAT_THREADS),1) -exit scripts/model_paths.tcl \
 	  > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }

@@ -128,8 +128,49 @@ if {$clocks eq "propagated"} {
   }
 }
 
+# The hand-off's constraints name the register from which each clock's port budgets count. Its
+# arrival is set against the mean over the top's own registers of that clock, the point that the
+# name stands for.
+set references {}
+if {$clocks eq "propagated"} {
+  set channel [open $::env(FLAT_SDC)]
+  set named {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set named $clock $pin 1
+    }
+  }
+  close $channel
+  dict for {clock pins} $named {
+    if {[dict size $pins] != 1} {
+      error "clock $clock counts its port budgets from [dict size $pins] registers: [dict keys $pins]"
+    }
+    set pin [lindex [dict keys $pins] 0]
+    set times {}
+    foreach register [all_registers -clock_pins -rise_clock [get_clocks $clock] -edge_triggered] {
+      set inside [lmap instance $instances {string match [get_full_name $instance]/* [get_full_name $register]}]
+      if {1 in $inside} {
+        continue
+      }
+      set early [get_property $register arrival_min_rise]
+      set late [get_property $register arrival_max_rise]
+      if {[string match -nocase *inf* $early$late]} {
+        continue
+      }
+      lappend times [expr {($early + $late) / 2}]
+    }
+    if {[llength $times] == 0} {
+      error "clock $clock reaches no register of $top outside the partitions"
+    }
+    set reference [get_pins $pin]
+    set at [expr {([get_property $reference arrival_min_rise] + [get_property $reference arrival_max_rise]) / 2}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set references $clock [list $pin $at $mean [llength $times]]
+  }
+}
+
 set summary [dict create mode $mode corner $corner parasitics $parasitics clocks $clocks arrivals $arrivals \
-  findings $findings]
+  references $references findings $findings]
 foreach {check delay} {setup max hold min} {
   set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {

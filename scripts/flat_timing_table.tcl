@@ -114,6 +114,16 @@ foreach summary $summaries {
     }
     lappend lines "Clock arrival at the registers:" "" [table {Registers Earliest Latest} $rows] ""
   }
+  if {[dict size [dict get $summary references]] > 0} {
+    set rows {}
+    dict for {clock reference} [dict get $summary references] {
+      lassign $reference pin at mean count
+      lappend rows [list $clock "``$pin``" [ns $at] [ns $mean] $count [format %.1f [expr {1000 * ($at - $mean)}]]]
+    }
+    lappend lines "Port budgets count from the registers that the hand-off's constraints name, against the mean over\
+      the top's own registers of each clock:" "" \
+      [table {Clock "Named register" Arrival "Top's mean" Registers "Difference (ps)"} $rows] ""
+  }
 }
 
 set channel [open $output w]

@@ -196,6 +196,14 @@ def main():
                 text = read(f"{args.build}/{args.top}/timing/{mode}/{corner}.figures")
                 for clock, value in re.findall(rf"^(\S+)_latency_{corner}\s+(\S+)", text, re.M):
                     latencies[(mode, clock, corner)] = value
+        references = {}
+        for mode in ("func", "shift", "capture"):
+            text = read(f"{args.build}/handoff/{args.top}/sdc/{args.top}.{mode}.sdc")
+            for clock, pin in re.findall(r"^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*"
+                                         r"-reference_pin \[get_pins \{([^}]+)\}\]", text, re.M):
+                references.setdefault((mode, clock), set()).add(pin)
+        if not references or any(len(pins) != 1 for pins in references.values()):
+            raise MissingInput(f"the hand-off's constraints name no single reference register per clock: {references}")
     except (MissingInput, OSError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"error: {error}")
         return 2
@@ -280,6 +288,13 @@ def main():
             for mode, clock in sorted({(mode, clock) for mode, clock, _ in latencies},
                                       key=lambda item: (("func", "shift", "capture").index(item[0]), item[1]))]
     lines += table(("Mode", "Clock", "Slow (ns)", "Fast (ns)"), rows)
+    lines += ["The hand-off's constraints name, for each clock and mode, the register of the top whose clock "
+              "arrival lies nearest that mean at all three corners. A clock that reaches no register of the top "
+              "(``shift_ph1`` to ``shift_ph3``) counts from its edge at ``test_clk``.", ""]
+    rows = [(mode, f"``{clock}``", f"``{next(iter(pins))}``")
+            for (mode, clock), pins in sorted(references.items(),
+                                             key=lambda item: (("func", "shift", "capture").index(item[0][0]), item[0][1]))]
+    lines += table(("Mode", "Clock", "Reference register"), rows)
 
     lines += ["Routing layers", "--------------", "",
               "Wire length by layer in each level's routed layout. Layers that hold only vias and pins are left out.",
