@@ -369,11 +369,11 @@ instances with the least slack through the partition's model, 16 by setup at
 the slow corner and 8 by hold at the fast one, and times the worst path
 through each pin at both corners twice: through the model, and flat, with the
 partition's netlist in every instance. Both read the parasitics of
-``make handoff``, which are sign-off's. A port's budget counts from the
-register whose clock arrival lies nearest the mean, and flat timing can find
-that register inside a partition, where timing through the model finds it
-only at the top. Where both paths start or end at the same port, the script
-takes the difference of the two references' arrivals out before it compares
+``make handoff``, which are sign-off's. The flat side reads the hand-off's
+SDC, which names each budget's reference register, and the side through the
+model reads the committed SDC, which finds the register itself. Where both
+paths start or end at the same port, the script takes the difference of the
+two references' arrivals out before it compares
 (``scripts/model_compare.py``). The limit is 5 ps. Figures of that target on
 the layouts above, in ps:
 
@@ -381,32 +381,34 @@ the layouts above, in ps:
 Mode     Corner  Checks    Worst       Largest reference   Checks left out
                  compared  difference  offset taken out
 =======  ======  ========  ==========  ==================  ==========================
-func     slow    48        2.3         185                 none
-func     fast    48        0.8         66                  none
-shift    slow    40        0.9         1,734               4 known, 4 with no path
-shift    fast    40        0.7         733                 4 known, 4 with no path
-capture  slow    48        2.5         235                 none
-capture  fast    48        2.3         93                  none
+func     slow    48        2.7         1.2                 none
+func     fast    48        0.9         4.5                 none
+shift    slow    40        0.8         383                 4 known, 4 with no path
+shift    fast    40        0.9         157                 4 known, 4 with no path
+capture  slow    48        3.7         0.6                 none
+capture  fast    48        2.8         4.5                 none
 =======  ======  ========  ==========  ==================  ==========================
 
 * Each of the 24 pins of a mode is checked for setup and for hold. Every
-  check agrees with flat timing within 2.5 ps, in all three modes at both
+  check agrees with flat timing within 3.7 ps, in all three modes at both
   corners, once both are counted from the same reference register.
-* The reference offsets are not errors of the model. In the functional mode
-  the budgets of ``scan_in`` count from ``u_part2``'s registers in flat
-  timing and from the top's through the model, 185 ps apart at the slow
-  corner. In shift each partition's chains are the only registers of their
-  phase clock (``shift_ph1`` to ``shift_ph3``), so through the model the
-  budgets of ``scan_in[8]`` to ``scan_in[31]`` count from the clock's edge at
-  the top, 1.73 ns before the partitions' registers.
+* The reference offsets are not errors of the model. The session through the
+  model runs in OpenSTA without a database, where the committed SDC can't tell
+  a partition's timing model from a register, so it takes the four
+  partitions' clock pins into the mean. In the functional and capture modes
+  that moves the reference by under 5 ps. In shift the partitions' clock pins
+  are the only such sinks of ``shift_ph1`` to ``shift_ph3``, so that session
+  counts ``scan_in[8]`` to ``scan_in[31]`` from ``u_partp/clk``, 0.38 ns after
+  the phase gate's output from which sign-off, the hand-off and flat timing
+  count them at the slow corner.
 * The four pins left out are ``rst_n`` of each partition in shift, whose
   setup reads 1.50 ns better through the model at the slow corner and
-  0.63 ns at the fast one (hold has no path in either timing). In the test
+  0.62 ns at the fast one (hold has no path in either timing). In the test
   modes the top bounds ``rst_n`` by a ``set_max_delay`` of 20 ns with
   ``-ignore_clock_latency``. The model's recovery arc at the pin was written
   against the partition's clock pin, with the partition's own clock latency
   taken off, and that latency is what the difference is. The bound holds by
-  10.16 ns flat at the slow corner, so the model's error does not hide a
+  10.71 ns flat at the slow corner, so the model's error does not hide a
   miss. ``make partition-models`` lists these as known and fails on any other
   difference over 5 ps. ``make partition-models-broken`` shows it failing on
   a model of the other corner.

@@ -134,7 +134,8 @@ takes part. The AXI4-Lite
 ports count from ``axi_aclk`` at its pin, as a forwarded clock. In shift mode
 the chains of ``u_part1`` to ``u_part3`` are the only registers of the phase
 clocks ``shift_ph1`` to ``shift_ph3``, so their ``scan_in`` and ``scan_out``
-bits count from that phase's edge of ``test_clk`` at its pin. The constraints
+bits count from the phase clock's edge where it is generated, at the output of
+the top's phase gate. The constraints
 delivered with the block name, for each clock and mode, the top-level register
 nearest this mean, for tools that read the partitions as netlists and can't
 tell their registers from the top's (integration notes, "Port timing").

@@ -1,7 +1,7 @@
 Flat timing
 ===========
 
-Static timing of ``malatyar_bf`` with every ``bf_partition`` instance read as its netlist, one OpenSTA session for each mode and corner, from ``make flat-timing BUILD=build NETLIST_STAGE=route/final`` on 2026-12-25 02:52 UTC. The parasitics are extracted from each level's DEF by sign-off's rules at each corner, as the hand-off's are, and the partition's are read once for each instance. Clocks are propagated, so each partition's registers see the clock through the top's clock multiplexer. Times are in ns.
+Static timing of ``malatyar_bf`` with every ``bf_partition`` instance read as its netlist, one OpenSTA session for each mode and corner, from ``make flat-timing BUILD=build NETLIST_STAGE=route/final`` on 2026-12-25 04:40 UTC. The parasitics are extracted from each level's DEF by sign-off's rules at each corner, as the hand-off's are, and the partition's are read once for each instance. Clocks are propagated, so each partition's registers see the clock through the top's clock multiplexer. Times are in ns.
 
 Layouts
 -------
@@ -9,7 +9,7 @@ Layouts
 ============  ======================================  =================
 Level         Layout                                  SHA-256, first 12
 ============  ======================================  =================
-malatyar_bf   ``build/malatyar_bf/route/final.def``   3a177bc40e60
+malatyar_bf   ``build/malatyar_bf/route/final.def``   db64a6e8cdc1
 bf_partition  ``build/bf_partition/route/final.def``  d117cf3ae870
 ============  ======================================  =================
 
@@ -19,23 +19,23 @@ Summary
 =======  ======  =========  =========  ========  ========  ========
 Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Run time
 =======  ======  =========  =========  ========  ========  ========
-func     slow    0.152      0.000      0.244     0.000     154.52 s
-func     fast    2.948      0.000      0.046     0.000     173.27 s
-shift    slow    9.631      0.000      0.244     0.000     196.92 s
-shift    fast    11.066     0.000      0.073     0.000     174.92 s
-capture  slow    4.971      0.000      0.163     0.000     181.25 s
-capture  fast    9.457      0.000      -0.009    -0.045    177.82 s
+func     slow    0.070      0.000      0.241     0.000     66.84 s
+func     fast    2.959      0.000      0.073     0.000     97.36 s
+shift    slow    9.690      0.000      0.241     0.000     85.52 s
+shift    fast    11.035     0.000      0.073     0.000     85.64 s
+capture  slow    4.582      0.000      0.241     0.000     81.13 s
+capture  fast    9.360      0.000      0.073     0.000     83.97 s
 =======  ======  =========  =========  ========  ========  ========
 
 Mode func, slow corner
 ----------------------
 
-=====  ======================================================  ======================================================  =====
-Check  Worst path from                                         To                                                      Slack
-=====  ======================================================  ======================================================  =====
-setup  ``u_part0/u_geometry.s1_x[3]$_DFF_PN0_/Q``              ``u_part0/u_geometry.s2_product_x[19]$_DFF_PN0_/D``     0.152
-hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.244
-=====  ======================================================  ======================================================  =====
+=====  ======================================================  ========================================================  =====
+Check  Worst path from                                         To                                                        Slack
+=====  ======================================================  ========================================================  =====
+setup  ``scan_in[8]``                                          ``u_part1/u_elements.g_entry[18].row[19]$_DFF_PN0_/SCD``  0.070
+hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``    0.241
+=====  ======================================================  ========================================================  =====
 
 The constraint check (check_setup) reports the following.
 
@@ -47,22 +47,31 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  2.947     3.524
-``u_part0``      1.710     3.064
-``u_part1``      1.659     3.012
-``u_part2``      1.686     3.040
-``u_part3``      1.706     3.060
+``malatyar_bf``  3.134     3.308
+``u_part0``      1.819     3.173
+``u_part1``      1.822     3.176
+``u_part2``      1.874     3.228
+``u_part3``      1.877     3.231
 ===============  ========  ======
+
+Port budgets count from the registers that the hand-off's constraints name, against the mean over the top's own registers of each clock:
+
+========  ========================================================  =======  ==========  =========  ===============
+Clock     Named register                                            Arrival  Top's mean  Registers  Difference (ps)
+========  ========================================================  =======  ==========  =========  ===============
+clk       ``u_tx_engine0.source_square[17]$_DFFE_PN0P_/CLK``        3.042    3.042       5121       -0.3
+test_clk  ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/CLK``  3.112    3.112       4          -0.0
+========  ========================================================  =======  ==========  =========  ===============
 
 Mode func, fast corner
 ----------------------
 
-=====  =========================================  ==============================================  =====
-Check  Worst path from                            To                                              Slack
-=====  =========================================  ==============================================  =====
-setup  ``u_psum_adder.bf_data[6]$_DFFE_PN0P_/Q``  ``bf_data[6]``                                  2.948
-hold   ``adc1_data[7]``                           ``u_sample_input.input_data[103]$_DFF_PN0_/D``  0.046
-=====  =========================================  ==============================================  =====
+=====  ======================================================  ======================================================  =====
+Check  Worst path from                                         To                                                      Slack
+=====  ======================================================  ======================================================  =====
+setup  ``adc3_data[3]``                                        ``u_sample_input.input_data[291]$_DFF_PN0_/D``          2.959
+hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.073
+=====  ======================================================  ======================================================  =====
 
 The constraint check (check_setup) reports the following.
 
@@ -74,22 +83,31 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  1.226     1.474
-``u_part0``      0.762     1.346
-``u_part1``      0.736     1.319
-``u_part2``      0.729     1.312
-``u_part3``      0.741     1.324
+``malatyar_bf``  1.316     1.407
+``u_part0``      0.802     1.385
+``u_part1``      0.810     1.394
+``u_part2``      0.801     1.384
+``u_part3``      0.799     1.383
 ===============  ========  ======
+
+Port budgets count from the registers that the hand-off's constraints name, against the mean over the top's own registers of each clock:
+
+========  ========================================================  =======  ==========  =========  ===============
+Clock     Named register                                            Arrival  Top's mean  Registers  Difference (ps)
+========  ========================================================  =======  ==========  =========  ===============
+clk       ``u_tx_engine0.source_square[17]$_DFFE_PN0P_/CLK``        1.270    1.275       5121       -4.5
+test_clk  ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/CLK``  1.295    1.295       4          -0.0
+========  ========================================================  =======  ==========  =========  ===============
 
 Mode shift, slow corner
 -----------------------
 
-=====  ======================================================  ========================================================  =====
-Check  Worst path from                                         To                                                        Slack
-=====  ======================================================  ========================================================  =====
-setup  ``rst_n``                                               ``u_line_sequencer.active_dir_z[6]$_DFFE_PN0P_/RESET_B``  9.631
-hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``    0.244
-=====  ======================================================  ========================================================  =====
+=====  ======================================================  ======================================================  =====
+Check  Worst path from                                         To                                                      Slack
+=====  ======================================================  ======================================================  =====
+setup  ``u_clock_reset.phase_count[1]$_DFF_PN0_/Q``            ``test_phase[1]``                                       9.690
+hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.241
+=====  ======================================================  ======================================================  =====
 
 The constraint check (check_setup) finds nothing.
 
@@ -98,12 +116,21 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  3.465     3.771
-``u_part0``      2.206     3.560
-``u_part1``      22.093    23.447
-``u_part2``      42.184    43.538
-``u_part3``      62.121    63.475
+``malatyar_bf``  3.108     3.288
+``u_part0``      1.888     3.242
+``u_part1``      21.839    23.193
+``u_part2``      41.888    43.242
+``u_part3``      61.914    63.268
 ===============  ========  ======
+
+Port budgets count from the registers that the hand-off's constraints name, against the mean over the top's own registers of each clock:
+
+=========  ========================================================  =======  ==========  =========  ===============
+Clock      Named register                                            Arrival  Top's mean  Registers  Difference (ps)
+=========  ========================================================  =======  ==========  =========  ===============
+shift_ph0  ``u_tx_engine0.source_square[17]$_DFFE_PN0P_/CLK``        3.016    3.017       5211       -0.8
+test_clk   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/CLK``  3.112    3.112       4          -0.0
+=========  ========================================================  =======  ==========  =========  ===============
 
 Mode shift, fast corner
 -----------------------
@@ -111,7 +138,7 @@ Mode shift, fast corner
 =====  ======================================================  ======================================================  ======
 Check  Worst path from                                         To                                                      Slack
 =====  ======================================================  ======================================================  ======
-setup  ``u_clock_reset.phase_count[1]$_DFF_PN0_/Q``            ``test_phase[1]``                                       11.066
+setup  ``u_clock_reset.phase_count[1]$_DFF_PN0_/Q``            ``test_phase[1]``                                       11.035
 hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``  ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.073
 =====  ======================================================  ======================================================  ======
 
@@ -122,22 +149,31 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  1.452     1.577
-``u_part0``      0.980     1.563
-``u_part1``      20.929    21.513
-``u_part2``      40.946    41.529
-``u_part3``      60.929    61.512
+``malatyar_bf``  1.326     1.417
+``u_part0``      0.843     1.427
+``u_part1``      20.833    21.416
+``u_part2``      40.826    41.409
+``u_part3``      60.831    61.414
 ===============  ========  ======
+
+Port budgets count from the registers that the hand-off's constraints name, against the mean over the top's own registers of each clock:
+
+=========  ========================================================  =======  ==========  =========  ===============
+Clock      Named register                                            Arrival  Top's mean  Registers  Difference (ps)
+=========  ========================================================  =======  ==========  =========  ===============
+shift_ph0  ``u_tx_engine0.source_square[17]$_DFFE_PN0P_/CLK``        1.279    1.284       5211       -4.7
+test_clk   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/CLK``  1.295    1.295       4          -0.0
+=========  ========================================================  =======  ==========  =========  ===============
 
 Mode capture, slow corner
 -------------------------
 
-=====  ============================================================  ==============================================  =====
-Check  Worst path from                                               To                                              Slack
-=====  ============================================================  ==============================================  =====
-setup  ``u_part0/g_lane[1].u_engine.write_state[14]$_DFFE_PN0P_/Q``  ``scan_out[7]``                                 4.971
-hold   ``adc1_data[7]``                                              ``u_sample_input.input_data[103]$_DFF_PN0_/D``  0.163
-=====  ============================================================  ==============================================  =====
+=====  ============================================================  ======================================================  =====
+Check  Worst path from                                               To                                                      Slack
+=====  ============================================================  ======================================================  =====
+setup  ``u_part1/g_lane[1].u_engine.write_state[14]$_DFFE_PN0P_/Q``  ``scan_out[15]``                                        4.582
+hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``        ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.241
+=====  ============================================================  ======================================================  =====
 
 The constraint check (check_setup) finds nothing.
 
@@ -146,22 +182,30 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  3.465     3.771
-``u_part0``      2.206     3.560
-``u_part1``      2.093     3.447
-``u_part2``      2.184     3.538
-``u_part3``      2.121     3.475
+``malatyar_bf``  3.108     3.288
+``u_part0``      1.888     3.242
+``u_part1``      1.839     3.193
+``u_part2``      1.888     3.242
+``u_part3``      1.914     3.268
 ===============  ========  ======
+
+Port budgets count from the registers that the hand-off's constraints name, against the mean over the top's own registers of each clock:
+
+========  ==================================================  =======  ==========  =========  ===============
+Clock     Named register                                      Arrival  Top's mean  Registers  Difference (ps)
+========  ==================================================  =======  ==========  =========  ===============
+test_clk  ``u_tx_engine0.source_square[17]$_DFFE_PN0P_/CLK``  3.016    3.017       5215       -0.9
+========  ==================================================  =======  ==========  =========  ===============
 
 Mode capture, fast corner
 -------------------------
 
-=====  ============================================================  ==============================================  ======
-Check  Worst path from                                               To                                              Slack
-=====  ============================================================  ==============================================  ======
-setup  ``u_part0/g_lane[1].u_engine.write_state[14]$_DFFE_PN0P_/Q``  ``scan_out[7]``                                 9.457
-hold   ``adc1_data[7]``                                              ``u_sample_input.input_data[103]$_DFF_PN0_/D``  -0.009
-=====  ============================================================  ==============================================  ======
+=====  ============================================================  ======================================================  =====
+Check  Worst path from                                               To                                                      Slack
+=====  ============================================================  ======================================================  =====
+setup  ``u_part1/g_lane[1].u_engine.write_state[14]$_DFFE_PN0P_/Q``  ``scan_out[15]``                                        9.360
+hold   ``u_clock_reset.u_test_reset_sync.stage1$_DFF_PN0_/Q``        ``u_clock_reset.u_test_reset_sync.stage2$_DFF_PN0_/D``  0.073
+=====  ============================================================  ======================================================  =====
 
 The constraint check (check_setup) finds nothing.
 
@@ -170,9 +214,17 @@ Clock arrival at the registers:
 ===============  ========  ======
 Registers        Earliest  Latest
 ===============  ========  ======
-``malatyar_bf``  1.452     1.577
-``u_part0``      0.980     1.563
-``u_part1``      0.929     1.513
-``u_part2``      0.946     1.529
-``u_part3``      0.929     1.512
+``malatyar_bf``  1.326     1.417
+``u_part0``      0.843     1.427
+``u_part1``      0.833     1.416
+``u_part2``      0.826     1.409
+``u_part3``      0.831     1.414
 ===============  ========  ======
+
+Port budgets count from the registers that the hand-off's constraints name, against the mean over the top's own registers of each clock:
+
+========  ==================================================  =======  ==========  =========  ===============
+Clock     Named register                                      Arrival  Top's mean  Registers  Difference (ps)
+========  ==================================================  =======  ==========  =========  ===============
+test_clk  ``u_tx_engine0.source_square[17]$_DFFE_PN0P_/CLK``  1.279    1.284       5215       -4.7
+========  ==================================================  =======  ==========  =========  ===============

@@ -46,7 +46,7 @@ $(FLAT_DIR)/%/summary.txt: $(EQFLAT)/$(PARTITION)/netlist/netlist.v $(EQFLAT)/$(
 	@FLOW_HOME=$(abspath flow) PDK_ROOT=$(PDK_ROOT) FLOW_TECH_LEF=$(TECH_LEF) \
 	  FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) \
 	  FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  FLAT_SDC=$(call FLAT_SDC,$(word 1,$(subst _, ,$*))) \
+	  FLAT_SDC=$(call FLAT_SDC,$(word 1,$(subst _, ,$*))) FLAT_SDC_NAMED=$(if $(filter route/%,$(NETLIST_STAGE)),1,0) \
 	  FLAT_TOP_NETLIST=$(EQFLAT)/$(TOP)/netlist/netlist.v FLAT_PARTITION_NETLIST=$(EQFLAT)/$(PARTITION)/netlist/netlist.v \
 	  FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	  FLAT_TOP_SPEF=$(call FLAT_SPEF,$(TOP),$(word 2,$(subst _, ,$*))) \
@@ -105,12 +105,12 @@ partition-models-broken: $(MODELS_TABLES) scripts/model_compare.py
 $(MODELS_DIR)/pins_%.txt: $(MODELS_INPUTS)
 	@mkdir -p $(@D)
 	$(MODELS_RUN) MP_TIMING=model MP_CORNER=slow MP_PINS='worst 16 max' MP_OUTPUT=$(abspath $(@D))/setup_pins_$*.tsv \
-	  MP_SDC=constraints/$(TOP).$*.sdc MP_PARTITION_LIBERTY=$(call PARTITION_LIBERTY,slow) \
+	  MP_SDC=constraints/$(TOP).$*.sdc MP_SDC_NAMED=0 MP_PARTITION_LIBERTY=$(call PARTITION_LIBERTY,slow) \
 	  MP_TOP_SPEF=$(call FLAT_EXTRACTED,$(TOP),slow) \
 	  $(STA) -no_init -no_splash -threads 1 -exit scripts/model_paths.tcl > $(@D)/setup_pins_$*.log 2>&1 \
 	  || { tail -20 $(@D)/setup_pins_$*.log; exit 1; }
 	$(MODELS_RUN) MP_TIMING=model MP_CORNER=fast MP_PINS='worst 8 min' MP_OUTPUT=$(abspath $(@D))/hold_pins_$*.tsv \
-	  MP_SDC=constraints/$(TOP).$*.sdc MP_PARTITION_LIBERTY=$(call PARTITION_LIBERTY,fast) \
+	  MP_SDC=constraints/$(TOP).$*.sdc MP_SDC_NAMED=0 MP_PARTITION_LIBERTY=$(call PARTITION_LIBERTY,fast) \
 	  MP_TOP_SPEF=$(call FLAT_EXTRACTED,$(TOP),fast) \
 	  $(STA) -no_init -no_splash -threads 1 -exit scripts/model_paths.tcl > $(@D)/hold_pins_$*.log 2>&1 \
 	  || { tail -20 $(@D)/hold_pins_$*.log; exit 1; }
@@ -120,7 +120,8 @@ $(MODELS_DIR)/pins_%.txt: $(MODELS_INPUTS)
 define model_session
 $(MODELS_DIR)/$(1)_$(2)_$(3).tsv: $(MODELS_DIR)/pins_$(2).txt $(if $(filter flat,$(1)),$$(call FLAT_SDC,$(2)))
 	$$(MODELS_RUN) MP_TIMING=$(1) MP_CORNER=$(3) MP_PINS=$$(abspath $$<) MP_OUTPUT=$$(abspath $$@) \
-	  MP_SDC=$(if $(filter flat,$(1)),$$(call FLAT_SDC,$(2)),constraints/$(TOP).$(2).sdc) MP_PARTITION_LIBERTY=$$(call PARTITION_LIBERTY,$(3)) \
+	  MP_SDC=$(if $(filter flat,$(1)),$$(call FLAT_SDC,$(2)),constraints/$(TOP).$(2).sdc) \
+	  MP_SDC_NAMED=$(if $(filter flat,$(1)),$$(if $$(filter route/%,$$(NETLIST_STAGE)),1,0),0) MP_PARTITION_LIBERTY=$$(call PARTITION_LIBERTY,$(3)) \
 	  MP_TOP_SPEF=$$(call FLAT_EXTRACTED,$(TOP),$(3)) MP_PARTITION_SPEF=$$(call FLAT_EXTRACTED,$(PARTITION),$(3)) \
 	  $(STA) -no_init -no_splash -threads $(if $(filter flat,$(1)),$(FLAT_THREADS),1) -exit scripts/model_paths.tcl \
 	  > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }

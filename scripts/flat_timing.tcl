@@ -39,9 +39,12 @@ proc read_parasitics {} {
   }
 }
 
-# after a clock tree the port budgets count from its mean arrival, so the tree's delays come before the
-# constraints. A load set after the parasitics is timed wrongly until they are read again.
-if {$clocks eq "propagated"} {
+# Constraints that find the mean arrival themselves need the tree's delays first, and a load set after
+# the parasitics is timed wrongly until they are read again. The hand-off's constraints name their
+# registers, and are read ahead of the parasitics, which are read only once: a second read of the
+# partitions' files adds their wire capacitance again.
+set read_twice [expr {$clocks eq "propagated" && !$::env(FLAT_SDC_NAMED)}]
+if {$read_twice} {
   set clock_tree_built 1
   read_parasitics
 }
@@ -150,6 +153,10 @@ if {$clocks eq "propagated"} {
     foreach register [all_registers -clock_pins -rise_clock [get_clocks $clock] -edge_triggered] {
       set inside [lmap instance $instances {string match [get_full_name $instance]/* [get_full_name $register]}]
       if {1 in $inside} {
+        continue
+      }
+      # a generated clock's registers are listed under its master too
+      if {$clock ni [lmap arriving [get_property $register clocks] {get_name $arriving}]} {
         continue
       }
       set early [get_property $register arrival_min_rise]

@@ -290,7 +290,8 @@ def main():
     lines += table(("Mode", "Clock", "Slow (ns)", "Fast (ns)"), rows)
     lines += ["The hand-off's constraints name, for each clock and mode, the register of the top whose clock "
               "arrival lies nearest that mean at all three corners. A clock that reaches no register of the top "
-              "(``shift_ph1`` to ``shift_ph3``) counts from its edge at ``test_clk``.", ""]
+              "(``shift_ph1`` to ``shift_ph3``) counts from its edge at the output of its phase gate, where it "
+              "is generated.", ""]
     rows = [(mode, f"``{clock}``", f"``{next(iter(pins))}``")
             for (mode, clock), pins in sorted(references.items(),
                                              key=lambda item: (("func", "shift", "capture").index(item[0][0]), item[0][1]))]

@@ -40,10 +40,13 @@ proc read_parasitics {} {
   }
 }
 
-# The port budgets count from the clock tree's arrivals, so the tree's delays come before the
-# constraints, as in flat timing.
+# Constraints that find the mean arrival themselves need the tree's delays first, as in flat timing.
+# The hand-off's constraints name their registers, and the parasitics are then read once only,
+# since a second read adds the partitions' wire capacitance again.
 set clock_tree_built 1
-read_parasitics
+if {!$::env(MP_SDC_NAMED)} {
+  read_parasitics
+}
 read_sdc $::env(MP_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics
