@@ -43,41 +43,41 @@ malatyar_bf,bench_lane_issue_pct,68.27
 malatyar_bf,bench_lanes,3
 malatyar_bf,bench_steady_end_ns,610489
 malatyar_bf,bench_steady_start_ns,210409
-malatyar_bf,cell_area_um2,577984
+malatyar_bf,cell_area_um2,579922
 malatyar_bf,core_area_um2,7.36844e+06
 malatyar_bf,die_area_um2,7.60266e+06
 malatyar_bf,die_aspect,1.6205
 malatyar_bf,excepted_endpoints,19344
 malatyar_bf,exceptions,20
 malatyar_bf,focal_points_per_lane,640
-malatyar_bf,hold_slack_ns,0.073399
+malatyar_bf,hold_slack_ns,0.072993
 malatyar_bf,max_delays_ns,40.001
 malatyar_bf,multicycles,3
 malatyar_bf,period_ns,6.667
-malatyar_bf,power_mw,341.548
-malatyar_bf,setup_slack_ns,0.496724
+malatyar_bf,power_mw,342.36
+malatyar_bf,setup_slack_ns,0.069503
 malatyar_bf,synth_cells,23347
 malatyar_bf,timed_endpoints,49036
-malatyar_bf,wire_length_um,2.92328e+06
+malatyar_bf,wire_length_um,2.84244e+06
 malatyar_bf-shift,bench_cycles,92271
 malatyar_bf-shift,bench_focal_points_per_interval,1920
 malatyar_bf-shift,bench_lane_issue_pct,68.27
 malatyar_bf-shift,bench_lanes,3
 malatyar_bf-shift,bench_steady_end_ns,610489
 malatyar_bf-shift,bench_steady_start_ns,210409
-malatyar_bf-shift,cell_area_um2,577984
+malatyar_bf-shift,cell_area_um2,579922
 malatyar_bf-shift,core_area_um2,7.36844e+06
 malatyar_bf-shift,die_area_um2,7.60266e+06
 malatyar_bf-shift,die_aspect,1.6205
 malatyar_bf-shift,excepted_endpoints,19344
 malatyar_bf-shift,exceptions,20
 malatyar_bf-shift,focal_points_per_lane,640
-malatyar_bf-shift,hold_slack_ns,0.073399
+malatyar_bf-shift,hold_slack_ns,0.072993
 malatyar_bf-shift,max_delays_ns,40.001
 malatyar_bf-shift,multicycles,3
 malatyar_bf-shift,period_ns,6.667
-malatyar_bf-shift,power_mw,72.6906
-malatyar_bf-shift,setup_slack_ns,0.496724
+malatyar_bf-shift,power_mw,72.756
+malatyar_bf-shift,setup_slack_ns,0.069503
 malatyar_bf-shift,synth_cells,23347
 malatyar_bf-shift,timed_endpoints,49036
-malatyar_bf-shift,wire_length_um,2.92328e+06
+malatyar_bf-shift,wire_length_um,2.84244e+06
