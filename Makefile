@@ -9,6 +9,7 @@ include model/model.mk
 include tools/equiv.mk
 include flow/handoff.mk
 include scripts/flat_timing.mk
+include formal/formal.mk
 include scripts/layout_checks.mk
 include scripts/netlist_checks.mk
 include scripts/shift_run.mk
@@ -31,6 +32,7 @@ help:
 	@echo "make flat-timing      timing across the hierarchy, every mode and corner"
 	@echo "make partition-models the partition's timing model against flat timing on boundary paths, every mode"
 	@echo "make partition-models-broken  the same comparison on a model of the other corner, which must fail"
+	@echo "make mutant-proofs    k-induction proofs of sign-off's surviving mutants, each with a case that must fail"
 	@echo "make scan-shift       a pattern through every chain of both final netlists in test mode, the"
 	@echo "                      top's through its shift phases, and a capture edge against a functional one"
 	@echo "make scan-shift-broken  the same on four netlists with a test-mode fault, each of which must fail"
