@@ -25,6 +25,8 @@ step() {
 # the function checks run beside everything else, on their own cores
 ( step function make function SIGNOFF_JOBS=6 ) > build/ci/function.result &
 function_pid=$!
+( step mutant-proofs make -j 2 mutant-proofs ) > build/ci/proofs.result &
+proofs_pid=$!
 
 step check-docs make check-docs
 step check-docs-broken make check-docs-broken
@@ -60,13 +62,15 @@ for name in layout_checks scan_checks netlist_checks; do
   failed=$((failed + $(sed -E 's/.* ([0-9]+) failed.*/\1/' <<< "$counts")))
 done
 
-wait "$function_pid"
-cat build/ci/function.result
-if grep -q '^PASS function' build/ci/function.result; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
-fi
+wait "$function_pid" "$proofs_pid"
+for name in function proofs; do
+  cat build/ci/$name.result
+  if grep -q '^PASS' build/ci/$name.result; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
