@@ -54,7 +54,8 @@ help:
 	@echo "make ci               everything that CI runs"
 	@echo "make release          sign-off's release bars at both levels, in both variants"
 	@echo "make signoff          the whole sign-off of the partition, then of the top, each in the"
-	@echo "                      functional and in the shift variant"
+	@echo "                      functional, the shift and the density variant, then the project's checks"
+	@echo "make fill-timing      both levels timed with their GDS fill counted as grounded metal"
 
 function:
 	signoff run signoff/malatyar_bf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/malatyar_bf.function
@@ -70,9 +71,11 @@ early-malatyar_bf: $(BUILD)/malatyar_bf/place/placed.def
 # and a failing variant does not keep the other from its verdict.
 SIGNOFF_VARIANT_func :=
 SIGNOFF_VARIANT_shift := -D variant=shift
-.PHONY: signoff-$(PARTITION)-func signoff-$(PARTITION)-shift signoff-partition signoff-$(TOP) release
+SIGNOFF_VARIANT_density := -D variant=density
+.PHONY: signoff-$(PARTITION)-func signoff-$(PARTITION)-shift signoff-$(PARTITION)-density signoff-partition \
+  signoff-$(TOP) signoff-$(TOP)-density signoff-density release
 
-$(foreach variant,func shift,signoff-$(PARTITION)-$(variant)): signoff-$(PARTITION)-%: layout
+$(foreach variant,func shift density,signoff-$(PARTITION)-$(variant)): signoff-$(PARTITION)-%: layout
 	signoff run signoff/$(PARTITION).toml $(SIGNOFF_VARIANT_$*) $(SIGNOFF_ARGS) -j $(SIGNOFF_PARTITION_JOBS)
 
 signoff-partition: $(foreach variant,func shift,signoff-$(PARTITION)-$(variant))
@@ -85,12 +88,19 @@ signoff-$(TOP): signoff-partition
 	done; \
 	exit $$status
 
+# The density variants judge the filled GDS with the kit's density rules as well. The top's takes
+# the partition from its functional run, whose drc and lvs passed on the same GDS.
+signoff-$(TOP)-density: signoff-$(PARTITION)-func
+	signoff run signoff/$(TOP).toml $(SIGNOFF_VARIANT_density) $(SIGNOFF_ARGS) -j $(SIGNOFF_TOP_JOBS)
+
+signoff-density: signoff-$(PARTITION)-density signoff-$(TOP)-density
+
 SIGNOFF_PARTITION_JOBS ?= 7
 SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_ARGS ?=
 
 signoff: layout
-	$(MAKE) -k -j 2 signoff-$(TOP)
+	$(MAKE) -k -j 4 signoff-$(TOP) signoff-density
 	$(MAKE) check-floorplan check-layout equiv flat-timing scan-shift latency reset-x bist-fail
 
 # the release bars on the same builds, in the same order

@@ -75,6 +75,34 @@ over the stubs between the partitions. Every pin is 0.2 um wide and reaches
 south edges 0.48 um apart on Metal2 and Metal4. The position of each bus is given in the generated
 integration figures, since it follows the floorplan.
 
+Metal fill
+----------
+
+Each level's GDS is filled after it is streamed (``flow/fill.py``), and the
+delivered GDS is the filled one. Fill lies on the kit's filler datatype (22)
+of Metal1 to Metal5 in the partition and of Metal1 to TopMetal1 at the top,
+always in the level's own top cell. It keeps the kit's filler space from every
+drawn shape of its layer, including the shapes inside the standard cells and,
+on Metal5, the memories, and it keeps off the die edge by the same space. The
+keep-outs are:
+
+* the partition's memories on Metal1 to Metal4, whose own metal is 37% to 48%
+  dense, and 0.5 um round the partition's pins;
+* TopMetal1 in the partition, which the top's routing uses between the
+  partition's stripes (the partition's TopMetal1 is 60% dense without fill);
+* at the top, the partitions' outlines grown by the filler space (3 um on
+  TopMetal1), and 1 um from the top's own wires, which run for millimetres;
+* the top's TopMetal1 bands along the north and south edges, from the die edge
+  to 3 um past the inner supply bar, so that the chip's TopMetal2 ring and its
+  taps can come down anywhere on the bars;
+* TopMetal2 everywhere: no level draws it.
+
+The figures of the kit's density rules and the timing with fill are in the
+run record "Metal fill". TopMetal2 stays at 0% against the minimum of 25%
+(TM2.c), which only the chip's ring and fill can meet. The top's Activ is at
+34.0% against 35% (AFil.g), since no Activ fill is drawn. Both are open items
+of the density variants in ``signoff/pending``.
+
 Supplies
 --------
 
@@ -445,13 +473,8 @@ What is not checked
   the block's grid are not analysed.
 * The GDS is not checked again after the copy. Its DRC and LVS are those of
   sign-off.
-* The GDS carries no fill, and sign-off's DRC leaves the kit's density rules
-  out (its note "density was not checked"). One run of sign-off's DRC on the
-  partition with those rules added (``[decks] density = true`` in a
-  configuration of its own, on 2026-12-24, not kept) found Metal1 to Metal5 at
-  33.8%, 19.7%, 25.4%, 22.5% and 16.7% of the area against a minimum of 35%,
-  TopMetal2 empty against 25%, and 23 windows of 800 x 800 um under the
-  minimum coverage of 25% on Metal2 to Metal5. Activ (35.8%), GatPoly (17.9%) and TopMetal1 (60.0%) were
-  within their limits. The top's density was not run. The chip's fill must
-  therefore cover the block's area, or the block must be delivered with fill
-  of its own; neither is done here.
+* Sign-off and the hand-off extract the parasitics from the routed DEF, which
+  does not carry the GDS's fill, so no delivered SPEF and no signed-off slack
+  counts it. The change that fill makes is given under "Metal fill".
+* Activ and GatPoly are not filled. The top's Activ density is under the
+  kit's minimum (see "Metal fill").

@@ -60,6 +60,18 @@ malatyar_bf_SYNTH_LIBERTY := $(KIT_SLOW_LIBERTY) $(call PARTITION_LIBERTY,slow)
 PARTITION_GDS := $(BUILD)/$(PARTITION)/gds/$(PARTITION).gds
 bf_partition_GDS_EXTRA :=
 malatyar_bf_GDS_EXTRA := $(PARTITION_GDS)
+# cells whose outlines a level's fill leaves to their own
+bf_partition_FILL_BLOCKS :=
+malatyar_bf_FILL_BLOCKS := $(PARTITION)
+# The top's fill keeps 1 um from its wires, which run for millimetres: at the rules' 0.42 um the
+# scan inputs' wires to the partitions lost 0.2 ns at the slow corner. The partition needs the
+# rules' space to reach 35% on Metal2 and Metal3.
+bf_partition_FILL_WIRE_SPACE := 0
+malatyar_bf_FILL_WIRE_SPACE := 1.0
+# The top routes TopMetal1 between the partition's stripes, since the abstract that its layout
+# reads leaves TopMetal1 open, so the partition's fill keeps off TopMetal1.
+bf_partition_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
+malatyar_bf_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 bf_partition_KIND := partition
 bf_partition_IMAGE_WIDTH := 560
 malatyar_bf_IMAGE_WIDTH := 900
@@ -213,16 +225,26 @@ $$($(1)_DIR)/route/final.odb: $$($(1)_DIR)/route/inputs.sha256
 	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$(@D)/routed_capture.odb))
 $$($(1)_DIR)/route/final.def: $$($(1)_DIR)/route/final.odb ;
 
-# the kit's drawn cells and memories, and at the top the partition's own GDS, take the place of
-# their LEF views
+# the kit's drawn cells and memories, and at the top the partition's own filled GDS, take the
+# place of their LEF views
 $$($(1)_DIR)/gds/inputs.sha256: $$($(1)_DIR)/route/final.def flow/gds.py $(KIT_LEFS) $(KIT_GDS) $(LAYER_MAP) \
     $$(filter %.lef,$$($(1)_EXTRA)) $$($(1)_GDS_EXTRA) FORCE
 	$$(call stamp,$$(STREAM_VERSION))
-$$($(1)_DIR)/gds/$(1).gds: $$($(1)_DIR)/gds/inputs.sha256
+$$($(1)_DIR)/gds/$(1).unfilled.gds: $$($(1)_DIR)/gds/inputs.sha256
 	$$(call stream,flow/gds.py,GDS_DESIGN=$(1) GDS_DEF=$$(abspath $$($(1)_DIR)/route/final.def) \
 	  GDS_OUTPUT=$$(abspath $$@) GDS_LAYER_MAP=$(LAYER_MAP) \
 	  GDS_LEFS='$(KIT_LEFS) $$(abspath $$(filter %.lef,$$($(1)_EXTRA)))' \
 	  GDS_FILES='$(KIT_GDS) $$(abspath $$($(1)_GDS_EXTRA))',$$(@D)/gds.log)
+
+# metal fill in the level's own top cell, with its density in fill.rpt and its shapes for the
+# fill timing
+$$($(1)_DIR)/gds/$(1).gds $$($(1)_DIR)/gds/fill.shapes &: $$($(1)_DIR)/gds/$(1).unfilled.gds flow/fill.py
+	@echo "fill: $$($(1)_DIR)/gds/fill.log"
+	@FILL_DESIGN=$(1) FILL_BLOCKS='$$($(1)_FILL_BLOCKS)' FILL_WIRE_SPACE_UM=$$($(1)_FILL_WIRE_SPACE) \
+	  FILL_LAYERS='$$($(1)_FILL_LAYERS)' FILL_INPUT=$$(abspath $$<) \
+	  FILL_OUTPUT=$$(abspath $$($(1)_DIR)/gds/$(1).gds) FILL_REPORT=$$(abspath $$(@D))/fill.rpt \
+	  FILL_SHAPES=$$(abspath $$(@D))/fill.shapes /usr/bin/time -f '%e s, %M kB' -o $$(@D)/fill.time \
+	  $(STREAM_TOOL) -zz -r $(abspath flow/fill.py) > $$(@D)/fill.log 2>&1 || { tail -20 $$(@D)/fill.log; exit 1; }
 
 # the abstract that the top's layout reads; the timing models are the hand-off's
 $$($(1)_DIR)/views/inputs.sha256: $$($(1)_DIR)/route/final.odb $(CLOSING_SCRIPTS) flow/$(1).tcl flow/views.tcl FORCE
@@ -262,6 +284,27 @@ SHIFT_ACTIVITY := 0.5
 
 $(eval $(call level,$(PARTITION)))
 $(eval $(call level,$(TOP)))
+
+# Timing with the GDS's fill, taken into a copy of the DEF as one grounded special net and
+# extracted as the hand-off extracts, against the same steps without it.
+FILL_TIMING_CORNERS := slow fast
+.PHONY: fill-timing
+fill-timing: fill-timing-$(PARTITION) fill-timing-$(TOP)
+
+# $(1) level
+define fill_timing
+.PHONY: fill-timing-$(1)
+fill-timing-$(1): $$($(1)_DIR)/fill_timing/summary.rpt
+$$($(1)_DIR)/fill_timing/summary.rpt: $$(foreach variant,unfilled filled,$$(foreach corner,$(FILL_TIMING_CORNERS),\
+    $$($(1)_DIR)/fill_timing/$$(variant)/$$(corner).figures))
+	@for figures in $$^; do echo "== $$$$figures"; cat $$$$figures; done > $$@
+$$($(1)_DIR)/fill_timing/%.figures: $$($(1)_DIR)/route/final.odb $$($(1)_DIR)/gds/fill.shapes $$($(1)_SDC) \
+    scripts/fill_timing.tcl $(CLOSING_SCRIPTS) flow/$(1).tcl $$($(1)_EXTRA)
+	$$(call place_and_route,scripts/fill_timing.tcl,$$(notdir $$*),$$($(1)_ENV) FLOW_CORNER=$$(notdir $$*) \
+	  FILL_SHAPES=$$(if $$(filter filled/%,$$*),$$(abspath $$($(1)_DIR)/gds/fill.shapes)) \
+	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$($(1)_DIR)/route/final.odb))
+endef
+$(foreach level,$(PARTITION) $(TOP),$(eval $(call fill_timing,$(level))))
 
 # the top is placed with the views of the routed partition
 flow: place-$(PARTITION) views-$(PARTITION) place-$(TOP)
