@@ -48,8 +48,8 @@ the slow corner and 0.88 at the fast one. The partition's three timing models
 are the only ones that the project writes: the top's synthesis and layout, the
 top's sign-off and the top's own timing models read the same files. On the
 signed-off layouts (``route/final.odb`` starting ``3ae3c7154a63`` for the
-partition and ``c0bf3a5af752`` for the top) the SPEF of every corner equals
-that of the sign-off runs of release 1.2 but for its date line.
+partition and ``5661cd6c709f`` for the top) the SPEF of every corner equals
+that of the record run of release 1.3 but for its date line.
 
 ``make handoff`` holds each abstract to the layout (size, every port as a pin,
 ``VDD`` and ``VSS`` on TopMetal1, every layer up to TopMetal1 closed but for
@@ -132,17 +132,17 @@ sources, so the chip's own drop from the pads to the taps is not included.
 ==================  =======  =========================  =========================
 Level               Share    Workload, measured         Shift, measured
 ==================  =======  =========================  =========================
-``malatyar_bf``     1.0%     VDD 0.317%, VSS 0.567%     VDD 0.061%, VSS 0.103%
+``malatyar_bf``     1.0%     VDD 0.347%, VSS 0.563%     VDD 0.081%, VSS 0.105%
 ``bf_partition``    0.6%     VDD 0.310%, VSS 0.355%     VDD 0.044%, VSS 0.036%
-In all              1.6%     VDD 0.627%, VSS 0.922%     VDD 0.105%, VSS 0.139%
+In all              1.6%     VDD 0.657%, VSS 0.918%     VDD 0.125%, VSS 0.141%
 ==================  =======  =========================  =========================
 
 The figures are sign-off's ``ir`` check at the measured power, in the record
-run of release 1.2 (run record "Sign-off and release runs of release 1.2"):
-the workload at 341.5 mW for the top with each partition at its own 71.8 mW,
-and shift at 72.7 mW with each partition at 15.86 mW, from the bench's shift
+run of release 1.3 (run record "Sign-off and release runs of release 1.3"):
+the workload at 342.4 mW for the top with each partition at its own 71.8 mW,
+and shift at 72.8 mW with each partition at 15.86 mW, from the bench's shift
 run through every chain. At 1.25 times the power the worst rail is 1.15% in
-the workload and 0.17% in shift, within the 2% limit, and each level stays
+the workload and 0.18% in shift, within the 2% limit, and each level stays
 within its share. The generated integration figures list the taps with their
 coordinates and the drop of the build that they were made from.
 

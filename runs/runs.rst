@@ -568,3 +568,73 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 0
      - 745,726 / 577,984
      - :doc:`signoff_5`
+   * - spine-1
+     - top
+     - global route, two floorplans
+     - +0.125
+     - 0.000
+     - +0.074
+     - 0 gcell edges short of tracks (54 before)
+     - 
+     - 
+     - :doc:`spine_1`
+   * - d2
+     - both
+     - final layout, ``e4725b7``
+     - +0.041 / +0.078
+     - 0.000
+     - +0.076 / +0.073
+     - none
+     - 0
+     - 
+     - :doc:`relayout_2`
+   * - flat-5
+     - top with four partitions
+     - flat timing of d2, every mode and corner
+     - +0.070
+     - 0.000
+     - +0.073
+     - 
+     - 
+     - 
+     - :doc:`flat_timing`
+   * - models-3
+     - top
+     - partition model against flat timing on d2
+     - within 3.7 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``doc/integration.rst``
+   * - proofs-1
+     - both
+     - k-induction proofs of surviving mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants_6`
+   * - record-1.3
+     - both, both variants
+     - whole sign-off with the lock judged, ``e4725b7``
+     - +0.040 / +0.070
+     - 0.000
+     - +0.077 / +0.073
+     - none
+     - 0
+     - 745,726 / 579,922
+     - :doc:`signoff_6`
+   * - fill-1
+     - both
+     - filled GDS, density and timing with fill
+     - -0.032 / -0.023 with fill as ground
+     - -0.303 / -0.030
+     - +0.070 / +0.073
+     - 
+     - 
+     - 
+     - :doc:`fill_1`
