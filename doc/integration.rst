@@ -339,10 +339,13 @@ and memory libraries, at the top the partition's timing models, the SPEF and
 the generated SDC, one session a mode and corner. The target times the slow and
 fast corners, and it was also run with ``HANDOFF_TIMING_CORNERS='slow typ
 fast'`` for the table below. Sign-off's figures are those of its ``slack``
-check in the record run of release 1.2 (the record "Sign-off and release runs
-of release 1.2"), on the partition's ``final.def`` starting ``d117cf3ae870``
-and the top's starting ``3a177bc40e60``, with the kit's libraries at every
-corner. Worst slack in ns:
+check in the record run of release 1.3 (the record "Sign-off and release runs
+of release 1.3"), on the partition's ``final.def`` starting ``d117cf3ae870``
+and the top's starting ``db64a6e8cdc1``, with the kit's libraries at every
+corner. The views agree with sign-off within 5 ps but at the top's typical
+corner (8 ps), where the generated SDC names the reference register chosen
+over all three corners and sign-off chooses one at that corner alone. Worst
+slack in ns:
 
 ================  =======  ======  ===========  ===========  ==========  ==========
 Level             Mode     Corner  Setup,       Setup,       Hold,       Hold,
@@ -357,15 +360,15 @@ Level             Mode     Corner  Setup,       Setup,       Hold,       Hold,
 ``bf_partition``  capture  slow    +8.750       +8.750       +0.286      +0.286
 ``bf_partition``  capture  typ     +10.052      +10.052      +0.145      +0.144
 ``bf_partition``  capture  fast    +10.732      +10.731      +0.074      +0.077
-``malatyar_bf``   func     slow    +0.495       +0.497       +0.244      +0.244
-``malatyar_bf``   func     typ     +2.337       +2.337       +0.136      +0.136
-``malatyar_bf``   func     fast    +2.990       +2.990       +0.073      +0.073
-``malatyar_bf``   shift    slow    +9.481       +9.481       +0.244      +0.244
-``malatyar_bf``   shift    typ     +10.581      +10.581      +0.136      +0.136
-``malatyar_bf``   shift    fast    +11.066      +11.066      +0.073      +0.073
-``malatyar_bf``   capture  slow    +5.203       +5.204       +0.244      +0.244
-``malatyar_bf``   capture  typ     +7.975       +7.974       +0.136      +0.136
-``malatyar_bf``   capture  fast    +9.533       +9.533       +0.073      +0.073
+``malatyar_bf``   func     slow    +0.070       +0.070       +0.241      +0.241
+``malatyar_bf``   func     typ     +2.091       +2.083       +0.135      +0.135
+``malatyar_bf``   func     fast    +2.959       +2.954       +0.073      +0.073
+``malatyar_bf``   shift    slow    +9.690       +9.690       +0.241      +0.241
+``malatyar_bf``   shift    typ     +10.535      +10.535      +0.135      +0.135
+``malatyar_bf``   shift    fast    +11.035      +11.035      +0.073      +0.073
+``malatyar_bf``   capture  slow    +4.579       +4.580       +0.241      +0.241
+``malatyar_bf``   capture  typ     +7.628       +7.635       +0.135      +0.135
+``malatyar_bf``   capture  fast    +9.358       +9.362       +0.073      +0.073
 ================  =======  ======  ===========  ===========  ==========  ==========
 
 The flow, the views and sign-off all time the cells and memories with the
@@ -381,9 +384,9 @@ hold. Against revision 0.1.3 this costs the partition 71 ps of setup and 36 ps
 of hold (+0.150 ns and +0.086 ns at worst in the run record "Sign-off and
 release runs of release 1.0"), and the top 50 ps of setup (+0.435 ns).
 
-Both levels' views time within 3 ps of sign-off in every mode and corner.
-The top's sign-off, the top's layout and the views read the same three
-timing models of the partition, so the top agrees within 2 ps; in release
+Both levels' views time within 5 ps of sign-off at the slow and fast corners
+and within 8 ps at the typical one. The top's sign-off, the top's layout and
+the views read the same three timing models of the partition; in release
 1.1, when sign-off read the flow's own models, its setup differed by up to
 62 ps. The partition's worst setup path is the recovery of ``rst_n`` at
 ``u_control.g_entry[0].g_line[3].tx_row[48]``, and its worst hold path
