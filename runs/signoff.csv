@@ -18,6 +18,25 @@ bf_partition,setup_slack_ns,0.04045
 bf_partition,synth_cells,28089
 bf_partition,timed_endpoints,67869
 bf_partition,wire_length_um,2.84757e+06
+bf_partition-density,bench_cycles,92271
+bf_partition-density,bench_focal_points_per_interval,1920
+bf_partition-density,bench_lane_issue_pct,68.27
+bf_partition-density,bench_lanes,3
+bf_partition-density,bench_steady_end_ns,610489
+bf_partition-density,bench_steady_start_ns,210409
+bf_partition-density,cell_area_um2,745726
+bf_partition-density,core_area_um2,1.57871e+06
+bf_partition-density,die_area_um2,1.598e+06
+bf_partition-density,excepted_endpoints,32
+bf_partition-density,exceptions,8
+bf_partition-density,hold_slack_ns,0.076695
+bf_partition-density,multicycles,3
+bf_partition-density,period_ns,6.667
+bf_partition-density,power_mw,71.8462
+bf_partition-density,setup_slack_ns,0.04045
+bf_partition-density,synth_cells,28089
+bf_partition-density,timed_endpoints,67869
+bf_partition-density,wire_length_um,2.84757e+06
 bf_partition-shift,bench_cycles,92271
 bf_partition-shift,bench_focal_points_per_interval,1920
 bf_partition-shift,bench_lane_issue_pct,68.27
@@ -59,6 +78,28 @@ malatyar_bf,setup_slack_ns,0.069503
 malatyar_bf,synth_cells,23347
 malatyar_bf,timed_endpoints,49036
 malatyar_bf,wire_length_um,2.84244e+06
+malatyar_bf-density,bench_cycles,92271
+malatyar_bf-density,bench_focal_points_per_interval,1920
+malatyar_bf-density,bench_lane_issue_pct,68.27
+malatyar_bf-density,bench_lanes,3
+malatyar_bf-density,bench_steady_end_ns,610489
+malatyar_bf-density,bench_steady_start_ns,210409
+malatyar_bf-density,cell_area_um2,579922
+malatyar_bf-density,core_area_um2,7.36844e+06
+malatyar_bf-density,die_area_um2,7.60266e+06
+malatyar_bf-density,die_aspect,1.6205
+malatyar_bf-density,excepted_endpoints,19344
+malatyar_bf-density,exceptions,20
+malatyar_bf-density,focal_points_per_lane,640
+malatyar_bf-density,hold_slack_ns,0.072993
+malatyar_bf-density,max_delays_ns,40.001
+malatyar_bf-density,multicycles,3
+malatyar_bf-density,period_ns,6.667
+malatyar_bf-density,power_mw,342.36
+malatyar_bf-density,setup_slack_ns,0.069503
+malatyar_bf-density,synth_cells,23347
+malatyar_bf-density,timed_endpoints,49036
+malatyar_bf-density,wire_length_um,2.84244e+06
 malatyar_bf-shift,bench_cycles,92271
 malatyar_bf-shift,bench_focal_points_per_interval,1920
 malatyar_bf-shift,bench_lane_issue_pct,68.27
