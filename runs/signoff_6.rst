@@ -14,9 +14,30 @@ locked limits, so that every run judged the lock.
   no fill, and the project's own checks were not part of the run. Its rows
   were committed as ``4f5ed0f``; only the top's changed.
 * ``make signoff SIGNOFF_PARTITION_JOBS=5 SIGNOFF_TOP_JOBS=8`` on ``508ee89``
-  from 06:00 UTC, from an empty ``build/``, with the density variants.
+  from 06:00 UTC, from an empty ``build/``, with the density variants: layout
+  of both levels with fill by 06:14, the partition's three variants at 06:56
+  and 06:57, the top's functional variant at 07:37 and its shift variant at
+  08:06. The top's density variant was stopped by the kernel's out-of-memory
+  killer at about 07:25, while five sign-off runs shared the machine. Since a
+  variant failed, ``make signoff`` ended before the project's own checks,
+  which were then run on the same checkout and build from 08:14 (``make
+  check-floorplan check-layout equiv flat-timing scan-shift latency reset-x
+  bist-fail``).
 * ``make release SIGNOFF_PARTITION_JOBS=4 SIGNOFF_TOP_JOBS=6`` on ``508ee89``
-  from 06:00 UTC in a second clone, beside the first.
+  from 06:00 UTC in a second clone, beside the first: partition at 06:50, top
+  functional at 07:21, top shift at 07:53.
+* Record runs of the two density variants, ``signoff run signoff/LEVEL.toml
+  -D variant=density --record`` on ``8c65a85`` from 07:07, each in a clone of
+  its own beside the locked limits, with a copy of the first clone's build
+  (the partition at 07:56, the top at 07:53). Their rows were committed as
+  ``b26c684``.
+* Both density variants again on ``b26c684``, from 08:05, each in a clone with
+  a copy of the first clone's build, to judge them with their record rows.
+
+Both clean builds gave the record run's layouts byte for byte, partition
+``final.def`` d117cf3ae870 and top db64a6e8cdc1. The commits between
+``508ee89`` and ``b26c684`` change only documents, run records, the README,
+``tools/README.rst`` and ``runs/signoff.csv``.
 
 The commits between the record run and ``508ee89`` change the flow only in
 the GDS stage (metal fill), add the density variants, the mutant proofs and
@@ -53,3 +74,43 @@ The top's power includes its four partitions. The partition's mutant check
 caught 30 of 30 in its functional variant and 29 of 30 in its shift variant,
 where survivor 20, whose logic equals the original's, was not settled by
 sign-off's proof, as in some runs before.
+
+Verdicts of ``make signoff`` and ``make release``
+-------------------------------------------------
+
+``make signoff`` (``508ee89``)::
+
+    SIGNOFF PASS bf_partition-shift: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bf_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL bf_partition-density (not signed off): 28 passed; failed: record; open: drc; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS malatyar_bf: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS malatyar_bf-shift: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make release`` (``508ee89``)::
+
+    SIGNOFF PASS bf_partition-shift: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bf_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS malatyar_bf: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS malatyar_bf-shift: 31 passed; not applicable: frozen, rebuilt, faults
+
+The functional and shift variants of both levels passed every check in both
+runs, DRC and LVS on the filled GDS included, and the record check found every
+main figure within 2% of the rows of ``4f5ed0f``.
+
+The partition's density variant failed its record check, because
+``runs/signoff.csv`` had no rows for that variant (``run once with --record,
+and commit it``). Its drc check was open on TM2.c alone, as listed, and every
+other check passed. The record runs of both density variants gave::
+
+    SIGNOFF OPEN bf_partition-density (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN malatyar_bf-density (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, faults, record
+
+with the drc check open on TM2.c at both levels and on AFil.g at the top, and
+nothing else failing. The top's density run reads the partition as a black
+box whose drc and lvs passed in its functional run.
+
+The project's own checks on the build of ``make signoff`` all passed (08:14
+to 08:25): floorplan and layout checks (70 items), equivalence of both routed
+netlists, flat timing (setup +0.070 ns, hold +0.073 ns at worst, every mode
+and corner), scan shift of every chain of both levels, latency, four-state
+reset of both levels in both modes, and memory BIST with stuck cells.
