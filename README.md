@@ -14,15 +14,19 @@ and memory BIST.
 
 ## Status
 
-Release 1.3 is commit `508ee89`. `make signoff` and `make release` were
-started from clean checkouts of it at 06:00 UTC on 2026-12-25 and had not
-ended when this README was written (`runs/signoff_6.rst`); the whole record
-run of the same layouts on `e4725b7` gave SIGNOFF PASS for `bf_partition` and
-`malatyar_bf` in the functional and shift variants, with the lock judged.
-The figures below come from that record run and the project's own checks on
-layouts d2, unless a row names another run. Release 1.2 (`e32a415`) is the
-last release whose `make signoff` and `make release` both ended with SIGNOFF
-PASS.
+Release 1.3 is commit `508ee89`. Its verdicts come from one `make signoff`
+and one `make release`, each run from a clean checkout of that commit on
+2026-12-25 (`runs/signoff_6.rst`). Both levels are signed off: SIGNOFF PASS
+for `bf_partition` and for `malatyar_bf`, each in the functional and the
+shift variant, in `make signoff` and at the release bars of `make release`,
+with DRC and LVS on the filled GDS. The project's own checks all passed on the
+same build. The density variants are not signed off: in that `make signoff`
+the partition's failed its record check, since it had no rows yet, and the
+top's was stopped by the machine running out of memory. Their record runs
+(`8c65a85`, rows in `b26c684`) gave SIGNOFF OPEN, with only the listed rules
+below failing. A run of both on `b26c684`, which would judge them against
+their rows, had not ended when this README was written. The commits after `508ee89` change only documents, run records, the
+README, `tools/README.rst` and `runs/signoff.csv`. Release 1.2 is `e32a415`.
 
 Changes from release 1.2 to 1.3, with the runs that measured them:
 
@@ -52,6 +56,8 @@ Changes from release 1.2 to 1.3, with the runs that measured them:
 
 Open:
 
+- The density variants have no verdict from `make signoff` with their
+  record rows in place (see above).
 - Timing with fill is stated, not closed. Sign-off and the hand-off extract
   from the routed DEF, which does not carry the GDS fill. Counted as grounded
   metal, an upper bound, fill takes the partition to -0.032 ns and the top to
@@ -114,7 +120,7 @@ unless a row names another run.
 | Proofs of surviving mutants | proved, with a case that must fail | top 13, 20 and control 91 by k-induction, partition 8 by a bounded check; every non-vacuity case fails | `make mutant-proofs` (`runs/mutants_6.rst`) |
 | Equivalence of the routed netlists with the RTL | proved | proved at both levels | sign-off `equiv`, `make equiv` |
 | Router DRC, antennas, unrouted nets | 0 | 0 at both levels | `make check-layout`, sign-off `drc`, `antenna` |
-| Sign-off | SIGNOFF PASS at every level | record run: SIGNOFF PASS at both levels in both variants; `make signoff` and `make release` of `508ee89` not ended when written | `runs/signoff_6.rst` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, in both variants and at the release bars; density variants SIGNOFF OPEN in their record runs (TM2.c, AFil.g) | `make signoff`, `make release`, `runs/signoff_6.rst` |
 
 ## Use
 
