@@ -638,3 +638,23 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 
      - 
      - :doc:`fill_1`
+   * - signoff-6
+     - both, functional and shift variants
+     - ``make signoff``, clean checkout of ``508ee89``
+     - +0.040 / +0.070
+     - 0.000
+     - +0.077 / +0.073
+     - none
+     - 0
+     - 745,726 / 579,922
+     - :doc:`signoff_6`
+   * - release-1.3
+     - both, functional and shift variants
+     - sign-off at the release bars, clean checkout of ``508ee89``
+     - +0.040 / +0.070
+     - 0.000
+     - +0.077 / +0.073
+     - none
+     - 0
+     - 745,726 / 579,922
+     - :doc:`signoff_6`
