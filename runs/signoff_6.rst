@@ -114,3 +114,18 @@ to 08:25): floorplan and layout checks (70 items), equivalence of both routed
 netlists, flat timing (setup +0.070 ns, hold +0.073 ns at worst, every mode
 and corner), scan shift of every chain of both levels, latency, four-state
 reset of both levels in both modes, and memory BIST with stuck cells.
+
+Density variants against their rows
+-----------------------------------
+
+Both density variants on ``b26c684``, each in a clone with the empty ``HOME``
+beside the locked limits and a copy of the first clone's build, from 08:05
+(the partition at 08:31, the top at 08:33)::
+
+    SIGNOFF OPEN bf_partition-density (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN malatyar_bf-density (not signed off): 30 passed; open: drc; not applicable: frozen, rebuilt, faults
+
+Every check passed but drc, whose failures are exactly the rows of
+``signoff/pending``: TM2.c at both levels and AFil.g at the top. These runs
+used a copied build, not an empty one, and ``make signoff`` was not run again
+on that commit.

@@ -24,8 +24,9 @@ same build. The density variants are not signed off: in that `make signoff`
 the partition's failed its record check, since it had no rows yet, and the
 top's was stopped by the machine running out of memory. Their record runs
 (`8c65a85`, rows in `b26c684`) gave SIGNOFF OPEN, with only the listed rules
-below failing. A run of both on `b26c684`, which would judge them against
-their rows, had not ended when this README was written. The commits after `508ee89` change only documents, run records, the
+below failing. Run again on `b26c684` against their rows, with a copy of the
+signed-off build, both gave SIGNOFF OPEN on those rules alone; `make signoff`
+was not run again on that commit. The commits after `508ee89` change only documents, run records, the
 README, `tools/README.rst` and `runs/signoff.csv`. Release 1.2 is `e32a415`.
 
 Changes from release 1.2 to 1.3, with the runs that measured them:
@@ -56,8 +57,9 @@ Changes from release 1.2 to 1.3, with the runs that measured them:
 
 Open:
 
-- The density variants have no verdict from `make signoff` with their
-  record rows in place (see above).
+- The density variants' SIGNOFF OPEN comes from runs on a copied build, not
+  from a `make signoff` of a clean checkout with their record rows in place
+  (see above).
 - Timing with fill is stated, not closed. Sign-off and the hand-off extract
   from the routed DEF, which does not carry the GDS fill. Counted as grounded
   metal, an upper bound, fill takes the partition to -0.032 ns and the top to
