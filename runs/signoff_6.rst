@@ -129,3 +129,10 @@ Every check passed but drc, whose failures are exactly the rows of
 ``signoff/pending``: TM2.c at both levels and AFil.g at the top. These runs
 used a copied build, not an empty one, and ``make signoff`` was not run again
 on that commit.
+
+CI
+--
+
+``.ci/run`` on a clean checkout of ``b49fe72`` with an empty ``HOME``, from
+08:37 UTC: 25 steps passed and none failed in 18 min 38 s, the layout with
+fill taking 784 s and the mutant proofs 70 s.
