@@ -138,7 +138,7 @@ $$($(1)_DIR)/power/power.odb: $$($(1)_DIR)/power/inputs.sha256
 	$$(call place_and_route,flow/power_$$($(1)_KIND).tcl,power,$$($(1)_ENV) \
 	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$($(1)_DIR)/scan/scan.odb))
 
-$$($(1)_DIR)/place/inputs.sha256: $$($(1)_DIR)/power/power.odb $$($(1)_SDC) $(FLOW_SCRIPTS) flow/$(1).tcl flow/place.tcl FORCE
+$$($(1)_DIR)/place/inputs.sha256: $$($(1)_DIR)/power/power.odb $$($(1)_SDC) $(FLOW_SCRIPTS) flow/$(1).tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl FORCE
 	$$(call stamp,$$(TOOL_VERSIONS) $$(DONT_USE_CELLS))
 $$($(1)_DIR)/place/placed.odb: $$($(1)_DIR)/place/inputs.sha256
 	$$(call place_and_route,flow/place.tcl,place,$$($(1)_ENV) \
@@ -330,8 +330,10 @@ check-floorplan: $(BUILD)/$(PARTITION)/place/placed.def $(BUILD)/$(TOP)/place/pl
 	  --lef $(TECH_LEF) $(CELL_LEF) $(PARTITION_LEF) \
 	  --rtl $(malatyar_bf_RTL) --scan-chains 32 4 shift_ph0 --pending signoff/pending
 
-# the floorplan check on bad inputs: a partition held to a utilization that it does not have, and
-# the top with ten row pieces of its spine taken out, which leaves a plain channel over 30 um
+# the floorplan check on bad inputs: a partition held to a utilization that it does not have, the
+# top with ten row pieces of its spine taken out, which leaves a plain channel over 30 um, and a
+# partition with one input of each spare group's first inverter cut from its tie and a reach of
+# 100 um for its spares
 FLOORPLAN_DEMO := $(BUILD)/fpchk/demo
 .PHONY: check-floorplan-demo
 check-floorplan-demo: $(BUILD)/$(PARTITION)/place/placed.def $(BUILD)/$(TOP)/place/placed.def $(PARTITION_LEF)
@@ -355,6 +357,16 @@ check-floorplan-demo: $(BUILD)/$(PARTITION)/place/placed.def $(BUILD)/$(TOP)/pla
 	  then echo "a wide channel passed"; exit 1; fi
 	@grep -q '^FAIL plain channels' $(FLOORPLAN_DEMO)/channel.log || { echo "wide channel not caught"; exit 1; }
 	@echo "wide channel caught, as it should be"
+	@sed -E 's/ \( spare_[0-9_]+sg13g2_inv_1_0 A \)//' $(BUILD)/$(PARTITION)/place/placed.def > $(FLOORPLAN_DEMO)/spares.def
+	@if scripts/check_floorplan.py --design $(PARTITION) --def $(FLOORPLAN_DEMO)/spares.def \
+	  --scan-def $(BUILD)/$(PARTITION)/scan/scan.def \
+	  --settings tests/cases/floorplan/partition_spare_reach.tcl --limits signoff/$(PARTITION).limits.toml \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) \
+	  --rtl $(bf_partition_RTL) --scan-chains 0 8 clk --pending signoff/pending > $(FLOORPLAN_DEMO)/spares.log; \
+	  then echo "loose spares passed"; exit 1; fi
+	@grep -q '^FAIL spare connections' $(FLOORPLAN_DEMO)/spares.log || { echo "untied spare input not caught"; exit 1; }
+	@grep -q '^FAIL spare reach' $(FLOORPLAN_DEMO)/spares.log || { echo "spares out of reach not caught"; exit 1; }
+	@echo "untied spare input and spares out of reach caught, as they should be"
 
 # the top's feed points, which sign-off's configuration of the top repeats under [power]
 .PHONY: power-sources check-power-sources

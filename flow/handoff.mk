@@ -1,7 +1,7 @@
 # views of both routed levels for chip integration, each level's in a folder of its own
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_SCRIPTS := $(CLOSING_SCRIPTS) flow/handoff_views.tcl
+HANDOFF_SCRIPTS := $(CLOSING_SCRIPTS) flow/handoff_views.tcl flow/spares.tcl
 HANDOFF_CHECK := scripts/check_handoff.py
 # Every layer up to TopMetal1 is closed but for the pins, and nothing lies on TopMetal2, where the
 # chip's ring runs.
@@ -39,7 +39,7 @@ HANDOFF_TIMING_CORNERS := slow fast
 define handoff_level
 $(1)_HANDOFF_WORK := $(HANDOFF_WORK)/$(1)
 $(1)_HANDOFF := $(HANDOFF)/$(1)
-$(1)_HANDOFF_VIEWS := $(1).gds $(1).lef $(1).v $(1).supply.v \
+$(1)_HANDOFF_VIEWS := $(1).gds $(1).lef $(1).v $(1).supply.v $(1).spares.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
   $(foreach mode,$(MODES),sdc/$(1).$(mode).sdc) $$(addprefix sdc/,$$(call handoff_sdc_sources,$(1)))
 $(1)_HANDOFF_STAGE = $$($(1)_ENV) FLOW_THREADS=$(HANDOFF_THREADS) FLOW_STAGE_DIR=$$(abspath $$(@D))
@@ -54,7 +54,8 @@ $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF_WORK)/spef/$(1)_$$(corner).
 	  FLOW_INPUT=$$(abspath $$($(1)_DIR)/route/final.def),$(HANDOFF_THREADS))
 
 $$($(1)_HANDOFF_WORK)/abstract/$(1).lef $$($(1)_HANDOFF_WORK)/abstract/$(1).v \
-    $$($(1)_HANDOFF_WORK)/abstract/$(1).supply.v &: $$($(1)_HANDOFF_WORK)/inputs.sha256
+    $$($(1)_HANDOFF_WORK)/abstract/$(1).supply.v $$($(1)_HANDOFF_WORK)/abstract/$(1).spares.txt &: \
+    $$($(1)_HANDOFF_WORK)/inputs.sha256
 	$$(call place_and_route,flow/handoff_views.tcl,abstract,$$($(1)_HANDOFF_STAGE) FLOW_VIEW=abstract \
 	  FLOW_CORNER=slow FLOW_INPUT=$$(abspath $$($(1)_DIR)/route/final.odb))
 
@@ -77,7 +78,7 @@ $$($(1)_HANDOFF_WORK)/sdc/$(1).%.sdc: $$(foreach corner,$(HANDOFF_CORNERS),$$($(
 
 $$($(1)_HANDOFF)/$(1).gds: $$($(1)_DIR)/gds/$(1).gds
 	$$(copy_view)
-$$($(1)_HANDOFF)/$(1).lef $$($(1)_HANDOFF)/$(1).v $$($(1)_HANDOFF)/$(1).supply.v: \
+$$($(1)_HANDOFF)/$(1).lef $$($(1)_HANDOFF)/$(1).v $$($(1)_HANDOFF)/$(1).supply.v $$($(1)_HANDOFF)/$(1).spares.txt: \
     $$($(1)_HANDOFF)/%: $$($(1)_HANDOFF_WORK)/abstract/%
 	$$(copy_view)
 $$($(1)_HANDOFF)/$(1)_%.lib: $$($(1)_HANDOFF_WORK)/liberty/$(1)_%.lib

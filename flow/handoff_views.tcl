@@ -137,6 +137,10 @@ if {$view eq "abstract"} {
   }
   write_verilog -remove_cells $physical $stage_dir/$design.v
 
+  # the spares by name and place, for a later change in metal alone
+  source $::env(FLOW_HOME)/spares.tcl
+  report_spares $stage_dir/$design.spares.txt
+
   # The top's layout has no supply pins, since the taps feed its bars. The netlist for LVS gets
   # them as ports, as the abstract does, which is written first for that reason.
   set block [ord::get_db_block]

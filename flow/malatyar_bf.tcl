@@ -104,6 +104,28 @@ set place_density 0.70
 # Setup repair keeps the gates and their pin order as synthesized: swapped pins and rebuilt
 # cones left the equivalence proof of the top without an answer.
 set setup_repair_options {-skip_pin_swap}
+# Spares for a metal-only change, a group in every square of 250 um that holds logic. Each group
+# has the gates that most of the synthesized logic is made of, two of the three plainest, two of
+# the design's one flop kind, a buffer and the hold repair's delay cell. Groups are placed for a
+# reach short of spare_reach by spare_slack, since a group spreads over the free sites around it.
+set spare_kinds {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_inv_1 2
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_a22oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_xnor2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_buf_2 1
+  sg13g2_dlygate4sd3_1 1
+}
+set spare_pitch 250.0
+set spare_least_cells 20
+set spare_reach 300.0
+set spare_slack 30.0
+
 # long nets get repeaters at this spacing
 set max_wire_length 500
 # The scan outputs are held low outside test mode, so the functional repairs never see the

@@ -1,5 +1,6 @@
 source $::env(FLOW_HOME)/common.tcl
 source $::env(FLOW_HOME)/scan_stitch.tcl
+source $::env(FLOW_HOME)/spares.tcl
 
 read_stage slow
 read_sdc $::env(FLOW_SDC)
@@ -17,6 +18,7 @@ global_placement -timing_driven -density $place_density
 set report $stage_dir/scan_chains.rpt
 file delete $report
 stitch_scan_chains $stage_dir/scan_chains.txt $report
+
 # again, for the exceptions that the constraints give only to stitched chains
 read_sdc $::env(FLOW_SDC)
 
@@ -27,6 +29,15 @@ detailed_placement
 repair_timing -setup {*}$::setup_repair_options
 detailed_placement
 check_placement
+
+# spares after the chains, which leave them out, and after repair, which they would disturb
+insert_spares
+check_placement
+
+set reach [report_spares $stage_dir/spares.rpt]
+if {$reach > $spare_reach} {
+  error "a standard cell lies [format %.0f $reach] um from the nearest spare of one kind, over $spare_reach um"
+}
 
 estimate_parasitics -placement
 report_timing_summary $stage_dir/timing.rpt

@@ -23,6 +23,8 @@ SETTINGS = [
     "pin_edges",
     "utilization_basis",
     "plain_channel_limit",
+    "spare_kinds",
+    "spare_reach",
 ]
 
 ORIENTATIONS = {"N": "R0", "FS": "MX"}
@@ -38,6 +40,8 @@ SYNCHRONIZERS = ("reset_sync", "reset_sync_full", "sync_2ff")
 LENGTH_SPREAD = 0.10
 # the cells' default fanout limit binds the scan enable's tree
 SCAN_ENABLE_FANOUT = 8
+SPARE_PREFIX = "spare_"
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 
 
 def read_settings(path):
@@ -336,7 +340,8 @@ def check_scan(check, design, directions, settings, args):
     first_bit, count = int(first_bit), int(count)
 
     # registers outside the chains
-    registers = [name for name, master in masters.items() if re.match(r"sg13g2_(s?df|dl[lh])", master)]
+    registers = [name for name, master in masters.items()
+                 if re.match(r"sg13g2_(s?df|dl[lh])", master) and not name.startswith(SPARE_PREFIX)]
     scan_flops = {name for name in registers if masters[name].startswith("sg13g2_sdf")}
     excluded = tcl_list(settings.get("scan_exclude", ""))
     plain = [name for name in registers if name not in scan_flops and not masters[name].startswith(LATCHES)]
@@ -480,6 +485,72 @@ def check_scan(check, design, directions, settings, args):
         check.report(f"partition {name}", not faults,
                      f"{width} chains between the ports' bits {first} to {first + width - 1 if index else None}, "
                      f"clock {'shift_ph' + index.group(1) if index else None}, {len(faults)} faults {faults[:2]}")
+
+
+def check_spares(check, design, directions, settings, size, units):
+    """Spare groups of the kinds and counts that the settings give, tied off and within reach."""
+    kinds = tcl_list(settings.get("spare_kinds", ""))
+    if not kinds:
+        check.report("spares", False, "the settings give no spare_kinds")
+        return
+    wanted = dict(zip(kinds[0::2], (int(count) for count in kinds[1::2])))
+    reach = float(settings.get("spare_reach", "0"))
+    netlist = Netlist(design, directions)
+    spares = [component for component in design["components"] if component["name"].startswith(SPARE_PREFIX)]
+
+    groups = {}
+    for component in spares:
+        if not component["master"].startswith(TIE_CELLS):
+            group = component["name"].split(f"_{component['master']}_")[0]
+            groups.setdefault(group, {}).setdefault(component["master"], 0)
+            groups[group][component["master"]] += 1
+    wrong = sorted(group for group, found in groups.items() if found != wanted)
+    check.report("spare groups", bool(groups) and not wrong,
+                 f"{len(groups)} groups of {sum(wanted.values())} cells in {len(wanted)} kinds, "
+                 f"{len(wrong)} otherwise {wrong[:3]}")
+
+    # every input on a tie cell, every output on no load
+    loose = []
+    for component in spares:
+        pins = directions.get(component["master"], {})
+        for pin, direction in pins.items():
+            net = netlist.net_of.get((component["name"], pin))
+            if direction == "INPUT":
+                driver = netlist.driver(net) if net else None
+                if driver is None or not netlist.masters.get(driver[0], "").startswith(TIE_CELLS):
+                    loose.append(f"{component['name']}/{pin} not tied")
+            elif direction == "OUTPUT" and net and not component["master"].startswith(TIE_CELLS):
+                if netlist.loads(net):
+                    loose.append(f"{component['name']}/{pin} drives {net}")
+            elif direction == "OUTPUT" and component["master"].startswith(TIE_CELLS):
+                if any(not inst.startswith(SPARE_PREFIX) for inst, _ in netlist.loads(net) if inst != "PIN"):
+                    loose.append(f"{component['name']}/{pin} ties a cell that is not a spare")
+    check.report("spare connections", not loose,
+                 f"{len(spares)} spare and tie cells, inputs tied and outputs open, {len(loose)} otherwise {loose[:3]}")
+
+    # the farthest standard cell from a spare of each kind, x plus y
+    others = [component for component in design["components"]
+              if component["master"].startswith("sg13g2_") and not component["master"].startswith(FILL_CELLS)
+              and not component["name"].startswith(SPARE_PREFIX)]
+    if not others or not groups:
+        check.report("spare reach", False, "no standard cells or no spares")
+        return
+    points = numpy.array([(cell["x"], cell["y"]) for cell in others], dtype=float) / units
+    farthest = 0.0
+    farthest_kind = ""
+    for kind in wanted:
+        places = numpy.array([(cell["x"], cell["y"]) for cell in spares if cell["master"] == kind], dtype=float) / units
+        nearest = numpy.full(len(points), numpy.inf)
+        for place in places:
+            nearest = numpy.minimum(nearest, numpy.abs(points - place).sum(axis=1))
+        if nearest.max() > farthest:
+            farthest = float(nearest.max())
+            farthest_kind = kind
+    area = sum(size(cell)[0] * size(cell)[1] for cell in spares) / units ** 2
+    check.report("spare reach", 0 < reach and farthest <= reach,
+                 f"every standard cell within {farthest:.0f} um (x plus y) of a spare of each kind, farthest from "
+                 f"{farthest_kind}, at most {reach:.0f} um; spares {area:.0f} um2")
+    return area
 
 
 def read_pending(path, design):
@@ -645,6 +716,10 @@ def main():
     check.report("utilization", abs(sized - target) <= OUTLINE_TOLERANCE,
                  f"{100 * sized:.1f}% of {free:.0f} um2 of {'rows' if basis == 'rows' else 'core'} outside the macros ({sized_area:.0f} um2 of cells "
                  f"with scan flops), target {100 * target:.0f}% within {100 * OUTLINE_TOLERANCE:.0f} points")
+    spare_area = check_spares(check, design, directions, settings, size, units) or 0.0
+    check.report("utilization with spares", abs(sized + spare_area / free - target) <= OUTLINE_TOLERANCE,
+                 f"{100 * (sized + spare_area / free):.1f}% with {spare_area:.0f} um2 of spares, "
+                 f"target {100 * target:.0f}% within {100 * OUTLINE_TOLERANCE:.0f} points")
     placed, placed_area, free = utilization(design)
     check.report("placed utilization", placed <= target + REPAIR_HEADROOM,
                  f"{100 * placed:.1f}% ({placed_area:.0f} um2 of cells after repair), "

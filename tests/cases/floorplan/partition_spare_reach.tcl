@@ -1,0 +1,2 @@
+source flow/bf_partition.tcl
+set spare_reach 100.0
