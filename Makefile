@@ -55,6 +55,7 @@ help:
 	@echo "make release          sign-off's release bars at both levels, in both variants"
 	@echo "make signoff          the whole sign-off of the partition, then of the top, each in the"
 	@echo "                      functional, the shift and the density variant, then the project's checks"
+	@echo "make signoff-memory   peak memory, wall time and exit status of each sign-off run"
 	@echo "make fill-timing      both levels timed with their GDS fill counted as grounded metal"
 
 function:
@@ -67,45 +68,70 @@ early-malatyar_bf: $(BUILD)/malatyar_bf/place/placed.def
 	signoff run signoff/malatyar_bf.toml --early $< --out $(SIGNOFF_OUT)/malatyar_bf.early
 
 # The partition first, since the top's levels check and its power read the partition's report of
-# the same variant. The partition's two variants run side by side, the top's one after the other,
-# and a failing variant does not keep the other from its verdict.
+# the same variant; the top's density variant takes the partition from its functional run, whose
+# drc and lvs passed on the same GDS. A failing variant keeps no other from its verdict.
 SIGNOFF_VARIANT_func :=
 SIGNOFF_VARIANT_shift := -D variant=shift
 SIGNOFF_VARIANT_density := -D variant=density
-.PHONY: signoff-$(PARTITION)-func signoff-$(PARTITION)-shift signoff-$(PARTITION)-density signoff-partition \
-  signoff-$(TOP) signoff-$(TOP)-density signoff-density release
-
-$(foreach variant,func shift density,signoff-$(PARTITION)-$(variant)): signoff-$(PARTITION)-%: layout
-	signoff run signoff/$(PARTITION).toml $(SIGNOFF_VARIANT_$*) $(SIGNOFF_ARGS) -j $(SIGNOFF_PARTITION_JOBS)
-
-signoff-partition: $(foreach variant,func shift,signoff-$(PARTITION)-$(variant))
-
-signoff-$(TOP): signoff-partition
-	@status=0; \
-	for variant in "$(SIGNOFF_VARIANT_func)" "$(SIGNOFF_VARIANT_shift)"; do \
-	  echo "signoff run signoff/$(TOP).toml $$variant $(SIGNOFF_ARGS) -j $(SIGNOFF_TOP_JOBS)"; \
-	  signoff run signoff/$(TOP).toml $$variant $(SIGNOFF_ARGS) -j $(SIGNOFF_TOP_JOBS) || status=1; \
-	done; \
-	exit $$status
-
-# The density variants judge the filled GDS with the kit's density rules as well. The top's takes
-# the partition from its functional run, whose drc and lvs passed on the same GDS.
-signoff-$(TOP)-density: signoff-$(PARTITION)-func
-	signoff run signoff/$(TOP).toml $(SIGNOFF_VARIANT_density) $(SIGNOFF_ARGS) -j $(SIGNOFF_TOP_JOBS)
-
-signoff-density: signoff-$(PARTITION)-density signoff-$(TOP)-density
-
-SIGNOFF_PARTITION_JOBS ?= 7
-SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_VARIANTS := func shift density
+SIGNOFF_PARTITION_JOBS ?= 5
+SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
+# Each run starts once the memory that it may take fits beside the runs already going on this
+# machine, from every checkout, within SIGNOFF_MEMORY_GIB of the 48 GiB. The shares are the peaks
+# of the record run of release 1.4 with a margin (runs/signoff_7.rst).
+SIGNOFF_MEMORY_GIB ?= 40
+SIGNOFF_SHARE_GIB_$(PARTITION) ?= 10
+SIGNOFF_SHARE_GIB_$(TOP) ?= 16
+SIGNOFF_POOL ?= /tmp/malatyar-signoff-memory
+SIGNOFF_MEMORY := $(SIGNOFF_OUT)/memory
+# $(call signoff_run,level,variant)
+signoff_run = scripts/peak_memory.py --output $(SIGNOFF_MEMORY)/$(1)-$(2).txt --pool $(SIGNOFF_POOL) \
+  --share-gib $(SIGNOFF_SHARE_GIB_$(1)) --budget-gib $(SIGNOFF_MEMORY_GIB) -- \
+  signoff run signoff/$(1).toml $(SIGNOFF_VARIANT_$(2)) $(SIGNOFF_ARGS) \
+  -j $(if $(filter $(PARTITION),$(1)),$(SIGNOFF_PARTITION_JOBS),$(SIGNOFF_TOP_JOBS))
+
+SIGNOFF_TARGETS := $(foreach level,$(PARTITION) $(TOP),$(foreach variant,$(SIGNOFF_VARIANTS),signoff-$(level)-$(variant)))
+.PHONY: $(SIGNOFF_TARGETS) signoff-partition signoff-$(TOP) signoff-density signoff-variants signoff-memory release
+
+$(foreach variant,$(SIGNOFF_VARIANTS),signoff-$(PARTITION)-$(variant)): signoff-$(PARTITION)-%: layout
+	$(call signoff_run,$(PARTITION),$*)
+
+signoff-$(TOP)-func: signoff-$(PARTITION)-func
+	$(call signoff_run,$(TOP),func)
+signoff-$(TOP)-shift: signoff-$(PARTITION)-shift
+	$(call signoff_run,$(TOP),shift)
+signoff-$(TOP)-density: signoff-$(PARTITION)-func
+	$(call signoff_run,$(TOP),density)
+
+signoff-partition: $(foreach variant,func shift,signoff-$(PARTITION)-$(variant))
+signoff-$(TOP): $(foreach variant,func shift,signoff-$(TOP)-$(variant))
+signoff-density: signoff-$(PARTITION)-density signoff-$(TOP)-density
+signoff-variants: $(SIGNOFF_TARGETS)
+
+# each run's peak memory, wall time and exit status
+signoff-memory:
+	@for file in $(SIGNOFF_MEMORY)/*.txt; do \
+	  printf '%-28s %s\n' "$$(basename $$file .txt)" "$$(head -3 $$file | tr '\n' ' ')"; \
+	done
+
+# The project's own checks run whatever the variants gave, so that one run gives every verdict.
+SIGNOFF_PROJECT_CHECKS := check-floorplan check-layout equiv flat-timing fill-timing scan-shift latency reset-x bist-fail
+
 signoff: layout
-	$(MAKE) -k -j 4 signoff-$(TOP) signoff-density
-	$(MAKE) check-floorplan check-layout equiv flat-timing scan-shift latency reset-x bist-fail
+	@status=0; \
+	$(MAKE) -k -j 6 signoff-variants || status=1; \
+	$(MAKE) -k $(SIGNOFF_PROJECT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory signoff-memory; \
+	exit $$status
 
 # the release bars on the same builds, in the same order
 release: layout
-	$(MAKE) -k -j 2 signoff-$(TOP) SIGNOFF_ARGS=--release
+	@status=0; \
+	$(MAKE) -k -j 4 signoff-$(TOP) SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) --no-print-directory signoff-memory; \
+	exit $$status
 
 ci:
 	scripts/ci.sh
