@@ -82,8 +82,13 @@ MODELS_KNOWN := u_part*/rst_n:shift,capture
 MODELS_RUN = FLOW_HOME=$(abspath flow) PDK_ROOT=$(PDK_ROOT) FLOW_TECH_LEF=$(TECH_LEF) MP_TOP=$(TOP) \
   MP_PARTITION=$(PARTITION) MP_TOP_NETLIST=$(EQFLAT)/$(TOP)/netlist/netlist.v \
   MP_PARTITION_NETLIST=$(EQFLAT)/$(PARTITION)/netlist/netlist.v
+# Both sides and the choice of pins read flat timing's constraints. Routed, these are the hand-off's
+# SDC, which names the register, or for shift_ph1 to shift_ph3 the phase gate's output, from which
+# each budget counts. The committed SDC would find the mean itself, and in a session without a
+# database it takes the partitions' clock pins for registers, the only sinks of those three phases.
+MODELS_SDC_NAMED := $(if $(filter route/%,$(NETLIST_STAGE)),1,0)
 MODELS_INPUTS := scripts/model_paths.tcl $(EQFLAT)/$(PARTITION)/netlist/netlist.v $(EQFLAT)/$(TOP)/netlist/netlist.v \
-  $(foreach mode,$(MODELS_MODES),constraints/$(TOP).$(mode).sdc) \
+  $(foreach mode,$(MODELS_MODES),$(call FLAT_SDC,$(mode))) \
   $(foreach corner,$(MODELS_CORNERS),$(call PARTITION_LIBERTY,$(corner)) \
     $(foreach level,$(PARTITION) $(TOP),$(call FLAT_EXTRACTED,$(level),$(corner))))
 MODELS_SESSIONS := $(foreach mode,$(MODELS_MODES),$(foreach corner,$(MODELS_CORNERS),$(mode)_$(corner)))
@@ -105,12 +110,12 @@ partition-models-broken: $(MODELS_TABLES) scripts/model_compare.py
 $(MODELS_DIR)/pins_%.txt: $(MODELS_INPUTS)
 	@mkdir -p $(@D)
 	$(MODELS_RUN) MP_TIMING=model MP_CORNER=slow MP_PINS='worst 16 max' MP_OUTPUT=$(abspath $(@D))/setup_pins_$*.tsv \
-	  MP_SDC=constraints/$(TOP).$*.sdc MP_SDC_NAMED=0 MP_PARTITION_LIBERTY=$(call PARTITION_LIBERTY,slow) \
+	  MP_SDC=$(call FLAT_SDC,$*) MP_SDC_NAMED=$(MODELS_SDC_NAMED) MP_PARTITION_LIBERTY=$(call PARTITION_LIBERTY,slow) \
 	  MP_TOP_SPEF=$(call FLAT_EXTRACTED,$(TOP),slow) \
 	  $(STA) -no_init -no_splash -threads 1 -exit scripts/model_paths.tcl > $(@D)/setup_pins_$*.log 2>&1 \
 	  || { tail -20 $(@D)/setup_pins_$*.log; exit 1; }
 	$(MODELS_RUN) MP_TIMING=model MP_CORNER=fast MP_PINS='worst 8 min' MP_OUTPUT=$(abspath $(@D))/hold_pins_$*.tsv \
-	  MP_SDC=constraints/$(TOP).$*.sdc MP_SDC_NAMED=0 MP_PARTITION_LIBERTY=$(call PARTITION_LIBERTY,fast) \
+	  MP_SDC=$(call FLAT_SDC,$*) MP_SDC_NAMED=$(MODELS_SDC_NAMED) MP_PARTITION_LIBERTY=$(call PARTITION_LIBERTY,fast) \
 	  MP_TOP_SPEF=$(call FLAT_EXTRACTED,$(TOP),fast) \
 	  $(STA) -no_init -no_splash -threads 1 -exit scripts/model_paths.tcl > $(@D)/hold_pins_$*.log 2>&1 \
 	  || { tail -20 $(@D)/hold_pins_$*.log; exit 1; }
@@ -118,10 +123,9 @@ $(MODELS_DIR)/pins_%.txt: $(MODELS_INPUTS)
 
 # $(1) timing (model or flat), $(2) mode, $(3) corner
 define model_session
-$(MODELS_DIR)/$(1)_$(2)_$(3).tsv: $(MODELS_DIR)/pins_$(2).txt $(if $(filter flat,$(1)),$$(call FLAT_SDC,$(2)))
+$(MODELS_DIR)/$(1)_$(2)_$(3).tsv: $(MODELS_DIR)/pins_$(2).txt $$(call FLAT_SDC,$(2))
 	$$(MODELS_RUN) MP_TIMING=$(1) MP_CORNER=$(3) MP_PINS=$$(abspath $$<) MP_OUTPUT=$$(abspath $$@) \
-	  MP_SDC=$(if $(filter flat,$(1)),$$(call FLAT_SDC,$(2)),constraints/$(TOP).$(2).sdc) \
-	  MP_SDC_NAMED=$(if $(filter flat,$(1)),$$(if $$(filter route/%,$$(NETLIST_STAGE)),1,0),0) MP_PARTITION_LIBERTY=$$(call PARTITION_LIBERTY,$(3)) \
+	  MP_SDC=$$(call FLAT_SDC,$(2)) MP_SDC_NAMED=$(MODELS_SDC_NAMED) MP_PARTITION_LIBERTY=$$(call PARTITION_LIBERTY,$(3)) \
 	  MP_TOP_SPEF=$$(call FLAT_EXTRACTED,$(TOP),$(3)) MP_PARTITION_SPEF=$$(call FLAT_EXTRACTED,$(PARTITION),$(3)) \
 	  $(STA) -no_init -no_splash -threads $(if $(filter flat,$(1)),$(FLAT_THREADS),1) -exit scripts/model_paths.tcl \
 	  > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }

@@ -102,7 +102,7 @@ sta::worst_slack -min
 
 file delete $::env(MP_OUTPUT).rpt
 set channel [open $::env(MP_OUTPUT) w]
-puts $channel "# $timing timing, corner $corner, constraints [file tail $::env(MP_SDC)]"
+puts $channel "# $timing timing, corner $corner, constraints $::env(MP_SDC)"
 puts $channel [join {pin direction setup setup_start setup_start_arrival setup_end setup_end_required \
   hold hold_start hold_start_arrival hold_end hold_end_required} \t]
 foreach pin $pins {
