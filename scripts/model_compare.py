@@ -28,32 +28,22 @@ def read_table(path):
     return heading, rows
 
 
-def is_port(name):
-    return "/" not in name
+def constraints(heading, path):
+    found = re.search(r"constraints (\S+)$", heading)
+    if found is None:
+        raise SystemExit(f"FAIL {path}: no constraints in its heading")
+    return found.group(1)
 
 
-# A port's budget counts from a reference register, which flat timing can find inside a
-# partition and timing through the model only at the top. The difference of the two
-# references' arrivals is taken out where both paths start or end at the same port.
 def compared(check, model, flat):
     if model[check] == "none" and flat[check] == "none":
-        return None, None, "no path in either timing"
+        return None, "no path in either timing"
     if model[check] == "none" or flat[check] == "none":
-        return None, None, "path in one timing only"
+        return None, "path in one timing only"
     difference = float(model[check]) - float(flat[check])
-    sign = 1.0 if check == "setup" else -1.0
-    offset = 0.0
-    note = ""
-    start, end = f"{check}_start", f"{check}_end"
-    if model[start] == flat[start] and is_port(model[start]):
-        offset += sign * (float(flat[f"{start}_arrival"]) - float(model[f"{start}_arrival"]))
-        note = f"reference at {model[start]}"
-    elif model[end] == flat[end] and is_port(model[end]):
-        offset -= sign * (float(flat[f"{end}_required"]) - float(model[f"{end}_required"]))
-        note = f"reference at {model[end]}"
-    elif model[start] != flat[start]:
-        note = f"starts differ: {model[start]} / {flat[start]}"
-    return difference, difference - offset, note
+    start = f"{check}_start"
+    note = f"starts differ: {model[start]} / {flat[start]}" if model[start] != flat[start] else ""
+    return difference, note
 
 
 def main():
@@ -85,31 +75,36 @@ def main():
             failures.append(f"{model_path} and {flat_path} time different pins")
             continue
         lines.append(f"== {model_heading} against {flat_heading}")
-        mode = re.search(r"\.(\w+)\.sdc$", model_heading)
+        model_constraints = constraints(model_heading, model_path)
+        flat_constraints = constraints(flat_heading, flat_path)
+        # a port's budget counts from the reference that its constraints name, so both sides must read the same
+        if model_constraints != flat_constraints:
+            failures.append(f"{model_path} reads {model_constraints} and {flat_path} reads {flat_constraints}")
+        mode = re.search(r"\.(\w+)\.sdc$", model_constraints)
         if mode is None:
-            raise SystemExit(f"FAIL {model_path}: no mode in its heading")
+            raise SystemExit(f"FAIL {model_path}: no mode in its constraints")
         mode = mode.group(1)
-        lines.append("pin\tcheck\tmodel\tflat\tdifference_ps\tcounted_ps\tnote")
+        lines.append("pin\tcheck\tmodel\tflat\tdifference_ps\tnote")
         session_worst = 0.0
         for pin in model_rows:
             for check in ("setup", "hold"):
-                difference, counted, note = compared(check, model_rows[pin], flat_rows[pin])
+                difference, note = compared(check, model_rows[pin], flat_rows[pin])
                 is_known = any(fnmatch.fnmatchcase(pin, pins) and mode in modes for pins, modes in known)
                 if difference is None:
-                    lines.append(f"{pin}\t{check}\t{model_rows[pin][check]}\t{flat_rows[pin][check]}\t-\t-\t{note}")
+                    lines.append(f"{pin}\t{check}\t{model_rows[pin][check]}\t{flat_rows[pin][check]}\t-\t{note}")
                     if note != "no path in either timing":
                         failures.append(f"{model_path}: {pin} {check}: {note}")
                     continue
                 if is_known:
                     note = f"known in {mode}; {note}" if note else f"known in {mode}"
                 lines.append(f"{pin}\t{check}\t{model_rows[pin][check]}\t{flat_rows[pin][check]}\t"
-                             f"{1e3 * difference:.1f}\t{1e3 * counted:.1f}\t{note}")
+                             f"{1e3 * difference:.1f}\t{note}")
                 if is_known:
-                    explained.append(f"{model_path}: {pin} {check} differs by {1e3 * counted:.1f} ps")
+                    explained.append(f"{model_path}: {pin} {check} differs by {1e3 * difference:.1f} ps")
                     continue
-                session_worst = max(session_worst, abs(1e3 * counted))
-                if abs(1e3 * counted) > arguments.limit_ps:
-                    failures.append(f"{model_path}: {pin} {check} differs by {1e3 * counted:.1f} ps")
+                session_worst = max(session_worst, abs(1e3 * difference))
+                if abs(1e3 * difference) > arguments.limit_ps:
+                    failures.append(f"{model_path}: {pin} {check} differs by {1e3 * difference:.1f} ps")
         lines.append(f"worst difference {session_worst:.1f} ps")
         worst = max(worst, session_worst)
 
