@@ -99,13 +99,31 @@ partition-models: $(MODELS_TABLES) scripts/model_compare.py
 	scripts/model_compare.py --limit-ps $(MODELS_LIMIT_PS) --known '$(MODELS_KNOWN)' --output $(MODELS_DIR)/compare.txt \
 	  $(foreach session,$(MODELS_SESSIONS),$(MODELS_DIR)/model_$(session).tsv $(MODELS_DIR)/flat_$(session).tsv)
 
-# the comparison on a model timed at the other corner, which it must fail
-partition-models-broken: $(MODELS_TABLES) scripts/model_compare.py
+# The comparison on a model timed at the other corner, and on one timed with the committed SDC,
+# which counts scan_in[8] to scan_in[31] from the partitions' clock pins. It must fail both, the
+# second on the scan inputs' slack as well as on the constraints' names.
+partition-models-broken: $(MODELS_TABLES) $(MODELS_DIR)/broken/model_shift_slow.tsv scripts/model_compare.py
 	@if scripts/model_compare.py --limit-ps $(MODELS_LIMIT_PS) --output $(MODELS_DIR)/broken.txt \
 	  $(MODELS_DIR)/model_func_fast.tsv $(MODELS_DIR)/flat_func_slow.tsv; \
 	then echo "a model of the other corner passed"; exit 1; fi
 	@grep -q '^FAIL' $(MODELS_DIR)/broken.txt || { echo "no FAIL line"; exit 1; }
 	@echo "a model of the other corner caught, as it should be"
+	@if scripts/model_compare.py --limit-ps $(MODELS_LIMIT_PS) --known '$(MODELS_KNOWN)' \
+	  --output $(MODELS_DIR)/broken_reference.txt $(MODELS_DIR)/broken/model_shift_slow.tsv $(MODELS_DIR)/flat_shift_slow.tsv; \
+	then echo "a model counted from another reference passed"; exit 1; fi
+	@grep -q '^FAIL .* reads constraints/$(TOP).shift.sdc and ' $(MODELS_DIR)/broken_reference.txt \
+	  || { echo "no FAIL line on the constraints"; exit 1; }
+	@grep '^FAIL .*/scan_in\[[0-9]*\] \(setup\|hold\) differs by' $(MODELS_DIR)/broken_reference.txt | head -2 | grep . \
+	  || { echo "no FAIL line on a scan input"; exit 1; }
+	@echo "a model counted from another reference caught, as it should be"
+
+$(MODELS_DIR)/broken/model_shift_slow.tsv: $(MODELS_DIR)/pins_shift.txt $(MODELS_INPUTS) constraints/$(TOP).shift.sdc
+	@mkdir -p $(@D)
+	$(MODELS_RUN) MP_TIMING=model MP_CORNER=slow MP_PINS=$(abspath $<) MP_OUTPUT=$(abspath $@) \
+	  MP_SDC=constraints/$(TOP).shift.sdc MP_SDC_NAMED=0 MP_PARTITION_LIBERTY=$(call PARTITION_LIBERTY,slow) \
+	  MP_TOP_SPEF=$(call FLAT_EXTRACTED,$(TOP),slow) \
+	  $(STA) -no_init -no_splash -threads 1 -exit scripts/model_paths.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
 
 $(MODELS_DIR)/pins_%.txt: $(MODELS_INPUTS)
 	@mkdir -p $(@D)
