@@ -225,7 +225,9 @@ names the register nearest the mean at all three corners. Flat timing, which
 reads the partitions' netlists and would otherwise take their registers into
 the mean, reads the generated SDC and so counts from the named register. Its
 run record gives that register's arrival against the top's mean at each
-corner.
+corner. The comparison of the partition's model with flat timing reads the
+generated SDC on both sides, since without a database the committed
+constraints would take the partitions' clock pins into the mean.
 Inputs are driven by ``sg13g2_buf_4`` and every output has a load of 20 fF.
 The budgets assume 200 ps of setup uncertainty, 50 ps of hold uncertainty and
 5% on-chip variation.
@@ -400,49 +402,59 @@ instances with the least slack through the partition's model, 16 by setup at
 the slow corner and 8 by hold at the fast one, and times the worst path
 through each pin at both corners twice: through the model, and flat, with the
 partition's netlist in every instance. Both read the parasitics of
-``make handoff``, which are sign-off's. The flat side reads the hand-off's
-SDC, which names each budget's reference register, and the side through the
-model reads the committed SDC, which finds the register itself. Where both
-paths start or end at the same port, the script takes the difference of the
-two references' arrivals out before it compares
-(``scripts/model_compare.py``). The limit is 5 ps. Figures of that target on
-the layouts above, in ps:
+``make handoff``, which are sign-off's, and both read the hand-off's SDC, which
+names each budget's reference register, or for ``shift_ph1`` to ``shift_ph3``
+the phase gate's output. The pins are chosen with the same SDC. Both sides
+therefore count every port budget from the same pin, and
+``scripts/model_compare.py`` compares the slacks as they stand. It also fails
+where the two sides were timed from different constraints. The limit is 5 ps.
+Figures of ``make partition-models`` at ``7cea7bb`` on the layouts above, in
+ps (run record "The partition's model against flat timing from one
+reference"):
 
-=======  ======  ========  ==========  ==================  ==========================
-Mode     Corner  Checks    Worst       Largest reference   Checks left out
-                 compared  difference  offset taken out
-=======  ======  ========  ==========  ==================  ==========================
-func     slow    48        2.7         1.2                 none
-func     fast    48        0.9         4.5                 none
-shift    slow    40        0.8         383                 4 known, 4 with no path
-shift    fast    40        0.9         157                 4 known, 4 with no path
-capture  slow    48        3.7         0.6                 none
-capture  fast    48        2.8         4.5                 none
-=======  ======  ========  ==========  ==================  ==========================
+=======  ======  ========  ==========  ==========================
+Mode     Corner  Checks    Worst       Checks left out
+                 compared  difference
+=======  ======  ========  ==========  ==========================
+func     slow    48        2.7         none
+func     fast    48        0.9         none
+shift    slow    40        0.8         4 known, 4 with no path
+shift    fast    40        0.9         4 known, 4 with no path
+capture  slow    48        3.7         none
+capture  fast    48        2.8         none
+=======  ======  ========  ==========  ==========================
 
 * Each of the 24 pins of a mode is checked for setup and for hold. Every
   check agrees with flat timing within 3.7 ps, in all three modes at both
-  corners, once both are counted from the same reference register.
-* The reference offsets are not errors of the model. The session through the
-  model runs in OpenSTA without a database, where the committed SDC can't tell
-  a partition's timing model from a register, so it takes the four
-  partitions' clock pins into the mean. In the functional and capture modes
-  that moves the reference by under 5 ps. In shift the partitions' clock pins
-  are the only such sinks of ``shift_ph1`` to ``shift_ph3``, so that session
-  counts ``scan_in[8]`` to ``scan_in[31]`` from ``u_partp/clk``, 0.38 ns after
-  the phase gate's output from which sign-off, the hand-off and flat timing
-  count them at the slow corner.
+  corners, with no reference offset taken out.
+* In shift, 8 of the 24 pins are scan inputs of ``u_part1`` to ``u_part3``.
+  They agree within 0.9 ps, which is nothing against their 8 ns budget on
+  the 80 ns shift phase. Their hold slack is 0.64 to 0.86 ns at the slow
+  corner and 0.15 to 0.17 ns at the fast one.
+* The committed SDC does not serve the side through the model. That session
+  runs in OpenSTA without a database, where the committed SDC can't tell a
+  partition's timing model from a register, so it takes the four partitions'
+  clock pins into the mean. In shift the partitions' clock pins are the only
+  such sinks of ``shift_ph1`` to ``shift_ph3``, so it counts ``scan_in[8]``
+  to ``scan_in[31]`` from ``u_partp/clk``, at the slow corner 0.38 ns after
+  the phase gate's output in ``u_part2`` and ``u_part3`` and 0.70 ns after it
+  in ``u_part1``. Through the model those inputs then read that much less
+  setup slack and about as much more hold slack. ``make
+  partition-models-broken`` keeps such a session as a bad case and sees it
+  fail on the scan inputs and on the constraints' names.
 * The four pins left out are ``rst_n`` of each partition in shift, whose
   setup reads 1.50 ns better through the model at the slow corner and
   0.62 ns at the fast one (hold has no path in either timing). In the test
   modes the top bounds ``rst_n`` by a ``set_max_delay`` of 20 ns with
   ``-ignore_clock_latency``. The model's recovery arc at the pin was written
   against the partition's clock pin, with the partition's own clock latency
-  taken off, and that latency is what the difference is. The bound holds by
-  10.71 ns flat at the slow corner, so the model's error does not hide a
-  miss. ``make partition-models`` lists these as known and fails on any other
-  difference over 5 ps. ``make partition-models-broken`` shows it failing on
-  a model of the other corner.
+  taken off, and that latency is what the difference is. It was the same
+  when the side through the model counted from its own references, so it
+  owes nothing to them. The bound holds by 10.71 ns flat at the slow corner,
+  so the model's error does not hide a miss. ``make partition-models`` lists
+  these as known and fails on any other difference over 5 ps. ``make
+  partition-models-broken`` also shows it failing on a model of the other
+  corner.
 
 In release 1.1 the top's flow and sign-off read the flow's own models, whose
 partition clock arrived 29 to 80 ps early, and only the hand-off's models

@@ -658,3 +658,13 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 0
      - 745,726 / 579,922
      - :doc:`signoff_6`
+   * - models-4
+     - top
+     - partition model against flat timing on d2, both sides from the hand-off's SDC
+     - within 3.7 ps, no offset
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`models_1`
