@@ -37,6 +37,8 @@ File                        Contents
 ``sdc/LEVEL.MODE.sdc``      Constraints of ``func``, ``shift`` and ``capture`` as the timer
                             holds them on the routed layout, with no script to source
 ``sdc/constraints/``        The project's constraint files of that level, as committed
+``LEVEL.spares.txt``        Every spare cell by name, cell and place, and the farthest standard
+                            cell from a spare of each kind
 ==========================  ==================================================================
 
 Each corner's timing model is written in a session of its own, from the
@@ -102,6 +104,23 @@ run record "Metal fill". TopMetal2 stays at 0% against the minimum of 25%
 (TM2.c), which only the chip's ring and fill can meet. The top's Activ is at
 34.0% against 35% (AFil.g), since no Activ fill is drawn. Both are open items
 of the density variants in ``signoff/pending``.
+
+Spare cells
+-----------
+
+Each level holds groups of spare cells for a later change in metal alone,
+placed by the plan in the specification's floorplan section. The partition
+has 31 groups (620 cells, 8,831 um2, 0.8 points of its utilization) and the
+top 42 (840 cells, 12,040 um2, 1.3 points). A group holds two
+``sg13g2_sdfrbpq_1``, two each of ``sg13g2_inv_1``, ``sg13g2_nand2_1`` and
+``sg13g2_nor2_1``, one each of ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_a21oi_1``, ``sg13g2_xnor2_1``, ``sg13g2_xor2_1`` and
+``sg13g2_buf_2``, one delay cell and five ``sg13g2_tielo``. Every spare's
+inputs are tied low through the group's tie cells, its outputs are open, and
+its name starts with ``spare_``. ``LEVEL.spares.txt`` lists them as the final
+layout has them. A change connects a spare by cutting its input from the tie
+net and routing to it; sign-off's ``frozen`` check then holds every base
+layer, fill included, to this layout.
 
 Supplies
 --------

@@ -465,6 +465,51 @@ row on Metal5 or through the side strip.
 
 Partitions route on Metal1 to Metal5, the top up to TopMetal1.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells in their base layers, so that a fault found
+after the masks are made can be mended by a change in metal alone. The core is
+cut into squares of 250 um, and every square that holds at least 20 standard
+cells gets one group of spares. A group stands in the free sites nearest the
+placed cell closest to the square's centre. Where a cell would still lie more
+than 270 um (x plus y) from every group, it gets a group of its own. Every
+standard cell then lies within 300 um of a spare of each kind. That is the
+spacing at which the partition's layout puts repeaters on long nets, so a wire
+to a spare needs no repeater of its own.
+
+=========================  =====  ========================================================
+Cell                       Count  Reason
+=========================  =====  ========================================================
+``sg13g2_sdfrbpq_1``       2      The design's only register kind, with scan and reset;
+                                  two make a two-bit state or a pipeline stage on a pair
+``sg13g2_inv_1``           2      With NAND and NOR, any function from the plainest gates
+``sg13g2_nand2_1``         2
+``sg13g2_nor2_1``          2
+``sg13g2_a22oi_1``         1      The five most used complex gates of both netlists
+``sg13g2_o21ai_1``         1
+``sg13g2_a21oi_1``         1
+``sg13g2_xnor2_1``         1
+``sg13g2_xor2_1``          1
+``sg13g2_buf_2``           1      A repeater or a split load
+Delay cell                 1      A hold fix: ``sg13g2_dlygate4sd1_1`` in the partition and
+                                  ``sg13g2_dlygate4sd3_1`` at the top, the cells of each
+                                  level's own hold repair
+``sg13g2_tielo``           5      Each holds at most eight of the group's 36 inputs low
+=========================  =====  ========================================================
+
+The eight logic kinds make up 75% of the partition's synthesized logic cells
+(15,659 of 20,863, registers aside) and 80% of the top's (14,569 of 18,132).
+Every input of a spare is tied low, so a spare register is held in reset with
+its clock low, and every output is left open. Spares sit on no chain and no
+clock tree and take part in no timing path. They are placed after the
+placement stage's repairs, into free sites only, so no placed cell moves for
+them, and the combinational spares and tie cells are kept from later repairs.
+The placement stage writes each level's spares by name and place, and the
+hand-off delivers that list (``LEVEL.spares.txt``). In a metal-only change,
+sign-off's ``frozen`` check holds the base layers to the start layout, and the
+Activ and GatPoly fill lies outside the rows, so it never covers a spare.
+
 RTL freeze
 ----------
 

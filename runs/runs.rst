@@ -668,3 +668,23 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 
      - 
      - :doc:`models_1`
+   * - spares-1
+     - partition
+     - routed, spares inserted before placement repair, spare clock pins tied
+     - -1.543
+     - -214.7
+     - +0.067
+     - 2,656 edges at global route
+     - 0
+     - 795,917
+     - :doc:`spares_1`
+   * - spares-3 (d3)
+     - partition / top
+     - routed, spares in free sites after placement repair
+     - +0.056 / +0.050
+     - 0 / 0
+     - +0.090 / +0.073
+     - none
+     - 0
+     - 743,626 / 580,494
+     - :doc:`spares_1`
