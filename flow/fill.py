@@ -20,6 +20,10 @@ tile_um = float(os.environ.get("FILL_TILE_UM", "100"))
 fill_layers = os.environ.get("FILL_LAYERS", "").split()
 # more room from drawn metal than the rules ask, where the level's wires are long
 wire_space_um = float(os.environ.get("FILL_WIRE_SPACE_UM", "0"))
+# wires of the nets on paths with little setup slack, as boxes in database units, and the space
+# that fill keeps from them on their own layer and the layers next to it
+keepaway_files = os.environ.get("FILL_KEEPAWAY", "").split()
+keepaway_um = float(os.environ.get("FILL_KEEPAWAY_UM", "0"))
 
 # Rules, as the kit's rule decks and the Layout Rules table give them (main and extra rules):
 #   MFil.a1 min. Metal(n):filler width 1.0 um; MFil.a2 max. width 5.0 um
@@ -128,9 +132,27 @@ if top_metal is not None and block_boxes:
             bars.insert(box)
 
 
+# kept nets' wires by layer name
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+keepaway = {}
+for path in keepaway_files:
+    with open(path) as source:
+        for line in source:
+            name, *corners = line.split()
+            keepaway.setdefault(name, db.Region()).insert(db.Box(*(int(value) for value in corners)))
+
+
 # keep-outs that hold over a whole layer
-def static_keepout(number, space):
+def static_keepout(name, number, space):
     keepout = db.Region()
+
+    # Fill over and under a kept wire costs it as much as fill beside it: with the space on
+    # the wire's own layer alone, the partition's reset path still lost 50 ps.
+    if name in METALS:
+        position = METALS.index(name)
+        for other in METALS[max(0, position - 1):position + 2]:
+            if other in keepaway:
+                keepout += keepaway[other].sized(units(max(space, keepaway_um)))
 
     # blocks, with the rule's space from their edge, since their own shapes reach it
     for box in block_boxes:
@@ -231,7 +253,7 @@ for name, number, space, trans_space, passes, ceiling in LAYERS:
     pin_index = layout.find_layer(number, PIN)
     avoid = [layout.find_layer(number, NOFILL), layout.find_layer(number, SLIT), layout.find_layer(*NO_METAL_FILLER)]
     trans_index = layout.find_layer(*TRANS)
-    keepout = static_keepout(number, space)
+    keepout = static_keepout(name, number, space)
     target = layer(number, FILLER)
     reach = units(max(space + pin_extra_um, trans_space, wire_space_um)) + 1
     drawn_area = 0.0

@@ -68,6 +68,17 @@ malatyar_bf_FILL_BLOCKS := $(PARTITION)
 # rules' space to reach 35% on Metal2 and Metal3.
 bf_partition_FILL_WIRE_SPACE := 0
 malatyar_bf_FILL_WIRE_SPACE := 1.0
+# Fill keeps further from the wires of every net on a path whose setup slack at the slow corner is
+# under the level's margin in any mode. The margin is the most setup slack that fill took from any
+# endpoint in make fill-timing on layouts d2 before the keep-away: 0.231 ns in the partition at the
+# rules' space, 0.131 ns at the top at 1 um from its wires.
+bf_partition_FILL_MARGIN := 0.25
+malatyar_bf_FILL_MARGIN := 0.15
+# The space from those wires holds on their own layer and the layers above and below. With the
+# partition's fill at 1.0, 1.5 and 2.0 um from them, its worst setup with fill was -0.004, +0.013 and
+# +0.012 ns, and Metal3 fell from 36.1 to 35.8 and 35.5%; the top met at 1.5 and 2.0 um alike.
+bf_partition_FILL_KEEPAWAY := 1.5
+malatyar_bf_FILL_KEEPAWAY := 1.5
 # The top routes TopMetal1 between the partition's stripes, since the abstract that its layout
 # reads leaves TopMetal1 open, so the partition's fill keeps off TopMetal1.
 bf_partition_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
@@ -236,11 +247,21 @@ $$($(1)_DIR)/gds/$(1).unfilled.gds: $$($(1)_DIR)/gds/inputs.sha256
 	  GDS_LEFS='$(KIT_LEFS) $$(abspath $$(filter %.lef,$$($(1)_EXTRA)))' \
 	  GDS_FILES='$(KIT_GDS) $$(abspath $$($(1)_GDS_EXTRA))',$$(@D)/gds.log)
 
+# nets on paths with little setup slack at the slow corner, one session a mode, whose wires the
+# fill keeps further from
+$$($(1)_DIR)/keepaway/%.shapes: $$($(1)_DIR)/route/final.odb constraints/$(1).%.sdc \
+    $(HANDOFF_WORK)/$(1)/spef/$(1)_slow.spef flow/fill_keepaway.tcl $(CLOSING_SCRIPTS) flow/$(1).tcl $$($(1)_EXTRA)
+	$$(call place_and_route,flow/fill_keepaway.tcl,$$*,$$($(1)_ENV) FLOW_SDC=$$(abspath constraints/$(1).$$*.sdc) \
+	  FLOW_SPEF=$$(abspath $(HANDOFF_WORK)/$(1)/spef/$(1)_slow.spef) FLOW_FILL_MARGIN=$$($(1)_FILL_MARGIN) \
+	  FLOW_OUTPUT=$$(abspath $$@) FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$($(1)_DIR)/route/final.odb))
+
 # metal fill in the level's own top cell, with its density in fill.rpt and its shapes for the
 # fill timing
-$$($(1)_DIR)/gds/$(1).gds $$($(1)_DIR)/gds/fill.shapes &: $$($(1)_DIR)/gds/$(1).unfilled.gds flow/fill.py
+$$($(1)_DIR)/gds/$(1).gds $$($(1)_DIR)/gds/fill.shapes &: $$($(1)_DIR)/gds/$(1).unfilled.gds flow/fill.py \
+    $$(foreach mode,$(MODES),$$($(1)_DIR)/keepaway/$$(mode).shapes)
 	@echo "fill: $$($(1)_DIR)/gds/fill.log"
 	@FILL_DESIGN=$(1) FILL_BLOCKS='$$($(1)_FILL_BLOCKS)' FILL_WIRE_SPACE_UM=$$($(1)_FILL_WIRE_SPACE) \
+	  FILL_KEEPAWAY='$$(abspath $$(filter %.shapes,$$^))' FILL_KEEPAWAY_UM=$$($(1)_FILL_KEEPAWAY) \
 	  FILL_LAYERS='$$($(1)_FILL_LAYERS)' FILL_INPUT=$$(abspath $$<) \
 	  FILL_OUTPUT=$$(abspath $$($(1)_DIR)/gds/$(1).gds) FILL_REPORT=$$(abspath $$(@D))/fill.rpt \
 	  FILL_SHAPES=$$(abspath $$(@D))/fill.shapes /usr/bin/time -f '%e s, %M kB' -o $$(@D)/fill.time \
