@@ -307,25 +307,44 @@ $(eval $(call level,$(PARTITION)))
 $(eval $(call level,$(TOP)))
 
 # Timing with the GDS's fill, taken into a copy of the DEF as one grounded special net and
-# extracted as the hand-off extracts, against the same steps without it.
+# extracted as the hand-off extracts, against the same steps without it. Each variant is
+# extracted once for both corners, and each mode and corner is timed in a session of its own.
 FILL_TIMING_CORNERS := slow fast
+FILL_TIMING_VARIANTS := unfilled filled
 .PHONY: fill-timing
 fill-timing: fill-timing-$(PARTITION) fill-timing-$(TOP)
+	@printf '%-14s %-9s %-8s %-6s %9s %9s %9s %9s\n' level variant mode corner setup_wns setup_tns hold_wns hold_tns
+	@cat $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)/fill_timing/summary.rpt)
 
 # $(1) level
 define fill_timing
 .PHONY: fill-timing-$(1)
 fill-timing-$(1): $$($(1)_DIR)/fill_timing/summary.rpt
-$$($(1)_DIR)/fill_timing/summary.rpt: $$(foreach variant,unfilled filled,$$(foreach corner,$(FILL_TIMING_CORNERS),\
-    $$($(1)_DIR)/fill_timing/$$(variant)/$$(corner).figures))
-	@for figures in $$^; do echo "== $$$$figures"; cat $$$$figures; done > $$@
-$$($(1)_DIR)/fill_timing/%.figures: $$($(1)_DIR)/route/final.odb $$($(1)_DIR)/gds/fill.shapes $$($(1)_SDC) \
-    scripts/fill_timing.tcl $(CLOSING_SCRIPTS) flow/$(1).tcl $$($(1)_EXTRA)
-	$$(call place_and_route,scripts/fill_timing.tcl,$$(notdir $$*),$$($(1)_ENV) FLOW_CORNER=$$(notdir $$*) \
-	  FILL_SHAPES=$$(if $$(filter filled/%,$$*),$$(abspath $$($(1)_DIR)/gds/fill.shapes)) \
+$$($(1)_DIR)/fill_timing/summary.rpt: $$(foreach variant,$(FILL_TIMING_VARIANTS),$$(foreach mode,$(MODES),\
+    $$(foreach corner,$(FILL_TIMING_CORNERS),$$($(1)_DIR)/fill_timing/$$(variant)/$$(mode)/$$(corner).figures)))
+	@awk 'FNR == 1 {n = split(FILENAME, part, "/"); sub(/[.]figures$$$$/, "", part[n]); \
+	  key = sprintf("%-14s %-9s %-8s %-6s", "$(1)", part[n - 2], part[n - 1], part[n]); keys[++count] = key} \
+	  $$$$1 ~ /^(setup|hold)_(wns|tns)_/ {sub(/_[a-z]+$$$$/, "", $$$$1); value[key, $$$$1] = $$$$2} \
+	  END {for (i = 1; i <= count; i++) printf "%s %9s %9s %9s %9s\n", keys[i], value[keys[i], "setup_wns"], \
+	    value[keys[i], "setup_tns"], value[keys[i], "hold_wns"], value[keys[i], "hold_tns"]}' $$^ > $$@
+$$($(1)_DIR)/fill_timing/%/slow.spef $$($(1)_DIR)/fill_timing/%/fast.spef: $$($(1)_DIR)/route/final.odb \
+    $$($(1)_DIR)/gds/fill.shapes scripts/fill_timing.tcl $(CLOSING_SCRIPTS) flow/$(1).tcl $$($(1)_EXTRA)
+	$$(call place_and_route,scripts/fill_timing.tcl,spef,$$($(1)_ENV) FLOW_CORNERS='$(FILL_TIMING_CORNERS)' \
+	  FILL_SHAPES=$$(if $$(filter filled,$$*),$$(abspath $$($(1)_DIR)/gds/fill.shapes)) \
 	  FLOW_STAGE_DIR=$$(abspath $$(@D)) FLOW_INPUT=$$(abspath $$($(1)_DIR)/route/final.odb))
 endef
 $(foreach level,$(PARTITION) $(TOP),$(eval $(call fill_timing,$(level))))
+
+# $(1) level, $(2) variant, $(3) mode, $(4) corner
+define fill_timing_session
+$$($(1)_DIR)/fill_timing/$(2)/$(3)/$(4).figures: $$($(1)_DIR)/fill_timing/$(2)/$(4).spef constraints/$(1).$(3).sdc \
+    flow/timing.tcl $(CLOSING_SCRIPTS) flow/$(1).tcl
+	$$(call place_and_route,flow/timing.tcl,$(4),$$($(1)_ENV) FLOW_SDC=$$(abspath constraints/$(1).$(3).sdc) \
+	  FLOW_CORNER=$(4) FLOW_SPEF=$$(abspath $$<) FLOW_STAGE_DIR=$$(abspath $$(@D)) \
+	  FLOW_INPUT=$$(abspath $$($(1)_DIR)/route/final.odb))
+endef
+$(foreach level,$(PARTITION) $(TOP),$(foreach variant,$(FILL_TIMING_VARIANTS),$(foreach mode,$(MODES),\
+  $(foreach corner,$(FILL_TIMING_CORNERS),$(eval $(call fill_timing_session,$(level),$(variant),$(mode),$(corner)))))))
 
 # the top is placed with the views of the routed partition
 flow: place-$(PARTITION) views-$(PARTITION) place-$(TOP)

@@ -1,8 +1,7 @@
 source $::env(FLOW_HOME)/closing.tcl
 
-# one corner a session, as the level's timing stage
-set corner $::env(FLOW_CORNER)
-read_corner_stage [list $corner]
+# every corner in one session, whose parasitics the timing sessions of each mode read
+read_corner_stage $::env(FLOW_CORNERS)
 
 # The GDS's fill goes into the database as the shapes of one extra special net, grounded. The
 # extractor takes special wires as grounded neighbours, so fill that floats in silicon is counted
@@ -39,9 +38,3 @@ if {$shapes_file ne ""} {
 
 # the DEF copy, extracted as the hand-off extracts it
 extract_corners $stage_dir
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-
-report_figures $stage_dir/$corner.figures [timing_figures]
-write_timing_reports $stage_dir/$corner.rpt
