@@ -24,6 +24,9 @@ wire_space_um = float(os.environ.get("FILL_WIRE_SPACE_UM", "0"))
 # that fill keeps from them on their own layer and the layers next to it
 keepaway_files = os.environ.get("FILL_KEEPAWAY", "").split()
 keepaway_um = float(os.environ.get("FILL_KEEPAWAY_UM", "0"))
+# the level's routed DEF and the cell LEF, whose rows and site the base-layer fill keeps off
+rows_def = os.environ.get("FILL_DEF", "")
+site_lef = os.environ.get("FILL_SITE_LEF", "")
 
 # Rules, as the kit's rule decks and the Layout Rules table give them (main and extra rules):
 #   MFil.a1 min. Metal(n):filler width 1.0 um; MFil.a2 max. width 5.0 um
@@ -35,8 +38,16 @@ keepaway_um = float(os.environ.get("FILL_KEEPAWAY_UM", "0"))
 #   TM1Fil.a min. TopMetal1:filler width 5.0 um; TM1Fil.a1 max. width 10.0 um
 #   TM1Fil.b min. filler space 3.0 um; TM1Fil.c min. space to TopMetal1 3.0 um; TM1Fil.d to TRANS 4.9 um
 #   TM1.c (5.22) min. global TopMetal1 density 25%; TM1.d max. 70%; TopMetal1 has no window rule
-# TopMetal2 is the chip's, so TM2.c (5.25, min. 25%) is left to it. Activ and GatPoly fill are
-# not drawn here.
+# TopMetal2 is the chip's, so TM2.c (5.25, min. 25%) is left to it.
+#   AFil.a max. Activ:filler width 5.0 um; AFil.a1 min. width 1.0 um; AFil.b min. filler space
+#   0.42 um (1.0 um in the kit's rule values); AFil.c min. space to Cont and GatPoly 1.1 um; AFil.c1
+#   to Activ 0.42 um; AFil.d to NWell and nBuLay 1.0 um; AFil.e to TRANS 1.0 um; AFil.i to the
+#   edges of PWell:block 1.5 um; AFil.g (5.6) min. global Activ density 35%, AFil.g1 max. 55%;
+#   AFil.g2 min. 25% and AFil.g3 max. 65% in any 800 x 800 um window
+#   GFil.a max. GatPoly:filler width 5.0 um; GFil.b min. width 0.7 um; GFil.c min. filler space
+#   0.8 um; GFil.d min. space to Activ, GatPoly, Cont, pSD, nSD:block and SalBlock 1.1 um; GFil.e
+#   to NWell and nBuLay 1.1 um; GFil.f to TRANS 1.1 um; GFil.g (5.9) min. global GatPoly density 15%;
+#   GFil.j min. GatPoly:filler end cap over Activ:filler 0.18 um
 # Fill goes on datatype 22, and datatype 23 (nofill), 24 (slit), TRANS (26/0) and NoMetFiller
 # (160/0) keep it out, as in the kit's filler script.
 FILLER = 22
@@ -61,8 +72,27 @@ FILLER_RULES = {
     8: (1.0, 0.42), 10: (1.0, 0.42), 30: (1.0, 0.42), 50: (1.0, 0.42), 67: (1.0, 0.42),
     126: (5.0, 3.0),
 }
+# Activ fill takes the kit's 3.4 um squares 1.6 um apart, then smaller squares where those do not
+# fit; GatPoly fill takes the kit's 5 x 1.4 um bars.
+activ = [(3.4, 3.4, 1.6), (2.0, 2.0, 1.0), (1.0, 1.0, 1.0)]
+gatpoly = [(5.0, 1.4, 0.8), (1.4, 5.0, 0.8), (2.0, 0.7, 0.8), (0.7, 2.0, 0.8)]
+FILLER_RULES.update({1: (1.0, 1.0), 5: (0.7, 0.8)})
+# Spaces of the base-layer fill to drawn layers. GatPoly fill keeps the GFil.d space from Activ
+# fill as well, so that the two never overlap and no dummy gate or GFil.j end cap arises.
+BASE_SPACES = {
+    1: {(1, 0): 0.42, (5, 0): 1.1, (6, 0): 1.1, (31, 0): 1.0, (32, 0): 1.0, (26, 0): 1.0, (46, 21): 1.5},
+    5: {(1, 0): 1.1, (1, FILLER): 1.1, (5, 0): 1.1, (6, 0): 1.1, (14, 0): 1.1, (7, 21): 1.1, (28, 0): 1.1,
+        (31, 0): 1.1, (32, 0): 1.1, (26, 0): 1.1},
+}
+# The base-layer fill keeps the largest of these spaces from the die edge, from the blocks and
+# from the memories, whose shapes reach their outlines. From the rows it keeps 1.5 um: a cell's
+# NWell reaches 0.39 um past its outline, and spare cells may yet go anywhere in the rows.
+BASE_EDGE_UM = 1.1
+ROW_SPACE_UM = 1.5
 LAYERS = [
     # name, layer, space to drawn, space to TRANS, passes (width, height, gap) or cells, ceiling
+    ("Activ", 1, 0.42, 1.0, activ, 0.55),
+    ("GatPoly", 5, 1.1, 1.1, gatpoly, 0.55),
     ("Metal1", 8, 0.42, 1.0, horizontal, 0.55),
     ("Metal2", 10, 0.42, 1.0, cut, 0.55),
     ("Metal3", 30, 0.42, 1.0, cut, 0.55),
@@ -132,6 +162,32 @@ if top_metal is not None and block_boxes:
             bars.insert(box)
 
 
+# rows of standard cells, from the DEF and the site's height in the LEF
+cell_rows = db.Region()
+if rows_def:
+    site_height = None
+    with open(site_lef) as source:
+        in_site = False
+        for line in source:
+            words = line.split()
+            if words[:2] == ["SITE", "CoreSite"]:
+                in_site = True
+            elif in_site and words[:1] == ["SIZE"]:
+                site_height = float(words[3])
+                break
+    if site_height is None:
+        sys.exit(f"{site_lef} gives no height of CoreSite")
+    with open(rows_def) as source:
+        for line in source:
+            words = line.split()
+            if words[:1] == ["ROW"]:
+                x, y = int(words[3]), int(words[4])
+                count_x, count_y, step_x = int(words[7]), int(words[9]), int(words[11])
+                cell_rows.insert(db.Box(x, y, x + count_x * step_x, y + count_y * units(site_height)))
+    if cell_rows.is_empty():
+        sys.exit(f"{rows_def} has no rows")
+    cell_rows.merge()
+
 # kept nets' wires by layer name
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 keepaway = {}
@@ -160,6 +216,12 @@ def static_keepout(name, number, space):
 
     if number in MACRO_LAYERS:
         keepout += macro_region
+
+    if number in BASE_SPACES:
+        for box in block_boxes:
+            keepout.insert(box.enlarged(units(BASE_EDGE_UM), units(BASE_EDGE_UM)))
+        keepout += macro_region.sized(units(BASE_EDGE_UM))
+        keepout += cell_rows.sized(units(ROW_SPACE_UM))
 
     # The chip's TopMetal2 ring and taps come down onto the supply bars along the north and
     # south edges. TopMetal1 fill stays out of the whole band from the die edge to the inner bar,
@@ -251,11 +313,16 @@ for name, number, space, trans_space, passes, ceiling in LAYERS:
     layer_started = time.time()
     drawn_index = layout.find_layer(number, 0)
     pin_index = layout.find_layer(number, PIN)
-    avoid = [layout.find_layer(number, NOFILL), layout.find_layer(number, SLIT), layout.find_layer(*NO_METAL_FILLER)]
+    avoid = [layout.find_layer(number, NOFILL), layout.find_layer(number, SLIT)]
+    if number not in BASE_SPACES:
+        avoid.append(layout.find_layer(*NO_METAL_FILLER))
     trans_index = layout.find_layer(*TRANS)
     keepout = static_keepout(name, number, space)
     target = layer(number, FILLER)
-    reach = units(max(space + pin_extra_um, trans_space, wire_space_um)) + 1
+    base_spaces = BASE_SPACES.get(number, {})
+    edge = BASE_EDGE_UM if base_spaces else space
+    wire_space = 0 if base_spaces else wire_space_um
+    reach = units(max([space + pin_extra_um, trans_space, wire_space, edge] + list(base_spaces.values()))) + 1
     drawn_area = 0.0
     fill_area = 0.0
     fill_count = 0
@@ -270,21 +337,33 @@ for name, number, space, trans_space, passes, ceiling in LAYERS:
             if tile_region.is_empty():
                 continue
             search = box.enlarged(reach, reach)
+            # Most of a base layer lies in the rows, which its fill keeps off: only the free part
+            # of a tile is searched, and the layer's drawn share is counted once below.
+            if base_spaces:
+                free = tile_region - keepout
+                if free.is_empty():
+                    continue
+                search = free.bbox().enlarged(reach, reach)
             drawn = shapes(drawn_index, search, block_cells) if drawn_index is not None else db.Region()
             drawn.merge()
             drawn_here = (drawn & tile_region).area()
-            drawn_area += drawn_here * dbu * dbu
+            if not base_spaces:
+                drawn_area += drawn_here * dbu * dbu
 
             # Tiles give up half a fill gap on each side, so that fill from neighbouring tiles
             # keeps the filler space. The die edge keeps the full space to drawn metal, for the
             # wires that the level above runs along it.
             gap = passes[-1][2]
             inner = box.enlarged(-units(gap / 2), -units(gap / 2))
-            allowed = db.Region(inner) & db.Region(die.enlarged(-units(space), -units(space)))
+            allowed = db.Region(inner) & db.Region(die.enlarged(-units(edge), -units(edge)))
             allowed -= keepout
             if allowed.is_empty():
                 continue
-            allowed -= drawn.sized(units(max(space, wire_space_um)))
+            allowed -= drawn.sized(units(max(space, wire_space)))
+            for (other, datatype), other_space in base_spaces.items():
+                index = layout.find_layer(other, datatype)
+                if index is not None:
+                    allowed -= shapes(index, search, block_cells).sized(units(other_space))
             if pin_index is not None:
                 allowed -= shapes(pin_index, search, block_cells).sized(units(space + pin_extra_um))
             for index in avoid:
@@ -319,6 +398,8 @@ for name, number, space, trans_space, passes, ceiling in LAYERS:
                     fill_area += polygon.area() * dbu * dbu
                     fill_count += 1
 
+    if base_spaces and drawn_index is not None:
+        drawn_area = (shapes(drawn_index, die, block_cells).merged() - block_region).area() * dbu * dbu
     results.append((name, drawn_area / die_area, fill_area / die_area, fill_count, thinned,
                     time.time() - layer_started))
     print(f"{name}: {fill_count} shapes, {time.time() - layer_started:.0f} s", flush=True)
@@ -345,6 +426,9 @@ layout.write(output)
 if shapes_file:
     with open(shapes_file, "w") as target_file:
         for name, number, *_ in LAYERS:
+            # the base layers are not part of the routed database
+            if number in BASE_SPACES:
+                continue
             fill = db.Region(top.shapes(layer(number, FILLER)))
             for trapezoid in fill.decompose_trapezoids_to_region().each():
                 box = trapezoid.bbox()

@@ -81,8 +81,8 @@ bf_partition_FILL_KEEPAWAY := 1.5
 malatyar_bf_FILL_KEEPAWAY := 1.5
 # The top routes TopMetal1 between the partition's stripes, since the abstract that its layout
 # reads leaves TopMetal1 open, so the partition's fill keeps off TopMetal1.
-bf_partition_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
-malatyar_bf_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+bf_partition_FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5
+malatyar_bf_FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 bf_partition_KIND := partition
 bf_partition_IMAGE_WIDTH := 560
 malatyar_bf_IMAGE_WIDTH := 900
@@ -258,10 +258,11 @@ $$($(1)_DIR)/keepaway/%.shapes: $$($(1)_DIR)/route/final.odb constraints/$(1).%.
 # metal fill in the level's own top cell, with its density in fill.rpt and its shapes for the
 # fill timing
 $$($(1)_DIR)/gds/$(1).gds $$($(1)_DIR)/gds/fill.shapes &: $$($(1)_DIR)/gds/$(1).unfilled.gds flow/fill.py \
-    $$(foreach mode,$(MODES),$$($(1)_DIR)/keepaway/$$(mode).shapes)
+    $$(foreach mode,$(MODES),$$($(1)_DIR)/keepaway/$$(mode).shapes) $$($(1)_DIR)/route/final.def $(CELL_LEF)
 	@echo "fill: $$($(1)_DIR)/gds/fill.log"
 	@FILL_DESIGN=$(1) FILL_BLOCKS='$$($(1)_FILL_BLOCKS)' FILL_WIRE_SPACE_UM=$$($(1)_FILL_WIRE_SPACE) \
 	  FILL_KEEPAWAY='$$(abspath $$(filter %.shapes,$$^))' FILL_KEEPAWAY_UM=$$($(1)_FILL_KEEPAWAY) \
+	  FILL_DEF=$$(abspath $$($(1)_DIR)/route/final.def) FILL_SITE_LEF=$(CELL_LEF) \
 	  FILL_LAYERS='$$($(1)_FILL_LAYERS)' FILL_INPUT=$$(abspath $$<) \
 	  FILL_OUTPUT=$$(abspath $$($(1)_DIR)/gds/$(1).gds) FILL_REPORT=$$(abspath $$(@D))/fill.rpt \
 	  FILL_SHAPES=$$(abspath $$(@D))/fill.shapes /usr/bin/time -f '%e s, %M kB' -o $$(@D)/fill.time \
