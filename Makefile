@@ -57,7 +57,8 @@ help:
 	@echo "make signoff          the whole sign-off of the partition, then of the top, each in the"
 	@echo "                      functional, the shift and the density variant, then the project's checks"
 	@echo "make signoff-memory   peak memory, wall time and exit status of each sign-off run"
-	@echo "make fill-timing      both levels timed with their GDS fill counted as grounded metal"
+	@echo "make fill-timing      both levels in every mode at the slow and fast corners, with their GDS fill"
+	@echo "                      counted as grounded metal"
 
 function:
 	signoff run signoff/malatyar_bf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/malatyar_bf.function

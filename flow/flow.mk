@@ -70,8 +70,9 @@ bf_partition_FILL_WIRE_SPACE := 0
 malatyar_bf_FILL_WIRE_SPACE := 1.0
 # Fill keeps further from the wires of every net on a path whose setup slack at the slow corner is
 # under the level's margin in any mode. The margin is the most setup slack that fill took from any
-# endpoint in make fill-timing on layouts d2 before the keep-away: 0.231 ns in the partition at the
-# rules' space, 0.131 ns at the top at 1 um from its wires.
+# endpoint at the slow corner, between the unfilled and filled parasitics of make fill-timing on
+# layouts d2 before the keep-away: 0.231 ns in the partition at the rules' space, 0.131 ns at the
+# top at 1 um from its wires.
 bf_partition_FILL_MARGIN := 0.25
 malatyar_bf_FILL_MARGIN := 0.15
 # The space from those wires holds on their own layer and the layers above and below. With the
