@@ -59,6 +59,8 @@ help:
 	@echo "make signoff-memory   peak memory, wall time and exit status of each sign-off run"
 	@echo "make fill-timing      both levels in every mode at the slow and fast corners, with their GDS fill"
 	@echo "                      counted as grounded metal"
+	@echo "make fill-timing-check  the same held to setup and hold of at least 0; fill-timing-check-broken"
+	@echo "                      sees a missed setup fail"
 
 function:
 	signoff run signoff/malatyar_bf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/malatyar_bf.function
@@ -85,7 +87,7 @@ SIGNOFF_ARGS ?=
 # of the record run of release 1.4 with a margin (runs/signoff_7.rst).
 SIGNOFF_MEMORY_GIB ?= 40
 SIGNOFF_SHARE_GIB_$(PARTITION) ?= 10
-SIGNOFF_SHARE_GIB_$(TOP) ?= 16
+SIGNOFF_SHARE_GIB_$(TOP) ?= 20
 SIGNOFF_POOL ?= /tmp/malatyar-signoff-memory
 SIGNOFF_MEMORY := $(SIGNOFF_OUT)/memory
 # $(call signoff_run,level,variant)
@@ -119,7 +121,8 @@ signoff-memory:
 	done
 
 # The project's own checks run whatever the variants gave, so that one run gives every verdict.
-SIGNOFF_PROJECT_CHECKS := check-floorplan check-layout equiv flat-timing fill-timing scan-shift latency reset-x bist-fail
+SIGNOFF_PROJECT_CHECKS := check-floorplan check-layout equiv flat-timing fill-timing-check scan-shift latency reset-x \
+  bist-fail partition-models
 
 signoff: layout
 	@status=0; \

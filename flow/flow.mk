@@ -318,6 +318,20 @@ fill-timing: fill-timing-$(PARTITION) fill-timing-$(TOP)
 	@printf '%-14s %-9s %-8s %-6s %9s %9s %9s %9s\n' level variant mode corner setup_wns setup_tns hold_wns hold_tns
 	@cat $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)/fill_timing/summary.rpt)
 
+# setup and hold of at least 0 with and without fill, every mode and corner of both levels; the
+# broken case is the partition's summary of layouts d3 with its filled functional setup at the
+# slow corner made negative
+.PHONY: fill-timing-check fill-timing-check-broken
+fill-timing-check: fill-timing
+	scripts/check_fill_timing.py $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)/fill_timing/summary.rpt)
+
+fill-timing-check-broken:
+	@if scripts/check_fill_timing.py tests/cases/fill_timing/setup_missed.rpt > $(BUILD)/fill_timing_broken.log; \
+	then echo "a missed setup passed"; exit 1; fi
+	@grep -q '^FAIL bf_partition filled func slow: setup -0.012 ns' $(BUILD)/fill_timing_broken.log \
+	  || { echo "missed setup not caught"; exit 1; }
+	@echo "missed setup with fill caught, as it should be"
+
 # $(1) level
 define fill_timing
 .PHONY: fill-timing-$(1)

@@ -47,7 +47,7 @@ group() {
   ) > build/ci/$name.result
 }
 group layout_checks check-floorplan check-floorplan-demo early-bf_partition early-malatyar_bf check-layout \
-  check-layout-demo check-power-sources equiv &
+  check-layout-demo check-power-sources fill-timing-check-broken equiv &
 layout_pid=$!
 group scan_checks scan-shift scan-shift-broken shift-run shift-run-broken &
 scan_pid=$!
