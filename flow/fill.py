@@ -60,7 +60,7 @@ NO_METAL_FILLER = (160, 0)
 # Each pass fills what the one before left, largest shapes first, and strips along the layer's
 # routing direction fill the channels between its wires. The ceiling is a tile's share of drawn
 # metal and fill together; a tile that would pass it keeps an even subset of its fill, which
-# holds each layer five points under its maximum global density.
+# holds each metal five points under its maximum global density and Activ at AFil.g1's 55%.
 horizontal = [(4.0, 4.0, 1.0), (2.0, 2.0, 0.6), (5.0, 1.0, 0.42), (2.0, 1.0, 0.42), (1.0, 1.0, 0.42)]
 vertical = [(4.0, 4.0, 1.0), (2.0, 2.0, 0.6), (1.0, 5.0, 0.42), (1.0, 2.0, 0.42), (1.0, 1.0, 0.42)]
 # Boxes reached 32.5% on Metal2 and 33.8% on Metal3 of the partition, whose routing leaves only
@@ -69,6 +69,7 @@ vertical = [(4.0, 4.0, 1.0), (2.0, 2.0, 0.6), (1.0, 5.0, 0.42), (1.0, 2.0, 0.42)
 cut = [(5.0, 5.0, 0.42)]
 FILLER_RULES = {
     # layer: least filler width, least filler space
+    1: (1.0, 1.0), 5: (0.7, 0.8),
     8: (1.0, 0.42), 10: (1.0, 0.42), 30: (1.0, 0.42), 50: (1.0, 0.42), 67: (1.0, 0.42),
     126: (5.0, 3.0),
 }
@@ -76,7 +77,6 @@ FILLER_RULES = {
 # fit; GatPoly fill takes the kit's 5 x 1.4 um bars.
 activ = [(3.4, 3.4, 1.6), (2.0, 2.0, 1.0), (1.0, 1.0, 1.0)]
 gatpoly = [(5.0, 1.4, 0.8), (1.4, 5.0, 0.8), (2.0, 0.7, 0.8), (0.7, 2.0, 0.8)]
-FILLER_RULES.update({1: (1.0, 1.0), 5: (0.7, 0.8)})
 # Spaces of the base-layer fill to drawn layers. GatPoly fill keeps the GFil.d space from Activ
 # fill as well, so that the two never overlap and no dummy gate or GFil.j end cap arises.
 BASE_SPACES = {
