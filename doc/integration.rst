@@ -82,11 +82,12 @@ Metal fill
 
 Each level's GDS is filled after it is streamed (``flow/fill.py``), and the
 delivered GDS is the filled one. Fill lies on the kit's filler datatype (22)
-of Metal1 to Metal5 in the partition and of Metal1 to TopMetal1 at the top,
-always in the level's own top cell. It keeps the kit's filler space from every
-drawn shape of its layer, including the shapes inside the standard cells and,
-on Metal5, the memories, and it keeps off the die edge by the same space. The
-keep-outs are:
+of Activ, GatPoly and Metal1 to Metal5 in the partition and of Activ, GatPoly
+and Metal1 to TopMetal1 at the top, always in the level's own top cell. Metal
+fill keeps the kit's filler space from every drawn shape of its layer,
+including the shapes inside the standard cells and, on Metal5, the memories,
+and it keeps off the die edge by the same space. The keep-outs of the metal
+fill are:
 
 * the partition's memories on Metal1 to Metal4, whose own metal is 37% to 48%
   dense, and 0.5 um round the partition's pins;
@@ -94,16 +95,43 @@ keep-outs are:
   partition's stripes (the partition's TopMetal1 is 60% dense without fill);
 * at the top, the partitions' outlines grown by the filler space (3 um on
   TopMetal1), and 1 um from the top's own wires, which run for millimetres;
+* 1.5 um from the wires of every net on a path whose setup slack at the slow
+  corner is under the level's margin in any mode (0.25 ns in the partition,
+  0.15 ns at the top), on the wire's own layer and on the layers above and
+  below it;
 * the top's TopMetal1 bands along the north and south edges, from the die edge
   to 3 um past the inner supply bar, so that the chip's TopMetal2 ring and its
   taps can come down anywhere on the bars;
 * TopMetal2 everywhere: no level draws it.
 
+The nets under the margin are found on each level's routed database with its
+hand-off parasitics (``flow/fill_keepaway.tcl``, one session a mode), and a
+new routing of a level finds them again. The margin is the most setup slack
+that fill took from any endpoint before the keep-away, so a path above it
+keeps positive slack with fill.
+
+Activ and GatPoly fill lie only where a level has no cells. They keep 1.5 um
+outside the level's rows, since a cell's NWell reaches 0.39 um past its
+outline and spare cells may later go anywhere in the rows, and 1.1 um off the
+die edge, the memories' outlines and, at the top, the partitions' outlines,
+since the partitions bring their own fill. The partition fills what its rows
+and memories leave free, such as its edge gaps and the memories' halos, and
+the top fills its channels, the partitions' halos and edge gaps and the rest
+of its area outside its rows. Activ fill keeps the kit's spaces to Activ,
+GatPoly, Cont, NWell, nBuLay, TRANS and PWell:block (AFil.c, c1, d, e and i),
+and GatPoly fill those to Activ, GatPoly, Cont, pSD, nSD:block, SalBlock,
+NWell, nBuLay and TRANS (GFil.d, e and f). GatPoly fill keeps 1.1 um from
+Activ fill too, so that no dummy gate is formed.
+
 The figures of the kit's density rules and the timing with fill are in the
-run record "Metal fill". TopMetal2 stays at 0% against the minimum of 25%
-(TM2.c), which only the chip's ring and fill can meet. The top's Activ is at
-34.0% against 35% (AFil.g), since no Activ fill is drawn. Both are open items
-of the density variants in ``signoff/pending``.
+run record "Fill keep-away and base-layer fill", made on layouts d2 with
+``make fill-timing`` and the kit's density deck. There Activ is at 38.64% in
+the partition and 38.75% at the top, Metal1 to Metal5 lie between 35.76% and
+42.72%, and setup with the fill counted as grounded metal holds by +0.013 ns
+in the partition and +0.038 ns at the top, with hold positive in every mode
+and corner. TopMetal2 stays at 0% against the minimum of 25% (TM2.c), which
+only the chip's ring and fill can meet. It is an open item of the density
+variants in ``signoff/pending``.
 
 Spare cells
 -----------
@@ -510,5 +538,3 @@ What is not checked
 * Sign-off and the hand-off extract the parasitics from the routed DEF, which
   does not carry the GDS's fill, so no delivered SPEF and no signed-off slack
   counts it. The change that fill makes is given under "Metal fill".
-* Activ and GatPoly are not filled. The top's Activ density is under the
-  kit's minimum (see "Metal fill").

@@ -638,6 +638,16 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 
      - 
      - :doc:`fill_1`
+   * - fill-2
+     - both
+     - filled GDS with the timing keep-away and Activ and GatPoly fill, timing with fill in every mode
+     - +0.013 / +0.038 with fill as ground
+     - 0.000 / 0.000
+     - +0.071 / +0.073
+     - 
+     - 
+     - 
+     - :doc:`fill_2`
    * - signoff-6
      - both, functional and shift variants
      - ``make signoff``, clean checkout of ``508ee89``
