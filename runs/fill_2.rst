@@ -147,6 +147,38 @@ Every figure in ns, with no negative total in any mode or corner. The worst
 paths with fill are the ones they were before, the partition's reset path at
 +0.013 ns and the top's scan input of ``u_part1`` at +0.038 ns.
 
+Layouts d3
+----------
+
+The release's layouts d3 add spare cells (run record "Spare cells") and were
+filled with the same script and keep-away (fill of ``4996b1a``, whose shapes
+equal those of ``924cc0b``). ``make fill-timing`` on d3, in ns:
+
+=============  =======  ======  ==========  ==========  ==========  ==========
+Level          Mode     Corner  Setup, no   Setup,      Hold, no    Hold,
+                                fill        fill        fill        fill
+=============  =======  ======  ==========  ==========  ==========  ==========
+Partition      func     slow    +0.052      +0.049      +0.293      +0.295
+Partition      func     fast    +1.456      +1.450      +0.091      +0.092
+Partition      shift    slow    +68.184     +67.973     +0.293      +0.295
+Partition      shift    fast    +70.582     +70.517     +0.091      +0.092
+Partition      capture  slow    +8.184      +7.973      +0.293      +0.295
+Partition      capture  fast    +10.583     +10.517     +0.091      +0.092
+Top            func     slow    +0.048      +0.017      +0.241      +0.241
+Top            func     fast    +2.910      +2.903      +0.073      +0.073
+Top            shift    slow    +9.765      +9.710      +0.241      +0.241
+Top            shift    fast    +11.058     +11.039     +0.073      +0.073
+Top            capture  slow    +4.242      +4.065      +0.241      +0.241
+Top            capture  fast    +9.217      +9.158      +0.073      +0.073
+=============  =======  ======  ==========  ==========  ==========  ==========
+
+Both levels meet setup and hold with the fill counted in every mode and
+corner. The top's worst path with fill is again a scan input of ``u_part1``
+in the functional mode (+0.017 ns). ``make fill-timing-check`` holds these
+figures to 0 and is one of the project's checks in ``make signoff``;
+``make fill-timing-check-broken`` shows it failing on a summary with one
+missed setup.
+
 Filler rules
 ------------
 
@@ -174,8 +206,8 @@ Not checked
   project and is not part of it.
 * The partition's timing model at the top does not include the partition's
   fill. The partition's own paths with fill are timed at the partition.
-* The keep-away is found on the layouts as they are. The fill stage has no
-  check that a later layout still meets with fill; ``make fill-timing`` has to
-  be run again.
+* The keep-away is found on the layouts as they are, so every new layout
+  needs ``make fill-timing`` again. ``make signoff`` runs it through ``make
+  fill-timing-check``.
 * Fill is counted as grounded metal, not floating, as in the run record
   "Metal fill".
