@@ -24,6 +24,8 @@ wire_space_um = float(os.environ.get("FILL_WIRE_SPACE_UM", "0"))
 # that fill keeps from them on their own layer and the layers next to it
 keepaway_files = os.environ.get("FILL_KEEPAWAY", "").split()
 keepaway_um = float(os.environ.get("FILL_KEEPAWAY_UM", "0"))
+# over and under a kept wire, the space beyond its edges
+keepaway_adjacent_um = float(os.environ.get("FILL_KEEPAWAY_ADJACENT_UM", os.environ.get("FILL_KEEPAWAY_UM", "0")))
 # the level's routed DEF and the cell LEF, whose rows and site the base-layer fill keeps off
 rows_def = os.environ.get("FILL_DEF", "")
 site_lef = os.environ.get("FILL_SITE_LEF", "")
@@ -208,7 +210,8 @@ def static_keepout(name, number, space):
         position = METALS.index(name)
         for other in METALS[max(0, position - 1):position + 2]:
             if other in keepaway:
-                keepout += keepaway[other].sized(units(max(space, keepaway_um)))
+                reach = keepaway_um if other == name else keepaway_adjacent_um
+                keepout += keepaway[other].sized(units(max(space, reach)))
 
     # blocks, with the rule's space from their edge, since their own shapes reach it
     for box in block_boxes:

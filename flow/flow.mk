@@ -75,11 +75,18 @@ malatyar_bf_FILL_WIRE_SPACE := 1.0
 # top at 1 um from its wires.
 bf_partition_FILL_MARGIN := 0.25
 malatyar_bf_FILL_MARGIN := 0.15
-# The space from those wires holds on their own layer and the layers above and below. With the
-# partition's fill at 1.0, 1.5 and 2.0 um from them, its worst setup with fill was -0.004, +0.013 and
-# +0.012 ns, and Metal3 fell from 36.1 to 35.8 and 35.5%; the top met at 1.5 and 2.0 um alike.
-bf_partition_FILL_KEEPAWAY := 1.5
+# The space from those wires holds on their own layer and the layers above and below. On layouts
+# d2, with the partition's fill at 1.0, 1.5 and 2.0 um from them on all three layers, its worst
+# setup with fill was -0.004, +0.013 and +0.012 ns and Metal3 fell from 36.1 to 35.8 and 35.5%; the
+# top met at 1.5 and 2.0 um alike. On layouts d3 the partition's Metal3 fell to 34.97% at 1.5 um,
+# under the minimum of 35%, so over and under its wires the partition's fill keeps only 0.5 um
+# beyond their edges, and 1.0 um beside them: Metal3 35.5%, worst setup with fill +0.058 ns. The
+# top's scan input wires lost 23 ps to fill 0.5 um over and under them, so the top keeps 1.5 um
+# on all three layers.
+bf_partition_FILL_KEEPAWAY := 1.0
 malatyar_bf_FILL_KEEPAWAY := 1.5
+bf_partition_FILL_KEEPAWAY_ADJACENT := 0.5
+malatyar_bf_FILL_KEEPAWAY_ADJACENT := 1.5
 # The top routes TopMetal1 between the partition's stripes, since the abstract that its layout
 # reads leaves TopMetal1 open, so the partition's fill keeps off TopMetal1.
 bf_partition_FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5
@@ -263,6 +270,7 @@ $$($(1)_DIR)/gds/$(1).gds $$($(1)_DIR)/gds/fill.shapes &: $$($(1)_DIR)/gds/$(1).
 	@echo "fill: $$($(1)_DIR)/gds/fill.log"
 	@FILL_DESIGN=$(1) FILL_BLOCKS='$$($(1)_FILL_BLOCKS)' FILL_WIRE_SPACE_UM=$$($(1)_FILL_WIRE_SPACE) \
 	  FILL_KEEPAWAY='$$(abspath $$(filter %.shapes,$$^))' FILL_KEEPAWAY_UM=$$($(1)_FILL_KEEPAWAY) \
+	  FILL_KEEPAWAY_ADJACENT_UM=$$($(1)_FILL_KEEPAWAY_ADJACENT) \
 	  FILL_DEF=$$(abspath $$($(1)_DIR)/route/final.def) FILL_SITE_LEF=$(CELL_LEF) \
 	  FILL_LAYERS='$$($(1)_FILL_LAYERS)' FILL_INPUT=$$(abspath $$<) \
 	  FILL_OUTPUT=$$(abspath $$($(1)_DIR)/gds/$(1).gds) FILL_REPORT=$$(abspath $$(@D))/fill.rpt \
