@@ -83,11 +83,12 @@ SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
 # Each run starts once the memory that it may take fits beside the runs already going on this
-# machine, from every checkout, within SIGNOFF_MEMORY_GIB of the 48 GiB. The shares are the peaks
-# of the record run of release 1.4 with a margin (runs/signoff_7.rst).
-SIGNOFF_MEMORY_GIB ?= 40
-SIGNOFF_SHARE_GIB_$(PARTITION) ?= 10
-SIGNOFF_SHARE_GIB_$(TOP) ?= 20
+# machine, from every checkout, within SIGNOFF_MEMORY_GIB of the 48 GiB. In the record run of
+# release 1.4 the partition's variants peaked at 10.6 to 13.1 GiB and the top's at 12.0 to
+# 12.8 GiB, each run's processes summed (runs/signoff_7.rst), so three runs go side by side.
+SIGNOFF_MEMORY_GIB ?= 42
+SIGNOFF_SHARE_GIB_$(PARTITION) ?= 14
+SIGNOFF_SHARE_GIB_$(TOP) ?= 14
 SIGNOFF_POOL ?= /tmp/malatyar-signoff-memory
 SIGNOFF_MEMORY := $(SIGNOFF_OUT)/memory
 # $(call signoff_run,level,variant)

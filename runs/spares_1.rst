@@ -82,3 +82,6 @@ ties and open outputs, the reach of 300 um and the utilization with spares;
 ``make check-floorplan-demo`` shows it failing on a placement with one input
 of each group's first inverter cut from its tie and on a reach of 100 um. All
 1,460 spares of both levels are in the final DEF.
+
+The pictures ``bf_partition_routed.png`` and ``malatyar_bf_routed.png`` in
+this folder show layouts d3.
