@@ -95,10 +95,11 @@ fill are:
   partition's stripes (the partition's TopMetal1 is 60% dense without fill);
 * at the top, the partitions' outlines grown by the filler space (3 um on
   TopMetal1), and 1 um from the top's own wires, which run for millimetres;
-* 1.5 um from the wires of every net on a path whose setup slack at the slow
-  corner is under the level's margin in any mode (0.25 ns in the partition,
-  0.15 ns at the top), on the wire's own layer and on the layers above and
-  below it;
+* the wires of every net on a path whose setup slack at the slow corner is
+  under the level's margin in any mode (0.25 ns in the partition, 0.15 ns at
+  the top): at the top 1.5 um from them on their own layer and on the layers
+  above and below, in the partition 1.0 um beside them and 0.5 um beyond their
+  edges over and under them;
 * the top's TopMetal1 bands along the north and south edges, from the die edge
   to 3 um past the inner supply bar, so that the chip's TopMetal2 ring and its
   taps can come down anywhere on the bars;

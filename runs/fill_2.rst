@@ -179,6 +179,37 @@ figures to 0 and is one of the project's checks in ``make signoff``;
 ``make fill-timing-check-broken`` shows it failing on a summary with one
 missed setup.
 
+Metal3 on layouts d3
+--------------------
+
+The kit's density deck on the d3 fill above found Metal3 under its minimum at
+both levels, 34.97% in the partition and 34.94% at the top, whose Metal3 is
+mostly the partitions'. The sign-off record run's density variants failed on
+the same rule (``M3.j``, besides the listed TM2.c). On d3 the partition's
+kept nets carry 56 mm of wire (44 mm on d2), and the fill kept 1.5 um from
+them on Metal2 to Metal4 alike. Over and under a kept wire the space beyond
+its edges is now a setting of its own. Tried on copies of the d3 build, in
+the partition:
+
+==========================  ==========  ============  ============
+Space beside / over, under  Metal3      Worst setup   Worst hold
+                            (deck, %)   with fill     with fill
+==========================  ==========  ============  ============
+1.5 um / 1.5 um             34.97       +0.049        +0.092
+1.5 um / 0.5 um             35.44       +0.062        +0.098
+1.0 um / 0.5 um             35.55       +0.058        +0.088
+==========================  ==========  ============  ============
+
+A run with the fill allowed right up to the wires' edges over and under them
+gave 35.3% by the stage's own estimate, no more than 0.5 um. The top's scan
+inputs lost 23 ps to fill 0.5 um over and under their wires (-0.006 ns), so
+the top keeps 1.5 um on all three layers and meets at +0.017 ns with the
+partition's new fill inside it. The partition now keeps 1.0 um beside its
+kept wires and 0.5 um over and under them. The deck's figures for the
+partition's final fill are Activ 38.53%, GatPoly 18.09%, Metal1 to Metal5
+40.12%, 37.78%, 35.55%, 40.48% and 43.00%, TopMetal1 60.00%, with TM2.c the
+only marker. Metal3 keeps the least headroom at both levels.
+
 Filler rules
 ------------
 
