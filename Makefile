@@ -128,7 +128,7 @@ SIGNOFF_PROJECT_CHECKS := check-floorplan check-layout equiv flat-timing fill-ti
 signoff: layout
 	@status=0; \
 	$(MAKE) -k -j 6 signoff-variants || status=1; \
-	$(MAKE) -k $(SIGNOFF_PROJECT_CHECKS) || status=1; \
+	$(MAKE) -k -j 3 $(SIGNOFF_PROJECT_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory signoff-memory; \
 	exit $$status
 
