@@ -207,8 +207,10 @@ the top keeps 1.5 um on all three layers and meets at +0.017 ns with the
 partition's new fill inside it. The partition now keeps 1.0 um beside its
 kept wires and 0.5 um over and under them. The deck's figures for the
 partition's final fill are Activ 38.53%, GatPoly 18.09%, Metal1 to Metal5
-40.12%, 37.78%, 35.55%, 40.48% and 43.00%, TopMetal1 60.00%, with TM2.c the
-only marker. Metal3 keeps the least headroom at both levels.
+40.12%, 37.78%, 35.55%, 40.48% and 43.00%, TopMetal1 60.00%, and for the
+top's Activ 38.67%, GatPoly 17.24%, Metal1 to Metal5 40.79%, 37.21%, 35.43%,
+39.56% and 42.54%, TopMetal1 61.35%, with TM2.c the only marker at either
+level. Metal3 keeps the least headroom at both levels.
 
 Filler rules
 ------------
