@@ -49,9 +49,9 @@ read from DEF with the technology LEF, and the capacitance scaled by 1.12 at
 the slow corner and 0.88 at the fast one. The partition's three timing models
 are the only ones that the project writes: the top's synthesis and layout, the
 top's sign-off and the top's own timing models read the same files. On the
-signed-off layouts (``route/final.odb`` starting ``3ae3c7154a63`` for the
-partition and ``5661cd6c709f`` for the top) the SPEF of every corner equals
-that of the record run of release 1.3 but for its date line.
+signed-off layouts (``route/final.odb`` starting ``6bb4aa1d009d`` for the
+partition and ``0e2fc1edb517`` for the top) the SPEF of every corner equals
+that of the record run of release 1.4 but for its date line.
 
 ``make handoff`` holds each abstract to the layout (size, every port as a pin,
 ``VDD`` and ``VSS`` on TopMetal1, every layer up to TopMetal1 closed but for
@@ -180,16 +180,16 @@ sources, so the chip's own drop from the pads to the taps is not included.
 ==================  =======  =========================  =========================
 Level               Share    Workload, measured         Shift, measured
 ==================  =======  =========================  =========================
-``malatyar_bf``     1.0%     VDD 0.347%, VSS 0.563%     VDD 0.081%, VSS 0.105%
-``bf_partition``    0.6%     VDD 0.310%, VSS 0.355%     VDD 0.044%, VSS 0.036%
-In all              1.6%     VDD 0.657%, VSS 0.918%     VDD 0.125%, VSS 0.141%
+``malatyar_bf``     1.0%     VDD 0.360%, VSS 0.565%     VDD 0.073%, VSS 0.108%
+``bf_partition``    0.6%     VDD 0.231%, VSS 0.338%     VDD 0.035%, VSS 0.033%
+In all              1.6%     VDD 0.591%, VSS 0.903%     VDD 0.108%, VSS 0.141%
 ==================  =======  =========================  =========================
 
 The figures are sign-off's ``ir`` check at the measured power, in the record
-run of release 1.3 (run record "Sign-off and release runs of release 1.3"):
-the workload at 342.4 mW for the top with each partition at its own 71.8 mW,
-and shift at 72.8 mW with each partition at 15.86 mW, from the bench's shift
-run through every chain. At 1.25 times the power the worst rail is 1.15% in
+run of release 1.4 (run record "Sign-off and release runs of release 1.4"):
+the workload at 340.1 mW for the top with each partition at its own 71.2 mW,
+and shift at 72.2 mW with each partition at 15.73 mW, from the bench's shift
+run through every chain. At 1.25 times the power the worst rail is 1.13% in
 the workload and 0.18% in shift, within the 2% limit, and each level stays
 within its share. The generated integration figures list the taps with their
 coordinates and the drop of the build that they were made from.
@@ -389,36 +389,40 @@ and memory libraries, at the top the partition's timing models, the SPEF and
 the generated SDC, one session a mode and corner. The target times the slow and
 fast corners, and it was also run with ``HANDOFF_TIMING_CORNERS='slow typ
 fast'`` for the table below. Sign-off's figures are those of its ``slack``
-check in the record run of release 1.3 (the record "Sign-off and release runs
-of release 1.3"), on the partition's ``final.def`` starting ``d117cf3ae870``
-and the top's starting ``db64a6e8cdc1``, with the kit's libraries at every
-corner. The views agree with sign-off within 5 ps but at the top's typical
-corner (8 ps), where the generated SDC names the reference register chosen
-over all three corners and sign-off chooses one at that corner alone. Worst
+check in the record run of release 1.4 (the record "Sign-off and release runs
+of release 1.4"), on the partition's ``final.def`` starting ``056b1797ae5f``
+and the top's starting ``91c57440812d``, with the kit's libraries at every
+corner. The top's views agree with sign-off within 2.3 ps and the partition's
+within 9 ps, where the views read the partition's slow setup 8 ps better and
+its typical and fast hold up to 9 ps worse. The generated SDC names one
+reference register for all three corners, while sign-off counts each corner
+from the mean arrival at that corner. That was the cause of the top's 8 ps at
+its typical corner in release 1.3, and it was not traced for the partition's
+differences here. Worst
 slack in ns:
 
 ================  =======  ======  ===========  ===========  ==========  ==========
 Level             Mode     Corner  Setup,       Setup,       Hold,       Hold,
                                    views        sign-off     views       sign-off
 ================  =======  ======  ===========  ===========  ==========  ==========
-``bf_partition``  func     slow    +0.040       +0.040       +0.286      +0.286
-``bf_partition``  func     typ     +0.922       +0.923       +0.145      +0.144
-``bf_partition``  func     fast    +1.399       +1.398       +0.074      +0.077
-``bf_partition``  shift    slow    +68.750      +68.750      +0.286      +0.286
-``bf_partition``  shift    typ     +70.052      +70.052      +0.145      +0.144
-``bf_partition``  shift    fast    +70.732      +70.731      +0.074      +0.077
-``bf_partition``  capture  slow    +8.750       +8.750       +0.286      +0.286
-``bf_partition``  capture  typ     +10.052      +10.052      +0.145      +0.144
-``bf_partition``  capture  fast    +10.732      +10.731      +0.074      +0.077
-``malatyar_bf``   func     slow    +0.070       +0.070       +0.241      +0.241
-``malatyar_bf``   func     typ     +2.091       +2.083       +0.135      +0.135
-``malatyar_bf``   func     fast    +2.959       +2.954       +0.073      +0.073
-``malatyar_bf``   shift    slow    +9.690       +9.690       +0.241      +0.241
-``malatyar_bf``   shift    typ     +10.535      +10.535      +0.135      +0.135
-``malatyar_bf``   shift    fast    +11.035      +11.035      +0.073      +0.073
-``malatyar_bf``   capture  slow    +4.579       +4.580       +0.241      +0.241
-``malatyar_bf``   capture  typ     +7.628       +7.635       +0.135      +0.135
-``malatyar_bf``   capture  fast    +9.358       +9.362       +0.073      +0.073
+``bf_partition``  func     slow    +0.059       +0.051       +0.292      +0.292
+``bf_partition``  func     typ     +0.944       +0.950       +0.166      +0.175
+``bf_partition``  func     fast    +1.455       +1.460       +0.091      +0.097
+``bf_partition``  shift    slow    +68.342      +68.350      +0.292      +0.292
+``bf_partition``  shift    typ     +69.832      +69.825      +0.166      +0.175
+``bf_partition``  shift    fast    +70.654      +70.648      +0.091      +0.097
+``bf_partition``  capture  slow    +8.342       +8.350       +0.292      +0.292
+``bf_partition``  capture  typ     +9.832       +9.825       +0.166      +0.175
+``bf_partition``  capture  fast    +10.654      +10.648      +0.091      +0.097
+``malatyar_bf``   func     slow    +0.049       +0.047       +0.241      +0.241
+``malatyar_bf``   func     typ     +2.007       +2.009       +0.135      +0.135
+``malatyar_bf``   func     fast    +2.907       +2.909       +0.073      +0.073
+``malatyar_bf``   shift    slow    +9.762       +9.762       +0.241      +0.241
+``malatyar_bf``   shift    typ     +10.575      +10.575      +0.135      +0.135
+``malatyar_bf``   shift    fast    +11.058      +11.058      +0.073      +0.073
+``malatyar_bf``   capture  slow    +4.547       +4.549       +0.241      +0.241
+``malatyar_bf``   capture  typ     +7.620       +7.621       +0.135      +0.135
+``malatyar_bf``   capture  fast    +9.358       +9.357       +0.073      +0.073
 ================  =======  ======  ===========  ===========  ==========  ==========
 
 The flow, the views and sign-off all time the cells and memories with the
@@ -434,13 +438,13 @@ hold. Against revision 0.1.3 this costs the partition 71 ps of setup and 36 ps
 of hold (+0.150 ns and +0.086 ns at worst in the run record "Sign-off and
 release runs of release 1.0"), and the top 50 ps of setup (+0.435 ns).
 
-Both levels' views time within 5 ps of sign-off at the slow and fast corners
-and within 8 ps at the typical one. The top's sign-off, the top's layout and
-the views read the same three timing models of the partition; in release
-1.1, when sign-off read the flow's own models, its setup differed by up to
-62 ps. The partition's worst setup path is the recovery of ``rst_n`` at
-``u_control.g_entry[0].g_line[3].tx_row[48]``, and its worst hold path
-starts at ``cmd_line[1]``.
+The top's views time within 2.3 ps of sign-off and the partition's within
+9 ps. The top's sign-off, the top's layout and the views read the same three
+timing models of the partition; in release 1.1, when sign-off read the flow's
+own models, its setup differed by up to 62 ps. In the record run of release
+1.4 the partition's worst setup path is the recovery of ``rst_n`` at
+``g_lane[0].u_queue.store[7][6]``, and its worst hold path is the removal of
+``rst_n`` at ``u_elements.g_entry[22].row[9]``.
 
 The partition's model against flat timing
 -----------------------------------------
