@@ -698,3 +698,23 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 0
      - 743,626 / 580,494
      - :doc:`spares_1`
+   * - fill-3
+     - partition / top
+     - filled d3, kept wires 1.0 um beside and 0.5 um over and under in the partition
+     - +0.058 / +0.017 with fill
+     - 0 / 0
+     - +0.088 / +0.073 with fill
+     - none
+     - 0
+     - 743,626 / 580,494
+     - :doc:`fill_2`
+   * - signoff-7 record
+     - partition / top
+     - sign-off record run of d3, every variant
+     - +0.051 / +0.047
+     - 0 / 0
+     - +0.097 / +0.073
+     - none
+     - 0
+     - 743,626 / 580,494
+     - :doc:`signoff_7`
