@@ -460,29 +460,29 @@ the phase gate's output. The pins are chosen with the same SDC. Both sides
 therefore count every port budget from the same pin, and
 ``scripts/model_compare.py`` compares the slacks as they stand. It also fails
 where the two sides were timed from different constraints. The limit is 5 ps.
-Figures of ``make partition-models`` at ``7cea7bb`` on the layouts above, in
-ps (run record "The partition's model against flat timing from one
-reference"):
+Figures of ``make partition-models`` in the ``make signoff`` of release 1.4
+on layouts d3, in ps (the method in the run record "The partition's model
+against flat timing from one reference", which was made on layouts d2):
 
 =======  ======  ========  ==========  ==========================
 Mode     Corner  Checks    Worst       Checks left out
                  compared  difference
 =======  ======  ========  ==========  ==========================
-func     slow    48        2.7         none
-func     fast    48        0.9         none
-shift    slow    40        0.8         4 known, 4 with no path
-shift    fast    40        0.9         4 known, 4 with no path
-capture  slow    48        3.7         none
-capture  fast    48        2.8         none
+func     slow    48        1.2         none
+func     fast    48        0.7         none
+shift    slow    40        0.7         4 known, 4 with no path
+shift    fast    40        0.6         4 known, 4 with no path
+capture  slow    48        3.9         none
+capture  fast    48        0.9         none
 =======  ======  ========  ==========  ==========================
 
 * Each of the 24 pins of a mode is checked for setup and for hold. Every
-  check agrees with flat timing within 3.7 ps, in all three modes at both
+  check agrees with flat timing within 3.9 ps, in all three modes at both
   corners, with no reference offset taken out.
 * In shift, 8 of the 24 pins are scan inputs of ``u_part1`` to ``u_part3``.
-  They agree within 0.9 ps, which is nothing against their 8 ns budget on
-  the 80 ns shift phase. Their hold slack is 0.64 to 0.86 ns at the slow
-  corner and 0.15 to 0.17 ns at the fast one.
+  They agree within 0.7 ps, which is nothing against their 8 ns budget on
+  the 80 ns shift phase. Their hold slack is 0.67 to 0.92 ns at the slow
+  corner and 0.15 to 0.18 ns at the fast one.
 * The committed SDC does not serve the side through the model. That session
   runs in OpenSTA without a database, where the committed SDC can't tell a
   partition's timing model from a register, so it takes the four partitions'

@@ -65,7 +65,8 @@ Changes from release 1.3 to 1.4, with the runs that measured them:
 - The model comparison reads the hand-off SDC on both sides, so both count
   every port budget from the register that it names, or from the phase gate's
   output, and it compares with no offset taken out. Every check agrees within
-  3.7 ps, the shift scan inputs within 0.9 ps (`runs/models_1.rst`).
+  3.9 ps on layouts d3, the shift scan inputs within 0.7 ps (`make
+  partition-models` in `make signoff`; method in `runs/models_1.rst`).
 
 Open:
 
@@ -115,7 +116,7 @@ unless a row names another run.
 | Setup slack, slow corner, partition / top | 0 | +0.051 / +0.047 ns, every mode | sign-off `slack` |
 | Hold slack, every corner and mode, partition / top | 0 | +0.097 / +0.073 ns | sign-off `slack` |
 | The flow's slack against sign-off's on the same layout | within 10 ps | within 2 ps on every register and input path, both levels, every mode and corner; output paths up to 0.31 ns worse in the flow | `runs/parasitics_1.rst` |
-| The partition's model against flat timing | within 5 ps | within 3.7 ps on 24 pins a mode, all three modes, both corners, both sides counted from the hand-off's named references with no offset taken out, but for `rst_n` in the test modes | `make partition-models` (`runs/models_1.rst`) |
+| The partition's model against flat timing | within 5 ps | within 3.9 ps on 24 pins a mode, all three modes, both corners, both sides counted from the hand-off's named references with no offset taken out, but for `rst_n` in the test modes | `make partition-models` in `make signoff` (`runs/models_1.rst`) |
 | Flat timing, top with four partition netlists, from the hand-off's named references | 0 | setup +0.048 ns, hold +0.073 ns at worst, every mode and corner | `make flat-timing` in `make signoff` |
 | West port to bank write / last partial sum to east port | at most 6 cycles | 4 (5 after a write wait) / 4 cycles, every partition instance | `make latency` |
 | SRAM clock lead, partition | about 1.1 ns | 1.06 ns slow, 0.42 ns fast corner | `make layout` timing |
