@@ -125,12 +125,13 @@ NWell, nBuLay and TRANS (GFil.d, e and f). GatPoly fill keeps 1.1 um from
 Activ fill too, so that no dummy gate is formed.
 
 The figures of the kit's density rules and the timing with fill are in the
-run record "Fill keep-away and base-layer fill", made on layouts d2 with
-``make fill-timing`` and the kit's density deck. There Activ is at 38.64% in
-the partition and 38.75% at the top, Metal1 to Metal5 lie between 35.76% and
-42.72%, and setup with the fill counted as grounded metal holds by +0.013 ns
-in the partition and +0.038 ns at the top, with hold positive in every mode
-and corner. TopMetal2 stays at 0% against the minimum of 25% (TM2.c), which
+run record "Fill keep-away and base-layer fill", with ``make fill-timing`` and
+the kit's density deck on the signed-off layouts d3. There Activ is at 38.53%
+in the partition and 38.67% at the top, Metal1 to Metal5 lie between 35.43%
+and 43.00%, and setup with the fill counted as grounded metal holds by
++0.058 ns in the partition and +0.017 ns at the top, with hold positive in
+every mode and corner. Metal3 is the layer nearest its minimum at both
+levels. TopMetal2 stays at 0% against the minimum of 25% (TM2.c), which
 only the chip's ring and fill can meet. It is an open item of the density
 variants in ``signoff/pending``.
 
