@@ -36,12 +36,29 @@ Asynchronous inputs
 -------------------
 
 ``rst_n``, ``axi_aresetn`` and ``bist_start`` are asynchronous to every clock.
-Each has a maximum delay of one period of the clock whose synchronizer takes it
-(20 ns in the test modes), counted without clock latency, and no hold check at
-the synchronizer's first stage, since a change that misses an edge is taken at
-the next. These are crossings, not paths inside one clock, and sign-off's
+In the functional mode each has a maximum delay of one period of the clock
+whose synchronizer takes it, counted without clock latency, and no hold check
+at the synchronizer's first stage, since a change that misses an edge is taken
+at the next. These are crossings, not paths inside one clock, and sign-off's
 ``crossings`` check holds each to its synchronizer scheme.
+
+In shift and capture, ``rst_n`` bypasses the synchronizers and reaches every
+asynchronous clear directly, and ``axi_aresetn`` reaches the AXI slave's
+synchronous clear directly. Each has a maximum delay of one ``test_clk``
+period (20 ns), counted without clock latency. Their removal and hold are not
+timed, because the tester changes both only while ``test_clk`` is stopped.
+``bist_start`` keeps its synchronizer in the test modes and has the same
+maximum delay of 20 ns and no hold check.
 
 The BIST results ``bist_done`` and ``bist_fail`` have a maximum delay of two
 periods to their pins. They are levels that the tester reads long after they
 settle.
+
+Clock multiplexers
+------------------
+
+In the functional mode the ``A1`` to ``X`` arcs of the five clock multiplexers
+(``u_core_clock_mux`` and ``u_partition_clock_mux0`` to ``3``) are disabled.
+``test_mode`` is 0 there, so only the functional clock may be timed through
+them. Case analysis alone leaves the timer's clock network whole, and every
+core register would then carry both clocks.

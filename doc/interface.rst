@@ -152,9 +152,9 @@ AXI4-Lite transfers
 The slave handles one transfer at a time. A write is taken when both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are high; ``s_axi_awready`` and
 ``s_axi_wready`` rise together for one cycle. A read is taken when
-``s_axi_arvalid`` is high. The response follows after a fixed number of cycles
-given in the table below, and the next transfer is taken only after the
-response handshake.
+``s_axi_arvalid`` is high. ``s_axi_bvalid`` or ``s_axi_rvalid`` rises on the
+first ``axi_aclk`` edge after the handshake edge, in every case of the table
+below, and the next transfer is taken only after the response handshake.
 
 =============================================  =========================================
 Case                                           Outcome
@@ -178,10 +178,6 @@ AXI reset asserted during a transfer           All AXI outputs fall to their res
                                                write is dropped, and no response is sent
 =============================================  =========================================
 
-Response latency: a write response ``s_axi_bvalid`` rises at most 4
-``axi_aclk`` cycles after the address and data handshake, and a read's
-``s_axi_rvalid`` at most 4 cycles after the address handshake.
-
 Registers
 ---------
 
@@ -189,7 +185,9 @@ The register file lives in the core clock domain. Fields marked "shadowed" are
 written into a shadow copy and take effect at the next ``tx_strobe``; the line
 sequencer copies all shadowed fields together in the strobe cycle, so an
 interval never uses a mixture of old and new values. Other fields take effect
-when the write completes. Reset values are 0 unless given.
+when the write completes. A read returns the value last written, not the copy
+in use. Reset values are 0 unless given. Reserved bits read 0 and ignore
+writes.
 
 ==========  ===================  ====  =================================================
 Offset      Name                 Kind  Fields
@@ -214,7 +212,7 @@ Offset      Name                 Kind  Fields
 0x040+8l    ``LINE_XY_l``        RW    [11:0] ``ux``, [27:16] ``uy`` of line ``l``, shadowed
 0x044+8l    ``LINE_Z_l``         RW    [15:0] ``uz`` of line ``l``, shadowed, reset 0xFFFF
 0x200+4e    ``ELEMENT_e``        WO    [8:0] ``x``, [17:9] ``y``, [27:18] weight ``w`` of
-                                       element ``e`` (0 to 127); reads return 0
+                                       element ``e`` (0 to 127); reads return 0 with OKAY
 ==========  ===================  ====  =================================================
 
 ``l`` runs from 0 to ``LINES - 1`` (``LINES = 2 x LANES``); line registers of
@@ -223,14 +221,17 @@ hardware and cleared by writing 1.
 
 ``CTRL.ENABLE`` starts and stops beamforming at interval boundaries. It is
 sampled at each ``tx_strobe``: an interval whose strobe sees ``ENABLE`` = 1 is
-formed in full, even if ``ENABLE`` falls during it. ``STATUS.BUSY`` is high
-while any group of any interval is still being formed or sent.
+formed in full, even if ``ENABLE`` falls during it. ``STATUS.BUSY`` rises with
+the strobe of an interval that sees ``ENABLE`` = 1 and falls after its last
+word has left the east port.
 
 Configuration while lines are formed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Writes to shadowed registers may come at any time. A write that completes in
-the strobe cycle itself counts for the next interval. Element entries can be
+Writes to shadowed registers may come at any time. A write to a shadowed field
+or to ``CTRL.ENABLE`` whose handshake is on the ``clk`` edge that takes
+``tx_strobe``, or earlier, counts for the interval that this strobe opens. A
+write whose handshake is on a later edge counts for the next interval. Element entries can be
 written only while ``CTRL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0; a write at
 any other time is answered with SLVERR and changes nothing. An element write
 must set all four byte strobes: one with some strobes low gets SLVERR and
@@ -254,12 +255,11 @@ Reset             Domain       Minimum low time          What it clears
 asynchronous assertion and synchronous release, which clears the partitions,
 the data path and the BIST controller, and one of flip-flops with no
 asynchronous clear, fed from the first, whose output is the synchronous clear
-of the register file. The first releases 2 cycles after ``rst_n`` rises. The
-second asserts 2 cycles after the first and releases 10 cycles after it, so
-the register file leaves its clear on the 12th ``clk`` edge after the release
-of ``rst_n``. That is later than the AXI slave's first clear after power-up,
-on edge 9, so the register file never takes a request that the slave held
-before its clear. ``axi_aresetn`` passes two flip-flops with no asynchronous
+of the register file. The first releases 2 cycles after ``rst_n`` rises and
+the second 2 cycles after the first, so the register file leaves its clear on
+the 4th ``clk`` edge after the release of ``rst_n``. The first ``tx_strobe``
+that the core takes, on edge 3, reaches the register file on edge 6, so every
+strobe and strobe error after the release is counted. ``axi_aresetn`` passes two flip-flops with no asynchronous
 clear on ``axi_aclk``, and the slave is cleared synchronously by their output.
 The minimum low times cover these synchronizers, the clear cycle and the
 deepest pipeline that a reset empties (the partial-sum path, 9 cycles), with
@@ -269,6 +269,8 @@ register file's synchronizer is never bypassed, since a synchronous clear needs
 no bypass for test. In capture mode the core's clock is ``test_clk``, so the
 minimum low time of ``rst_n`` counts ``test_clk`` cycles, with ``test_clk``
 running: a reset with ``test_clk`` stopped leaves the register file as it was.
+Leaving test mode after ``rst_n`` was pulsed in it acts as a core reset, which
+also clears the register file.
 
 The AXI clock gate's enable flip-flop is never cleared by ``axi_aresetn``. It
 toggles in every ``clk`` cycle, also during a core reset, and is cleared for
@@ -277,9 +279,11 @@ phase after every core reset. Counting ``clk`` rising edges from the release of
 ``rst_n``, the synchronizer releases on edge 2 and ``axi_aclk`` rises on edges
 5, 7, 9 and so on after every core reset. It may also rise on edge 1, 2 or 3,
 in the phase that it had during the reset, and never on edge 4. The clear can
-stretch one low phase of ``axi_aclk`` and never shortens a period. After
-power-up the enable flip-flop holds an unknown value until that clear, so
-``axi_aclk`` is known only from edge 4 after the first release of ``rst_n``.
+stretch one low phase of ``axi_aclk`` and never shortens a period. At
+power-up the enable flip-flop starts at either value and toggles from it, so
+``axi_aclk`` runs during the first core reset, and an AXI reset of its minimum
+length given together with ``rst_n`` clears the slave before the register
+file leaves its clear.
 
 A core reset alone drops every interval, group and partial sum in flight,
 clears all registers to their reset values and answers AXI transfers with
@@ -311,7 +315,10 @@ edge that samples it high as the first, and on the 5,143rd rising edge of
 ``bist_fail`` and ``STATUS.BIST_FAIL`` are the OR of ``BIST_RESULT``. Bit
 ``7p + m`` of ``BIST_RESULT`` is macro ``m`` of partition ``p``: ``m`` = 0 to
 5 for the sample banks, 6 for the delay-state memory. BIST destroys the
-memories' contents; beamforming starts again cleanly at the next strobe.
+memories' contents; beamforming starts again cleanly at the next strobe. A
+write that sets ``ENABLE`` and ``BIST_START`` together starts no BIST. A start
+during a run is ignored. ``CTRL.ENABLE`` must stay 0 until ``bist_done``
+rises.
 
 Partition ports
 ---------------
@@ -338,6 +345,8 @@ Port                     Dir    Function
 ``cmd_first``            in     Group 0 of an interval
 ``cmd_group[6:0]``       in     Group index ``g``
 ``cmd_base[7:0]``        in     Interval base ``b``: [7:3] ``b div 6``, [2:0] ``b mod 6``
+``cmd_interval[2:0]``    in     The interval's number modulo 8, counting strobes from the
+                                core reset as the partition does
 ``cmd_depth[13:0]``      in     Depth of the group's first focal point, ``d(4g)``
 ``cmd_step[3:0]``        in     Focal step ``S``
 ``cmd_dir_x[11:0]``      in     ``ux`` of this line

@@ -63,8 +63,10 @@ Quantity                     Width         Meaning
 The configuration is valid when ``d0 >= 128``, ``d0 + (4G - 1) S <= 8191``,
 ``|ux| <= 2047``, ``|uy| <= 2047``, and ``rmax`` lies between
 ``isqrt(x^2 + y^2) + 1`` and ``isqrt(x^2 + y^2) + 8`` for the outermost
-element, and ``rmax^2 <= 1022 (d0 - 64)``. An invalid configuration gives wrong sums but never stops the
-block.
+element, and ``rmax^2 <= 1022 (d0 - 64)``. No configuration stops the block,
+and an invalid one gives wrong sums. Whether the groups of a valid one are
+formed within the history depends on the load (see "Budgets"), and a group
+that is not sets ``STATUS.OVERRUN``.
 
 Focal points
 ~~~~~~~~~~~~
@@ -185,10 +187,10 @@ engine's pipeline number at most 29. The queue must cover the pipeline and the
 wait for the other lanes, whose windows come up to three cycles later.
 
 The engine computes ``t``, ``h``, bank and address in its last stage, from
-``T`` of the command and ``b_int``. A request holds only its bank and
-``h div 6``. Every lane queues the requests of a group in the same order, so
-the crossbar derives the element, line, focal point and accumulator set of
-issue ``n`` of a group from ``n``.
+``T`` of the command and ``b_int``. A request holds only its bank, ``h div 6``
+and ``(h div 192) mod 2`` (see "Overrun"). Every lane queues the requests of a
+group in the same order, so the crossbar derives the element, line, focal point
+and accumulator set of issue ``n`` of a group from ``n``.
 
 Gather crossbar
 ~~~~~~~~~~~~~~~
@@ -220,14 +222,35 @@ group's requests (``cmd_free``), and buffers one command ahead.
 Overrun
 ~~~~~~~
 
-A granted read of period ``h_req`` is safe when its age ``(h_now - h_req)
-mod 192``, with ``h_now`` the writer's current period, lies between 1 and
-190. Otherwise the sample is being written, not yet written or overwritten,
-and the partition sets its sticky ``stat_overrun`` flag. The sums are still
-formed and sent. The age is known only modulo 192, so the check sees a group
-whose oldest samples age past 190 periods while it is formed, which is how an
-overrun builds up. A group released more than a history late would escape it;
-with a valid configuration the release rule never holds a group that long.
+A granted read of period ``h_req`` is safe when its age, the number of periods
+from ``h_req`` to the writer's current period, lies between 1 and 190.
+Otherwise the sample is being written, not yet written or overwritten, and the
+partition sets its sticky ``stat_overrun`` flag. The sums are still formed and
+sent.
+
+The age is judged over more than a history, whatever held the read back. Each
+partition counts the periods since each of the last eight strobes, up to
+32,767, and every command carries its interval's number modulo 8
+(``cmd_interval``). When an engine forms a request, it takes the read's age
+from its interval's count and ``t``. An age outside -64 to 190 sets the flag
+at once. Otherwise the request carries its period modulo 384 (``h`` and
+``(h div 192) mod 2``), and the crossbar counts the age modulo 384 at the
+grant. That count is exact while a request is granted within 64 periods of
+being formed. A request waits behind at most 33 issues, and an issue takes at
+most ``LANES`` + 2 cycles, since a new write loses to a read and then blocks
+its bank for one cycle, and a bank takes at most two writes a period. The
+wait is therefore under 40 periods. An interval's count is needed until the
+requests of its last released group are formed, at most two groups after the
+strobe two intervals later, and it is reused only six strobes, at least 1,536
+periods, after that.
+
+Groups can be formed more than a history after their oldest samples. An
+interval waits for the previous interval's last release, so with strobes at
+the least legal spacing after a deep interval, the early groups of the next
+are held for hundreds of periods past their threshold. The threshold itself
+waits for the largest transmit distance over the lines, and the margin
+``M(g)`` at the widest aperture and steepest steering exceeds the history.
+Such groups overrun and set the flag.
 
 Top units
 ---------
@@ -319,9 +342,9 @@ released (see "Resets" in :doc:`interface`).
 
 The register file and the AXI slave are cleared synchronously, by resets that
 pass both assertion and release through flip-flops with no asynchronous
-clear. The register file's clear is released 10 cycles after the core reset,
-after the slave's first clear at power-up, which needs three ``axi_clk``
-edges once that clock runs (see "Resets" in :doc:`interface`). All other core
+clear. The register file's clear is released 2 cycles after the core reset,
+so the first strobe that the core takes reaches it after the release (see
+"Resets" in :doc:`interface`). All other core
 registers use the asynchronously asserted, synchronously released core reset.
 The phase counter on ``test_clk`` has its own synchronizer on ``test_clk``. In
 ``test_mode`` every synchronizer but the register file's is bypassed and

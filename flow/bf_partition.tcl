@@ -1,6 +1,7 @@
-# outline: auto until the RTL is frozen, then the figures that the floorplan report gives
-set die_width auto
-set die_height auto
+# outline: the figures that the floorplan report gave at the RTL freeze, since the die's area goal
+# leaves no room to grow
+set die_width 1700.0
+set die_height 940.0
 set aspect_ratio [expr {1500.0 / 880.0}]
 set logic_utilization 0.62
 set utilization_basis core

@@ -11,6 +11,7 @@ module bf_partition
   input  logic        cmd_first,
   input  logic [6:0]  cmd_group,
   input  logic [7:0]  cmd_base,
+  input  logic [2:0]  cmd_interval,
   input  logic [13:0] cmd_depth,
   input  logic [3:0]  cmd_step,
   input  logic [11:0] cmd_dir_x,
@@ -60,8 +61,8 @@ module bf_partition
   logic [BANKS-1:0][7:0]  write_addr;
   logic [BANKS-1:0][47:0] write_data;
   logic [BANKS-1:0]       write_lost;
-  logic [7:0]             period_now;
-  logic [7:0]             period_after;
+  logic [8:0]             period_position;
+  logic [7:0][14:0]       interval_periods;
   logic [BANKS-1:0]       bank_men;
   logic [BANKS-1:0]       bank_wen;
   logic [BANKS-1:0]       bank_ren;
@@ -75,18 +76,18 @@ module bf_partition
   logic                   macro_bist_bg;
 
   sample_writer u_writer (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .smp_valid    (smp_valid),
-    .smp_strobe   (smp_strobe),
-    .smp_data     (smp_data),
-    .write_lost   (write_lost),
-    .write_new    (write_new),
-    .write_wait   (write_wait),
-    .write_addr   (write_addr),
-    .write_data   (write_data),
-    .period_now   (period_now),
-    .period_after (period_after)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .smp_valid        (smp_valid),
+    .smp_strobe       (smp_strobe),
+    .smp_data         (smp_data),
+    .write_lost       (write_lost),
+    .write_new        (write_new),
+    .write_wait       (write_wait),
+    .write_addr       (write_addr),
+    .write_data       (write_data),
+    .period_position  (period_position),
+    .interval_periods (interval_periods)
   );
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -124,6 +125,9 @@ module bf_partition
   logic [LANES-1:0]            lane_done_entry;
   logic                        set_sent;
   logic                        set_sent_index;
+  logic [1:0][2:0]             entry_interval;
+  logic [1:0][14:0]            entry_periods;
+  logic                        read_overrun;
   logic                        overrun;
 
   partition_control u_control (
@@ -135,6 +139,7 @@ module bf_partition
     .cmd_first       (cmd_first),
     .cmd_group       (cmd_group),
     .cmd_base        (cmd_base),
+    .cmd_interval    (cmd_interval),
     .cmd_depth       (cmd_depth),
     .cmd_step        (cmd_step),
     .cmd_dir_x       (cmd_dir_x),
@@ -150,6 +155,7 @@ module bf_partition
     .entry_done      (entry_done),
     .entry_first     (entry_first),
     .entry_base      (entry_base),
+    .entry_interval  (entry_interval),
     .entry_depth     (entry_depth),
     .entry_step      (entry_step),
     .entry_dir_x     (entry_dir_x),
@@ -161,6 +167,10 @@ module bf_partition
     .set_sent        (set_sent),
     .set_sent_index  (set_sent_index)
   );
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry_periods
+    assign entry_periods[entry] = interval_periods[entry_interval[entry]];
+  end
 
   // element table
   logic [4:0] position_element;
@@ -205,9 +215,10 @@ module bf_partition
   logic [13:0]            pair_root;
   logic [14:0]            pair_error;
   logic [LANES-1:0]       push_valid;
-  logic [LANES-1:0][7:0]  push_request;
+  logic [LANES-1:0][8:0]  push_request;
+  logic [LANES-1:0]       push_stale;
   logic [LANES-1:0]       head_valid;
-  logic [LANES-1:0][7:0]  head_request;
+  logic [LANES-1:0][8:0]  head_request;
   logic                   pop;
 
   pair_geometry u_geometry (
@@ -259,6 +270,8 @@ module bf_partition
       .cmd_done         (lane_done_mask),
       .cmd_first        (entry_first),
       .cmd_base         (entry_base),
+      .cmd_periods      (entry_periods),
+      .period_position  (period_position),
       .cmd_step         (entry_step),
       .cmd_tx           (lane_tx),
       .done_valid       (lane_done[lane]),
@@ -284,11 +297,12 @@ module bf_partition
       .write_data       (state_write_data[lane]),
       .push_valid       (push_valid[lane]),
       .push_request     (push_request[lane]),
+      .push_stale       (push_stale[lane]),
       .pop              (pop)
     );
 
     request_queue #(
-      .WIDTH      (8),
+      .WIDTH      (9),
       .STORE_BITS (QUEUE_STORE_BITS)
     ) u_queue (
       .clk        (clk),
@@ -328,33 +342,34 @@ module bf_partition
   logic                   group_done_set;
 
   gather_crossbar u_crossbar (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .head_valid     (head_valid),
-    .head_request   (head_request),
-    .pop            (pop),
-    .write_new      (write_new),
-    .write_wait     (write_wait),
-    .write_addr     (write_addr),
-    .write_lost     (write_lost),
-    .period_now     (period_now),
-    .period_after   (period_after),
-    .bank_men       (bank_men),
-    .bank_wen       (bank_wen),
-    .bank_ren       (bank_ren),
-    .bank_addr      (bank_addr),
-    .bank_data      (bank_data),
-    .weight_element (weight_element),
-    .weight         (weight),
-    .sample_valid   (sample_valid),
-    .sample         (sample),
-    .sample_weight  (sample_weight),
-    .sample_set     (sample_set),
-    .sample_first   (sample_first),
-    .group_done     (group_done),
-    .group_done_set (group_done_set),
-    .overrun        (overrun)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .head_valid      (head_valid),
+    .head_request    (head_request),
+    .pop             (pop),
+    .write_new       (write_new),
+    .write_wait      (write_wait),
+    .write_addr      (write_addr),
+    .write_lost      (write_lost),
+    .period_position (period_position),
+    .bank_men        (bank_men),
+    .bank_wen        (bank_wen),
+    .bank_ren        (bank_ren),
+    .bank_addr       (bank_addr),
+    .bank_data       (bank_data),
+    .weight_element  (weight_element),
+    .weight          (weight),
+    .sample_valid    (sample_valid),
+    .sample          (sample),
+    .sample_weight   (sample_weight),
+    .sample_set      (sample_set),
+    .sample_first    (sample_first),
+    .group_done      (group_done),
+    .group_done_set  (group_done_set),
+    .overrun         (read_overrun)
   );
+
+  assign overrun = read_overrun | (|push_stale);
 
   logic [LANES-1:0]       product_valid;
   logic [LANES-1:0][21:0] product;

@@ -11,6 +11,8 @@ module delay_engine
   input  logic [1:0]            cmd_done,
   input  logic [1:0]            cmd_first,
   input  logic [1:0][7:0]       cmd_base,
+  input  logic [1:0][14:0]      cmd_periods,
+  input  logic [8:0]            period_position,
   input  logic [1:0][3:0]       cmd_step,
   input  logic [1:0][1:0][55:0] cmd_tx,
   output logic                  done_valid,
@@ -35,7 +37,8 @@ module delay_engine
   output logic [7:0]            write_addr,
   output logic [31:0]           write_data,
   output logic                  push_valid,
-  output logic [7:0]            push_request,
+  output logic [8:0]            push_request,
+  output logic                  push_stale,
   input  logic                  pop
 );
 
@@ -384,7 +387,34 @@ module delay_engine
   assign time_div       = 5'(exact_multiple * 5'd11);
   assign time_mod       = {half_mod3, t1_time[0]};
 
+  // Age of the read in periods, from the periods since its interval's strobe. Ages from -64 to
+  // 190 give the read's position over two histories for the crossbar's check at the grant, any
+  // other age is an overrun already. A read is granted within 64 periods of this stage, so its
+  // position is never taken for another.
+  logic signed [15:0] read_age;
+  logic               age_known;
+  logic signed [10:0] position_difference;
+  logic [8:0]         read_position;
+  logic               read_epoch;
+
+  assign read_age            = signed'({1'b0, cmd_periods[t1_entry]}) - signed'({2'b00, t1_time});
+  assign age_known           = (read_age >= -16'sd64) & (read_age <= 16'sd190);
+  assign position_difference = signed'({2'b00, period_position}) - 11'(read_age);
+  assign read_epoch          = read_position >= 9'd192;
+
+  always_comb begin
+    if (position_difference < 0) begin
+      read_position = 9'(position_difference + 11'sd384);
+    end else if (position_difference >= 11'sd384) begin
+      read_position = 9'(position_difference - 11'sd384);
+    end else begin
+      read_position = 9'(position_difference);
+    end
+  end
+
   logic        t2_valid;
+  logic        t2_stale;
+  logic        t2_epoch;
   logic [4:0]  t2_div;
   logic [2:0]  t2_mod;
   logic [1:0]  t2_focal;
@@ -395,6 +425,8 @@ module delay_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t2_valid   <= 1'b0;
+      t2_stale   <= 1'b0;
+      t2_epoch   <= 1'b0;
       t2_div     <= '0;
       t2_mod     <= '0;
       t2_focal   <= '0;
@@ -403,6 +435,8 @@ module delay_engine
       t2_entry   <= 1'b0;
     end else begin
       t2_valid   <= t1_valid;
+      t2_stale   <= t1_valid & ~age_known;
+      t2_epoch   <= read_epoch;
       t2_div     <= time_div;
       t2_mod     <= time_mod;
       t2_focal   <= t1_focal;
@@ -441,16 +475,18 @@ module delay_engine
 
   assign last_request = (t2_element == 5'd31) & t2_high & (t2_focal == 2'd3);
 
-  // request {h div 6, bank}, the rest follows from the issue count
+  // request {h div 192 mod 2, h div 6 mod 32, bank}, the rest follows from the issue count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push_valid   <= 1'b0;
       push_request <= '0;
+      push_stale   <= 1'b0;
       done_valid   <= 1'b0;
       done_entry   <= 1'b0;
     end else begin
       push_valid   <= t2_valid;
-      push_request <= {history_div, bank_index};
+      push_request <= {t2_epoch, history_div, bank_index};
+      push_stale   <= t2_stale;
       done_valid   <= t2_valid & last_request;
       done_entry   <= t2_entry;
     end

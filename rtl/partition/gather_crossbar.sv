@@ -4,14 +4,13 @@ module gather_crossbar
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic [LANES-1:0]       head_valid,
-  input  logic [LANES-1:0][7:0]  head_request,
+  input  logic [LANES-1:0][8:0]  head_request,
   output logic                   pop,
   input  logic [BANKS-1:0]       write_new,
   input  logic [BANKS-1:0]       write_wait,
   input  logic [BANKS-1:0][7:0]  write_addr,
   output logic [BANKS-1:0]       write_lost,
-  input  logic [7:0]             period_now,
-  input  logic [7:0]             period_after,
+  input  logic [8:0]             period_position,
   output logic [BANKS-1:0]       bank_men,
   output logic [BANKS-1:0]       bank_wen,
   output logic [BANKS-1:0]       bank_ren,
@@ -28,18 +27,6 @@ module gather_crossbar
   output logic                   group_done_set,
   output logic                   overrun
 );
-
-  function automatic logic [2:0] bank_of(input logic [2:0] period_mod, input logic [2:0] group);
-    logic [3:0] sum;
-    sum = 4'(period_mod) + 4'(group);
-    if (sum >= 4'd12) begin
-      bank_of = 3'(sum - 4'd12);
-    end else if (sum >= 4'd6) begin
-      bank_of = 3'(sum - 4'd6);
-    end else begin
-      bank_of = sum[2:0];
-    end
-  endfunction
 
   // every lane walks the same requests, so issue n of a group holds request n
   // of each lane, and the issue count gives element, line select and focal point
@@ -147,12 +134,13 @@ module gather_crossbar
   logic [LANES-1:0]            a_valid;
   logic [LANES-1:0][BANKS-1:0] a_bank;
   logic [LANES-1:0][7:0]       a_word;
+  logic [LANES-1:0]            a_epoch;
+  logic [2:0]                  a_group;
   logic [1:0]                  a_lane_element;
   logic                        a_set;
   logic                        a_first;
   logic [9:0]                  a_weight;
-  logic [7:0]                  a_word_now;
-  logic [7:0]                  a_word_after;
+  logic [8:0]                  a_position;
 
   logic [LANES-1:0]            b_valid;
   logic [LANES-1:0][BANKS-1:0] b_bank;
@@ -166,12 +154,13 @@ module gather_crossbar
       a_valid        <= '0;
       a_bank         <= '0;
       a_word         <= '0;
+      a_epoch        <= '0;
+      a_group        <= '0;
       a_lane_element <= '0;
       a_set          <= 1'b0;
       a_first        <= 1'b0;
       a_weight       <= '0;
-      a_word_now     <= '0;
-      a_word_after   <= '0;
+      a_position     <= '0;
       b_valid        <= '0;
       b_bank         <= '0;
       b_set          <= '0;
@@ -183,13 +172,16 @@ module gather_crossbar
     end else begin
       a_valid        <= serve;
       a_bank         <= head_bank;
-      a_word         <= head_request;
+      for (int lane = 0; lane < LANES; lane++) begin
+        a_word[lane]  <= head_request[lane][7:0];
+        a_epoch[lane] <= head_request[lane][8];
+      end
+      a_group        <= issue_group;
       a_lane_element <= issue_element[1:0];
       a_set          <= issue_set;
       a_first        <= issue_element == 5'd0;
       a_weight       <= weight;
-      a_word_now     <= {period_now[7:3], bank_of(period_now[2:0], issue_group)};
-      a_word_after   <= {period_after[7:3], bank_of(period_after[2:0], issue_group)};
+      a_position     <= period_position;
       b_valid        <= a_valid;
       b_bank         <= a_bank;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -201,12 +193,29 @@ module gather_crossbar
     end
   end
 
-  // overrun on a read of the period being written or the next to be overwritten
-  logic [LANES-1:0] unsafe;
+  // A read is safe from 1 to 190 periods old. Its age is counted over two histories, from the
+  // position that the engine gave it, h mod 6 coming back from its bank and element group.
+  logic [LANES-1:0]       unsafe;
+  logic [LANES-1:0][4:0]  low_sum;
+  logic [LANES-1:0][2:0]  read_low;
+  logic [LANES-1:0][8:0]  read_position;
+  logic [LANES-1:0][9:0]  age_difference;
+  logic [LANES-1:0][8:0]  read_age;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      unsafe[lane] = a_valid[lane] & ((a_word[lane] == a_word_now) | (a_word[lane] == a_word_after));
+      low_sum[lane] = 5'(a_word[lane][2:0]) + 5'd12 - 5'(a_group);
+      if (low_sum[lane] >= 5'd12) begin
+        read_low[lane] = 3'(low_sum[lane] - 5'd12);
+      end else if (low_sum[lane] >= 5'd6) begin
+        read_low[lane] = 3'(low_sum[lane] - 5'd6);
+      end else begin
+        read_low[lane] = low_sum[lane][2:0];
+      end
+      read_position[lane]  = (a_epoch[lane] ? 9'd192 : 9'd0) + 9'(a_word[lane][7:3]) * 9'd6 + 9'(read_low[lane]);
+      age_difference[lane] = {1'b0, a_position} - {1'b0, read_position[lane]};
+      read_age[lane]       = age_difference[lane][9] ? 9'(age_difference[lane] + 10'd384) : age_difference[lane][8:0];
+      unsafe[lane]         = a_valid[lane] & ((read_age[lane] == 9'd0) | (read_age[lane] > 9'd190));
     end
   end
 

@@ -9,6 +9,7 @@ module partition_control
   input  logic                         cmd_first,
   input  logic [6:0]                   cmd_group,
   input  logic [7:0]                   cmd_base,
+  input  logic [2:0]                   cmd_interval,
   input  logic [13:0]                  cmd_depth,
   input  logic [3:0]                   cmd_step,
   input  logic [11:0]                  cmd_dir_x,
@@ -24,6 +25,7 @@ module partition_control
   output logic [1:0][LANES-1:0]        entry_done,
   output logic [1:0]                   entry_first,
   output logic [1:0][7:0]              entry_base,
+  output logic [1:0][2:0]              entry_interval,
   output logic [1:0][13:0]             entry_depth,
   output logic [1:0][3:0]              entry_step,
   output logic [1:0][LINES-1:0][11:0]  entry_dir_x,
@@ -41,6 +43,7 @@ module partition_control
   logic        first_q;
   logic [6:0]  group_q;
   logic [7:0]  base_q;
+  logic [2:0]  interval_q;
   logic [13:0] depth_q;
   logic [3:0]  step_q;
   logic [11:0] dir_x_q;
@@ -51,29 +54,31 @@ module partition_control
   // port registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_q <= 1'b0;
-      line_q  <= '0;
-      first_q <= 1'b0;
-      group_q <= '0;
-      base_q  <= '0;
-      depth_q <= '0;
-      step_q  <= '0;
-      dir_x_q <= '0;
-      dir_y_q <= '0;
-      tx_q    <= '0;
-      clear_q <= 1'b0;
+      valid_q    <= 1'b0;
+      line_q     <= '0;
+      first_q    <= 1'b0;
+      group_q    <= '0;
+      base_q     <= '0;
+      interval_q <= '0;
+      depth_q    <= '0;
+      step_q     <= '0;
+      dir_x_q    <= '0;
+      dir_y_q    <= '0;
+      tx_q       <= '0;
+      clear_q    <= 1'b0;
     end else begin
-      valid_q <= cmd_valid;
-      line_q  <= cmd_line;
-      first_q <= cmd_first;
-      group_q <= cmd_group;
-      base_q  <= cmd_base;
-      depth_q <= cmd_depth;
-      step_q  <= cmd_step;
-      dir_x_q <= cmd_dir_x;
-      dir_y_q <= cmd_dir_y;
-      tx_q    <= cmd_tx;
-      clear_q <= stat_clear;
+      valid_q    <= cmd_valid;
+      line_q     <= cmd_line;
+      first_q    <= cmd_first;
+      group_q    <= cmd_group;
+      base_q     <= cmd_base;
+      interval_q <= cmd_interval;
+      depth_q    <= cmd_depth;
+      step_q     <= cmd_step;
+      dir_x_q    <= cmd_dir_x;
+      dir_y_q    <= cmd_dir_y;
+      tx_q       <= cmd_tx;
+      clear_q    <= stat_clear;
     end
   end
 
@@ -108,6 +113,7 @@ module partition_control
     logic        first_row;
     logic [6:0]  group_row;
     logic [7:0]  base_row;
+    logic [2:0]  interval_row;
     logic [13:0] depth_row;
     logic [3:0]  step_row;
 
@@ -120,25 +126,28 @@ module partition_control
 
     always_ff @(posedge group_clk or negedge rst_n) begin
       if (!rst_n) begin
-        first_row <= 1'b0;
-        group_row <= '0;
-        base_row  <= '0;
-        depth_row <= '0;
-        step_row  <= '0;
+        first_row    <= 1'b0;
+        group_row    <= '0;
+        base_row     <= '0;
+        interval_row <= '0;
+        depth_row    <= '0;
+        step_row     <= '0;
       end else begin
-        first_row <= first_q;
-        group_row <= group_q;
-        base_row  <= base_q;
-        depth_row <= depth_q;
-        step_row  <= step_q;
+        first_row    <= first_q;
+        group_row    <= group_q;
+        base_row     <= base_q;
+        interval_row <= interval_q;
+        depth_row    <= depth_q;
+        step_row     <= step_q;
       end
     end
 
-    assign entry_first[entry] = first_row;
-    assign entry_group[entry] = group_row;
-    assign entry_base[entry]  = base_row;
-    assign entry_depth[entry] = depth_row;
-    assign entry_step[entry]  = step_row;
+    assign entry_first[entry]    = first_row;
+    assign entry_group[entry]    = group_row;
+    assign entry_base[entry]     = base_row;
+    assign entry_interval[entry] = interval_row;
+    assign entry_depth[entry]    = depth_row;
+    assign entry_step[entry]     = step_row;
 
     for (genvar line = 0; line < LINES; line++) begin : g_line
       logic        line_clk;

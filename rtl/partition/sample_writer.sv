@@ -11,8 +11,8 @@ module sample_writer
   output logic [BANKS-1:0]       write_wait,
   output logic [BANKS-1:0][7:0]  write_addr,
   output logic [BANKS-1:0][47:0] write_data,
-  output logic [7:0]             period_now,
-  output logic [7:0]             period_after
+  output logic [8:0]             period_position,
+  output logic [7:0][14:0]       interval_periods
 );
 
   // periods are {h div 6, h mod 6}
@@ -58,7 +58,6 @@ module sample_writer
   logic             started;
   logic [1:0]       beat;
   logic [7:0]       period;
-  logic [7:0]       period_after_q;
   logic [1:0]       follow_beat;
   logic [7:0]       follow_period;
   logic [7:0]       restart_period;
@@ -109,7 +108,6 @@ module sample_writer
       started        <= 1'b0;
       beat           <= '0;
       period         <= '0;
-      period_after_q  <= 8'd1;
       follow_beat    <= '0;
       follow_period  <= '0;
       restart_period <= '0;
@@ -121,7 +119,6 @@ module sample_writer
       started        <= next_started;
       beat           <= next_beat;
       period         <= next_period;
-      period_after_q  <= next_period_inc;
       follow_beat    <= next_follow_beat;
       follow_period  <= next_follow_period;
       restart_period <= next_restart_period;
@@ -132,8 +129,34 @@ module sample_writer
     end
   end
 
-  assign period_now   = period;
-  assign period_after = period_after_q;
+  // Read ages are judged over two histories, and over the periods since each of the last eight
+  // strobes, so that a read more than a history old is seen whatever held it back.
+  logic       advance;
+  logic [2:0] interval_index;
+
+  assign advance = counted & (current_period != period);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_position  <= '0;
+      interval_index   <= '0;
+      interval_periods <= '0;
+    end else begin
+      if (advance) begin
+        period_position <= (period_position == 9'd383) ? '0 : period_position + 9'd1;
+      end
+      if (strobe_q) begin
+        interval_index <= interval_index + 3'd1;
+      end
+      for (int interval = 0; interval < 8; interval++) begin
+        if (strobe_q & (interval_index == 3'(interval))) begin
+          interval_periods[interval] <= '0;
+        end else if (advance & (interval_periods[interval] != '1)) begin
+          interval_periods[interval] <= interval_periods[interval] + 15'd1;
+        end
+      end
+    end
+  end
 
   // write wait slots, each held for one cycle only
   logic             wait_even_valid;

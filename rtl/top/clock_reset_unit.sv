@@ -115,12 +115,10 @@ module clock_reset_unit (
     .rst_n_out (core_rst_n)
   );
 
-  // Fed from the first synchronizer, and released ten cycles after it, so that at power-up the
-  // register file takes no request before the AXI slave's first clear on the third axi_clk edge.
-  // A synchronous clear needs no test bypass, and in test mode the slave clears within that time.
-  register_reset_sync #(
-    .HOLD_CYCLES (8)
-  ) u_register_reset_sync (
+  // The register file's clear is synchronous and follows the core reset by two cycles, so the
+  // first strobe that the core takes reaches the register file after it. A synchronous clear
+  // needs no test bypass.
+  register_reset_sync u_register_reset_sync (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .rst_n_out (register_rst_n)

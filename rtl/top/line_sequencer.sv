@@ -30,6 +30,7 @@ module line_sequencer
   output logic                                  cmd_first,
   output logic [6:0]                            cmd_group,
   output logic [7:0]                            cmd_base,
+  output logic [2:0]                            cmd_interval,
   output logic [13:0]                           cmd_depth,
   output logic [3:0]                            cmd_step,
   output logic [11:0]                           cmd_dir_x,
@@ -57,6 +58,9 @@ module line_sequencer
   logic       period_tick;
   logic [7:0] strobe_base;
 
+  // intervals are numbered by strobe, as in every partition
+  logic [2:0] strobe_count;
+
   // pending interval
   logic                   pending_seen;
   logic                   pending_enabled;
@@ -69,6 +73,7 @@ module line_sequencer
   logic [LINES-1:0][11:0] pending_dir_y;
   logic [LINES-1:0][15:0] pending_dir_z;
   logic [7:0]             pending_base;
+  logic [2:0]             pending_interval;
   logic [PERIOD_BITS-1:0] pending_periods;
 
   // active interval
@@ -82,6 +87,7 @@ module line_sequencer
   logic [LINES-1:0][11:0] active_dir_y;
   logic [LINES-1:0][15:0] active_dir_z;
   logic [7:0]             active_base;
+  logic [2:0]             active_interval;
   logic [PERIOD_BITS-1:0] active_periods;
 
   // group state
@@ -131,6 +137,7 @@ module line_sequencer
   logic [6:0]             send_group;
   logic                   send_first;
   logic [7:0]             send_base;
+  logic [2:0]             send_interval;
   logic [13:0]            send_depth;
   logic [3:0]             send_step;
   logic [LINES-1:0][11:0] send_dir_x;
@@ -209,6 +216,14 @@ module line_sequencer
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_count <= '0;
+    end else if (strobe_now) begin
+      strobe_count <= strobe_count + 1'b1;
+    end
+  end
+
   // shadow copy at the strobe
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,6 +238,7 @@ module line_sequencer
       pending_dir_y    <= '0;
       pending_dir_z    <= '0;
       pending_base     <= '0;
+      pending_interval <= '0;
       pending_periods  <= '0;
     end else begin
       if (strobe_now) begin
@@ -237,6 +253,7 @@ module line_sequencer
         pending_dir_y    <= dir_y;
         pending_dir_z    <= dir_z;
         pending_base     <= strobe_base;
+        pending_interval <= strobe_count;
       end else if (promote) begin
         pending_seen <= 1'b0;
       end
@@ -262,6 +279,7 @@ module line_sequencer
       active_dir_y    <= '0;
       active_dir_z    <= '0;
       active_base     <= '0;
+      active_interval <= '0;
       active_periods  <= '0;
     end else begin
       if (promote) begin
@@ -275,6 +293,7 @@ module line_sequencer
         active_dir_y    <= pending_dir_y;
         active_dir_z    <= pending_dir_z;
         active_base     <= pending_base;
+        active_interval <= pending_interval;
       end else if (release_group && last_group) begin
         active_valid <= 1'b0;
       end
@@ -371,8 +390,8 @@ module line_sequencer
   // release margin: a bounds the projection, b = ceil(rmax^2 / 2d) the rest
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
-      line_span[l] = 13'(active_dir_x[l][11] ? -active_dir_x[l] : active_dir_x[l])
-                   + 13'(active_dir_y[l][11] ? -active_dir_y[l] : active_dir_y[l]);
+      line_span[l] = 13'(12'(active_dir_x[l][11] ? -active_dir_x[l] : active_dir_x[l]))
+                   + 13'(12'(active_dir_y[l][11] ? -active_dir_y[l] : active_dir_y[l]));
     end
     span_max = '0;
     for (int l = 0; l < LINES; l++) begin
@@ -494,25 +513,27 @@ module line_sequencer
   // beat sender
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sending    <= 1'b0;
-      beat_line  <= '0;
-      send_group <= '0;
-      send_first <= 1'b0;
-      send_base  <= '0;
-      send_depth <= '0;
-      send_step  <= '0;
-      send_dir_x <= '0;
-      send_dir_y <= '0;
+      sending       <= 1'b0;
+      beat_line     <= '0;
+      send_group    <= '0;
+      send_first    <= 1'b0;
+      send_base     <= '0;
+      send_interval <= '0;
+      send_depth    <= '0;
+      send_step     <= '0;
+      send_dir_x    <= '0;
+      send_dir_y    <= '0;
     end else if (release_group) begin
-      sending    <= 1'b1;
-      beat_line  <= '0;
-      send_group <= group;
-      send_first <= (group == 7'd0);
-      send_base  <= active_base;
-      send_depth <= group_depth;
-      send_step  <= active_step;
-      send_dir_x <= active_dir_x;
-      send_dir_y <= active_dir_y;
+      sending       <= 1'b1;
+      beat_line     <= '0;
+      send_group    <= group;
+      send_first    <= (group == 7'd0);
+      send_base     <= active_base;
+      send_interval <= active_interval;
+      send_depth    <= group_depth;
+      send_step     <= active_step;
+      send_dir_x    <= active_dir_x;
+      send_dir_y    <= active_dir_y;
     end else if (sending) begin
       beat_line <= beat_line + 3'd1;
       if (beat_line == 3'(LINES - 1)) begin
@@ -525,28 +546,30 @@ module line_sequencer
   // partition has a credit, so all four take each beat in the same cycle from one bus.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cmd_valid <= 1'b0;
-      cmd_line  <= '0;
-      cmd_first <= 1'b0;
-      cmd_group <= '0;
-      cmd_base  <= '0;
-      cmd_depth <= '0;
-      cmd_step  <= '0;
-      cmd_dir_x <= '0;
-      cmd_dir_y <= '0;
-      cmd_tx    <= '0;
+      cmd_valid    <= 1'b0;
+      cmd_line     <= '0;
+      cmd_first    <= 1'b0;
+      cmd_group    <= '0;
+      cmd_base     <= '0;
+      cmd_interval <= '0;
+      cmd_depth    <= '0;
+      cmd_step     <= '0;
+      cmd_dir_x    <= '0;
+      cmd_dir_y    <= '0;
+      cmd_tx       <= '0;
     end else begin
       cmd_valid <= sending;
       if (sending) begin
-        cmd_line  <= beat_line;
-        cmd_first <= send_first;
-        cmd_group <= send_group;
-        cmd_base  <= send_base;
-        cmd_depth <= send_depth;
-        cmd_step  <= send_step;
-        cmd_dir_x <= send_dir_x[beat_line];
-        cmd_dir_y <= send_dir_y[beat_line];
-        cmd_tx    <= distance[beat_line];
+        cmd_line     <= beat_line;
+        cmd_first    <= send_first;
+        cmd_group    <= send_group;
+        cmd_base     <= send_base;
+        cmd_interval <= send_interval;
+        cmd_depth    <= send_depth;
+        cmd_step     <= send_step;
+        cmd_dir_x    <= send_dir_x[beat_line];
+        cmd_dir_y    <= send_dir_y[beat_line];
+        cmd_tx       <= distance[beat_line];
       end
     end
   end

@@ -68,6 +68,7 @@ module malatyar_bf
   logic                         cmd_first;
   logic [6:0]                   cmd_group;
   logic [7:0]                   cmd_base;
+  logic [2:0]                   cmd_interval;
   logic [13:0]                  cmd_depth;
   logic [3:0]                   cmd_step;
   logic [11:0]                  cmd_dir_x;
@@ -203,6 +204,7 @@ module malatyar_bf
     .cmd_first      (cmd_first),
     .cmd_group      (cmd_group),
     .cmd_base       (cmd_base),
+    .cmd_interval   (cmd_interval),
     .cmd_depth      (cmd_depth),
     .cmd_step       (cmd_step),
     .cmd_dir_x      (cmd_dir_x),
@@ -362,6 +364,7 @@ module malatyar_bf
     .cmd_first      (cmd_first),
     .cmd_group      (cmd_group),
     .cmd_base       (cmd_base),
+    .cmd_interval   (cmd_interval),
     .cmd_depth      (cmd_depth),
     .cmd_step       (cmd_step),
     .cmd_dir_x      (cmd_dir_x),
@@ -405,6 +408,7 @@ module malatyar_bf
     .cmd_first      (cmd_first),
     .cmd_group      (cmd_group),
     .cmd_base       (cmd_base),
+    .cmd_interval   (cmd_interval),
     .cmd_depth      (cmd_depth),
     .cmd_step       (cmd_step),
     .cmd_dir_x      (cmd_dir_x),
@@ -448,6 +452,7 @@ module malatyar_bf
     .cmd_first      (cmd_first),
     .cmd_group      (cmd_group),
     .cmd_base       (cmd_base),
+    .cmd_interval   (cmd_interval),
     .cmd_depth      (cmd_depth),
     .cmd_step       (cmd_step),
     .cmd_dir_x      (cmd_dir_x),
@@ -491,6 +496,7 @@ module malatyar_bf
     .cmd_first      (cmd_first),
     .cmd_group      (cmd_group),
     .cmd_base       (cmd_base),
+    .cmd_interval   (cmd_interval),
     .cmd_depth      (cmd_depth),
     .cmd_step       (cmd_step),
     .cmd_dir_x      (cmd_dir_x),
