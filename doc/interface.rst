@@ -345,7 +345,7 @@ Port                     Dir    Function
 ``cmd_first``            in     Group 0 of an interval
 ``cmd_group[6:0]``       in     Group index ``g``
 ``cmd_base[7:0]``        in     Interval base ``b``: [7:3] ``b div 6``, [2:0] ``b mod 6``
-``cmd_interval[2:0]``    in     The interval's number modulo 8, counting strobes from the
+``cmd_interval[1:0]``    in     The interval's number modulo 4, counting strobes from the
                                 core reset as the partition does
 ``cmd_depth[13:0]``      in     Depth of the group's first focal point, ``d(4g)``
 ``cmd_step[3:0]``        in     Focal step ``S``

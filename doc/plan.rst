@@ -229,20 +229,24 @@ partition sets its sticky ``stat_overrun`` flag. The sums are still formed and
 sent.
 
 The age is judged over more than a history, whatever held the read back. Each
-partition counts the periods since each of the last eight strobes, up to
-32,767, and every command carries its interval's number modulo 8
+partition counts the periods since each of the last four strobes, up to
+16,383, and every command carries its interval's number modulo 4
 (``cmd_interval``). When an engine forms a request, it takes the read's age
 from its interval's count and ``t``. An age outside -64 to 190 sets the flag
 at once. Otherwise the request carries its period modulo 384 (``h`` and
 ``(h div 192) mod 2``), and the crossbar counts the age modulo 384 at the
-grant. That count is exact while a request is granted within 64 periods of
-being formed. A request waits behind at most 33 issues, and an issue takes at
-most ``LANES`` + 2 cycles, since a new write loses to a read and then blocks
-its bank for one cycle, and a bank takes at most two writes a period. The
-wait is therefore under 40 periods. An interval's count is needed until the
-requests of its last released group are formed, at most two groups after the
-strobe two intervals later, and it is reused only six strobes, at least 1,536
-periods, after that.
+grant. That count is exact while a request is granted within 64 periods (384
+cycles) of being formed. A request waits behind at most 33 issues, each served
+in a few cycles, since a new write loses to a read and then blocks its bank for
+one cycle, and a bank takes at most two writes a period. In the bench's
+``workload``, ``tight`` and ``collision`` runs, with a monitor on the request
+queues added to the simulation, no request waited more than 53 cycles from its
+queue to its grant. A count saturates only where every read of a valid
+configuration is over 190 periods old (``t`` is at most 8,447 there). An
+interval's count is needed until its commands' requests are formed. The last
+group of interval ``N`` is released before the strobe of ``N + 2``, a
+partition then holds at most two of its commands (its credits), and the count
+is reused at the strobe of ``N + 4``, at least 512 periods later.
 
 Groups can be formed more than a history after their oldest samples. An
 interval waits for the previous interval's last release, so with strobes at

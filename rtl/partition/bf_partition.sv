@@ -11,7 +11,7 @@ module bf_partition
   input  logic        cmd_first,
   input  logic [6:0]  cmd_group,
   input  logic [7:0]  cmd_base,
-  input  logic [2:0]  cmd_interval,
+  input  logic [1:0]  cmd_interval,
   input  logic [13:0] cmd_depth,
   input  logic [3:0]  cmd_step,
   input  logic [11:0] cmd_dir_x,
@@ -62,7 +62,7 @@ module bf_partition
   logic [BANKS-1:0][47:0] write_data;
   logic [BANKS-1:0]       write_lost;
   logic [8:0]             period_position;
-  logic [7:0][14:0]       interval_periods;
+  logic [3:0][13:0]       interval_periods;
   logic [BANKS-1:0]       bank_men;
   logic [BANKS-1:0]       bank_wen;
   logic [BANKS-1:0]       bank_ren;
@@ -125,8 +125,8 @@ module bf_partition
   logic [LANES-1:0]            lane_done_entry;
   logic                        set_sent;
   logic                        set_sent_index;
-  logic [1:0][2:0]             entry_interval;
-  logic [1:0][14:0]            entry_periods;
+  logic [1:0][1:0]             entry_interval;
+  logic [1:0][13:0]            entry_periods;
   logic                        read_overrun;
   logic                        overrun;
 

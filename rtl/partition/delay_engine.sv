@@ -11,7 +11,7 @@ module delay_engine
   input  logic [1:0]            cmd_done,
   input  logic [1:0]            cmd_first,
   input  logic [1:0][7:0]       cmd_base,
-  input  logic [1:0][14:0]      cmd_periods,
+  input  logic [1:0][13:0]      cmd_periods,
   input  logic [8:0]            period_position,
   input  logic [1:0][3:0]       cmd_step,
   input  logic [1:0][1:0][55:0] cmd_tx,
@@ -391,14 +391,14 @@ module delay_engine
   // 190 give the read's position over two histories for the crossbar's check at the grant, any
   // other age is an overrun already. A read is granted within 64 periods of this stage, so its
   // position is never taken for another.
-  logic signed [15:0] read_age;
+  logic signed [14:0] read_age;
   logic               age_known;
   logic signed [10:0] position_difference;
   logic [8:0]         read_position;
   logic               read_epoch;
 
-  assign read_age            = signed'({1'b0, cmd_periods[t1_entry]}) - signed'({2'b00, t1_time});
-  assign age_known           = (read_age >= -16'sd64) & (read_age <= 16'sd190);
+  assign read_age            = signed'({1'b0, cmd_periods[t1_entry]}) - signed'({1'b0, t1_time});
+  assign age_known           = (read_age >= -15'sd64) & (read_age <= 15'sd190);
   assign position_difference = signed'({2'b00, period_position}) - 11'(read_age);
   assign read_epoch          = read_position >= 9'd192;
 

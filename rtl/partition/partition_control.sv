@@ -9,7 +9,7 @@ module partition_control
   input  logic                         cmd_first,
   input  logic [6:0]                   cmd_group,
   input  logic [7:0]                   cmd_base,
-  input  logic [2:0]                   cmd_interval,
+  input  logic [1:0]                   cmd_interval,
   input  logic [13:0]                  cmd_depth,
   input  logic [3:0]                   cmd_step,
   input  logic [11:0]                  cmd_dir_x,
@@ -25,7 +25,7 @@ module partition_control
   output logic [1:0][LANES-1:0]        entry_done,
   output logic [1:0]                   entry_first,
   output logic [1:0][7:0]              entry_base,
-  output logic [1:0][2:0]              entry_interval,
+  output logic [1:0][1:0]              entry_interval,
   output logic [1:0][13:0]             entry_depth,
   output logic [1:0][3:0]              entry_step,
   output logic [1:0][LINES-1:0][11:0]  entry_dir_x,
@@ -43,7 +43,7 @@ module partition_control
   logic        first_q;
   logic [6:0]  group_q;
   logic [7:0]  base_q;
-  logic [2:0]  interval_q;
+  logic [1:0]  interval_q;
   logic [13:0] depth_q;
   logic [3:0]  step_q;
   logic [11:0] dir_x_q;
@@ -113,7 +113,7 @@ module partition_control
     logic        first_row;
     logic [6:0]  group_row;
     logic [7:0]  base_row;
-    logic [2:0]  interval_row;
+    logic [1:0]  interval_row;
     logic [13:0] depth_row;
     logic [3:0]  step_row;
 

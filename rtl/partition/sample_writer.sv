@@ -12,7 +12,7 @@ module sample_writer
   output logic [BANKS-1:0][7:0]  write_addr,
   output logic [BANKS-1:0][47:0] write_data,
   output logic [8:0]             period_position,
-  output logic [7:0][14:0]       interval_periods
+  output logic [3:0][13:0]       interval_periods
 );
 
   // periods are {h div 6, h mod 6}
@@ -129,10 +129,10 @@ module sample_writer
     end
   end
 
-  // Read ages are judged over two histories, and over the periods since each of the last eight
+  // Read ages are judged over two histories, and over the periods since each of the last four
   // strobes, so that a read more than a history old is seen whatever held it back.
   logic       advance;
-  logic [2:0] interval_index;
+  logic [1:0] interval_index;
 
   assign advance = counted & (current_period != period);
 
@@ -146,13 +146,13 @@ module sample_writer
         period_position <= (period_position == 9'd383) ? '0 : period_position + 9'd1;
       end
       if (strobe_q) begin
-        interval_index <= interval_index + 3'd1;
+        interval_index <= interval_index + 2'd1;
       end
-      for (int interval = 0; interval < 8; interval++) begin
-        if (strobe_q & (interval_index == 3'(interval))) begin
+      for (int interval = 0; interval < 4; interval++) begin
+        if (strobe_q & (interval_index == 2'(interval))) begin
           interval_periods[interval] <= '0;
         end else if (advance & (interval_periods[interval] != '1)) begin
-          interval_periods[interval] <= interval_periods[interval] + 15'd1;
+          interval_periods[interval] <= interval_periods[interval] + 14'd1;
         end
       end
     end

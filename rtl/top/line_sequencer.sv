@@ -30,7 +30,7 @@ module line_sequencer
   output logic                                  cmd_first,
   output logic [6:0]                            cmd_group,
   output logic [7:0]                            cmd_base,
-  output logic [2:0]                            cmd_interval,
+  output logic [1:0]                            cmd_interval,
   output logic [13:0]                           cmd_depth,
   output logic [3:0]                            cmd_step,
   output logic [11:0]                           cmd_dir_x,
@@ -59,7 +59,7 @@ module line_sequencer
   logic [7:0] strobe_base;
 
   // intervals are numbered by strobe, as in every partition
-  logic [2:0] strobe_count;
+  logic [1:0] strobe_count;
 
   // pending interval
   logic                   pending_seen;
@@ -73,7 +73,7 @@ module line_sequencer
   logic [LINES-1:0][11:0] pending_dir_y;
   logic [LINES-1:0][15:0] pending_dir_z;
   logic [7:0]             pending_base;
-  logic [2:0]             pending_interval;
+  logic [1:0]             pending_interval;
   logic [PERIOD_BITS-1:0] pending_periods;
 
   // active interval
@@ -87,7 +87,7 @@ module line_sequencer
   logic [LINES-1:0][11:0] active_dir_y;
   logic [LINES-1:0][15:0] active_dir_z;
   logic [7:0]             active_base;
-  logic [2:0]             active_interval;
+  logic [1:0]             active_interval;
   logic [PERIOD_BITS-1:0] active_periods;
 
   // group state
@@ -137,7 +137,7 @@ module line_sequencer
   logic [6:0]             send_group;
   logic                   send_first;
   logic [7:0]             send_base;
-  logic [2:0]             send_interval;
+  logic [1:0]             send_interval;
   logic [13:0]            send_depth;
   logic [3:0]             send_step;
   logic [LINES-1:0][11:0] send_dir_x;

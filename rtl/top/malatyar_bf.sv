@@ -68,7 +68,7 @@ module malatyar_bf
   logic                         cmd_first;
   logic [6:0]                   cmd_group;
   logic [7:0]                   cmd_base;
-  logic [2:0]                   cmd_interval;
+  logic [1:0]                   cmd_interval;
   logic [13:0]                  cmd_depth;
   logic [3:0]                   cmd_step;
   logic [11:0]                  cmd_dir_x;
