@@ -85,6 +85,18 @@ run's valid pattern (six characters, slot 0 first).
      - 011011
      - Tight geometry with 6 groups and ``FIRST_DEPTH`` = 400, in which partition 2 sends the last partial sum of most groups. Two intervals from the first strobe after a reset in functional mode; then a core reset, the same configuration written and enabled, ``test_mode`` high and ``scan_en`` low, switched while ``clk`` and ``test_clk`` are both low, the same two intervals on ``test_clk`` alone with the same samples, and back to functional mode
      - Every word of all four intervals; every east word of capture mode equal to its functional counterpart and on the same edge, counted from its interval's strobe; prints the edge of each group's last word in both modes; ``test_phase`` advancing by one on every ``test_clk`` edge; ``axi_aclk`` low throughout; afterwards every register kept, ``INTERVALS`` counting the strobes of capture mode, and a clean ``STATUS``
+   * - ``overrun_late``
+     - 110101
+     - Three valid geometries whose groups are released after some of their samples are overwritten. A 20-group interval on a spiral of radius 100 (``rmax`` = 101, ``d0`` = 210, lines on the axis, ``zv`` = 0) with a 2-group interval strobed 914 periods later, which waits for the first one's last group at period 1,399. Elements on a spiral of radius 5, ``zv`` = 1023, ``d0`` = 500, ``G`` = 2 and ``uz`` = 0 on line 1 alone, so that line's samples are 207 to 256 periods old at release. 127 elements within 3 units of the centre and one at (-256, -256), ``rmax`` = 363, ``d0`` = 193, ``S`` = 13, ``G`` = 1 and every line at (2047, 2047). Last, the second geometry with every line alike
+     - The first interval exact, and late words only where a sample is more than 190 periods old. ``STATUS.OVERRUN`` = 1111 and ``SEQ_OVERRUN`` clear after each of the three, then exact words and a clear ``STATUS.OVERRUN`` after the last interval
+   * - ``release_signs``
+     - 101110
+     - Spiral of radius 150 (``rmax`` = 151, ``d0`` = 700, ``S`` = 15, ``G`` = 2, ``zv`` = 200) with every line at (-300, 0), then at (300, -100). Strobes at period ``P``, ``P + 256`` and two periods after the first interval's last group is due by the release rule
+     - All three intervals formed in full with every word exact, and ``STATUS.SEQ_OVERRUN`` clear after each pass
+   * - ``reset_strobe``
+     - 011101
+     - A 16-cycle core reset before each step, timed so that the strobe falls on a chosen ``clk`` edge counted from the release of ``rst_n``. A strobe with beat 0 on each of edges 3 to 12, and after the one on edge 5 a strobe on beat 2 256 periods later. A strobe with no valid on edge 6 and on edge 9. Last, both resets as at power-on and a read started on each of the 21 edges after the release
+     - ``INTERVALS`` of 1 after each first strobe and 2 after the strobe on beat 2, ``STATUS.STROBE_ERR`` set by the strobe on beat 2 and by each strobe with no valid and clear otherwise. Prints the handshake edge of the first read answered OKAY
 
    * - ``shift``
      - 101011
@@ -110,9 +122,11 @@ The signoff configuration runs ``workload``, ``tight``, ``collision``,
 ``overrun``, ``bist``, ``axi``, ``config``, ``reset_core``, ``reset_axi``,
 ``reset_both`` twice, with ``+seed=3 +verilator+rand+reset+2
 +verilator+seed+3`` (random initial state) and with ``+seed=4
-+verilator+rand+reset+1`` (all ones), and ``capture``. Together they took 37
++verilator+rand+reset+1`` (all ones), ``capture``, ``overrun_late``,
+``release_signs`` and ``reset_strobe``. The runs up to ``capture`` took 37
 seconds of simulation in the last bench check of the top, and 29 in the
-partition's, on a shared machine, against a budget of 40.
+partition's, on a shared machine, against a budget of 40. The last three came
+later and have not yet been timed in a bench check.
 
 Netlist checks
 --------------

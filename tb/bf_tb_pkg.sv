@@ -195,6 +195,57 @@ package bf_tb_pkg;
     return c;
   endfunction
 
+  function automatic int max_int(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // elements on a sunflower spiral of the given radius, lines on the axis, aperture one above the
+  // outermost element
+  function automatic bf_config_t sunflower_config(int lanes, real radius);
+    bf_config_t c;
+    real distance;
+    real angle;
+    int largest;
+    c.lanes = lanes;
+    largest = 0;
+    for (int e = 0; e < 128; e++) begin
+      distance = radius * $sqrt((e + 0.5) / 128.0);
+      angle = 2.39996 * e;
+      c.x[e] = round_real(distance * $cos(angle));
+      c.y[e] = round_real(distance * $sin(angle));
+      c.w[e] = (e * 389 + 77) % 1024;
+      largest = max_int(largest, int'(isqrt(c.x[e] * c.x[e] + c.y[e] * c.y[e])));
+    end
+    for (int l = 0; l < MAX_LINES; l++) begin
+      c.ux[l] = 0;
+      c.uy[l] = 0;
+      c.uz[l] = 65535;
+    end
+    c.aperture = largest + 1;
+    c.first_depth = 256;
+    c.step = 15;
+    c.groups = 1;
+    c.vsource = 0;
+    return c;
+  endfunction
+
+  // the rules of a valid configuration
+  function automatic bit valid_config(bf_config_t c);
+    int largest;
+    bit valid;
+    largest = 0;
+    for (int e = 0; e < 128; e++) begin
+      largest = max_int(largest, int'(isqrt(c.x[e] * c.x[e] + c.y[e] * c.y[e])));
+    end
+    valid = c.first_depth >= 128 && c.first_depth + (4 * c.groups - 1) * c.step <= 8191;
+    valid = valid && c.aperture >= largest + 1 && c.aperture <= largest + 8;
+    valid = valid && c.aperture * c.aperture <= 1022 * (c.first_depth - 64);
+    for (int l = 0; l < 2 * c.lanes; l++) begin
+      valid = valid && c.ux[l] >= -2047 && c.ux[l] <= 2047 && c.uy[l] >= -2047 && c.uy[l] <= 2047;
+    end
+    return valid;
+  endfunction
+
   function automatic int random_range(int low, int high);
     return low + int'($urandom % (high - low + 1));
   endfunction

@@ -298,6 +298,8 @@ module malatyar_bf_tb;
   longint next_strobe = -1;
   longint strobe_spacing = 0;
   int bad_strobe = 0;
+  // the clk edge, counted as in cycle, that takes a strobe with no valid
+  longint idle_strobe_cycle = -1;
   int strobe_total = 0;
   int strobes_since_reset = 0;
   longint last_strobe_cycle = -1000000;
@@ -344,7 +346,7 @@ module malatyar_bf_tb;
       end else if (bad_strobe == 1 && beat == 2) begin
         tx_strobe = 1'b1;
         bad_strobe = 0;
-        last_strobe_cycle = cycle;
+        stray_strobe();
       end
       beat++;
     end else begin
@@ -352,10 +354,10 @@ module malatyar_bf_tb;
       adc1_data = bus_word(1, 3, sample_period, 32'h5A5A_0001);
       adc2_data = bus_word(2, 3, sample_period, 32'h5A5A_0001);
       adc3_data = bus_word(3, 3, sample_period, 32'h5A5A_0001);
-      if (bad_strobe == 2) begin
+      if (bad_strobe == 2 || cycle + 1 == idle_strobe_cycle) begin
         tx_strobe = 1'b1;
         bad_strobe = 0;
-        last_strobe_cycle = cycle;
+        stray_strobe();
       end
     end
   endtask
@@ -423,6 +425,14 @@ module malatyar_bf_tb;
       end
     end
     next_strobe = (strobe_spacing > 0) ? sample_period + strobe_spacing : -1;
+  endfunction
+
+  // a strobe off beat 0 or with no valid: INTERVALS counts it, and the bench forms no interval from it
+  function automatic void stray_strobe();
+    last_strobe_cycle = cycle;
+    if (!core_in_reset) begin
+      strobes_since_reset++;
+    end
   endfunction
 
   function automatic bit drop_allowed(interval_t interval);
@@ -654,6 +664,7 @@ module malatyar_bf_tb;
   longint write_taken_clk = 0;
   longint write_response_cycle = 0;
   longint read_taken_cycle = 0;
+  longint read_taken_clk = 0;
   bit master_blind = 1'b0;
 
   function automatic void drop_write();
@@ -770,6 +781,7 @@ module malatyar_bf_tb;
       end
     end
     read_taken_cycle = axi_cycle + 1;
+    read_taken_clk = cycle + 2;
     delay = (ready_delay_max > 0) ? $urandom_range(ready_delay_max, 0) : 0;
     @(negedge axi_aclk);
     s_axi_arvalid = 1'b0;
@@ -1311,6 +1323,183 @@ module malatyar_bf_tb;
     set_enable(1'b0);
     drain();
     check(intervals_done == intervals_formed - intervals_dropped, "interval count");
+    final_checks();
+  endtask
+
+  // earliest and latest sample index of group g, on one line or, with line -1, on every line
+  function automatic void group_samples(bf_config_t c, int g, int line, output int earliest, output int latest);
+    int t;
+    earliest = 1 << 20;
+    latest = 0;
+    for (int l = 0; l < lines; l++) begin
+      if (line >= 0 && l != line) begin
+        continue;
+      end
+      for (int k = 4 * g; k < 4 * g + 4; k++) begin
+        for (int e = 0; e < 128; e++) begin
+          t = sample_index(c, e, l, k);
+          earliest = (t < earliest) ? t : earliest;
+          latest = (t > latest) ? t : latest;
+        end
+      end
+    end
+  endfunction
+
+  // every partition has read overwritten samples
+  task automatic expect_late_reads(string name);
+    logic [31:0] status;
+    note($sformatf("%s: %0d words differ from the model", name, late_words));
+    late_words = 0;
+    read_status(status);
+    check(status[3:0] == 4'hF, $sformatf("%s: STATUS.OVERRUN %b, expected 1111", name, status[3:0]));
+    check(!status[STATUS_SEQ_OVERRUN], $sformatf("%s: STATUS.SEQ_OVERRUN set, STATUS %h", name, status));
+    reg_write(ADDR_STATUS, 32'h3F);
+    expect_status(32'h3F, 32'h0, $sformatf("%s: STATUS after clearing", name));
+  endtask
+
+  task automatic test_overrun_late();
+    bf_config_t deep;
+    bf_config_t spread;
+    bf_config_t steep;
+    int earliest;
+    int latest;
+    int due;
+    int far_line;
+    power_on();
+
+    // A shallow interval behind a deep one waits for the deep one's last group, so its samples
+    // are 200 to 300 periods old when it is released.
+    deep = sunflower_config(lanes, 100.0);
+    deep.aperture = 101;
+    deep.first_depth = 210;
+    deep.groups = 20;
+    check(valid_config(deep), "deep geometry is not a valid configuration");
+    due = release_period(deep, deep.groups - 1);
+    deep.groups = 2;
+    group_samples(deep, 0, -1, earliest, latest);
+    note($sformatf("late interval: the first interval's last group is due at period %0d, when the second's group 0 samples are %0d to %0d periods old",
+                   due, due - 914 - latest, due - 914 - earliest));
+    deep.groups = 20;
+    configure(deep);
+    set_enable(1'b1);
+    strobe_after(5);
+    reg_write(ADDR_GROUPS, 32'd2);
+    strobe_following(914);
+    set_enable(1'b0);
+    drain();
+    check(intervals_done == 2, $sformatf("late interval: %0d of 2 intervals complete", intervals_done));
+    expect_late_reads("late interval");
+
+    // One line's transmit distance far below the others', so that its samples are far older than
+    // the history when the release rule lets the group go.
+    spread = sunflower_config(lanes, 5.0);
+    spread.first_depth = 500;
+    spread.groups = 2;
+    spread.vsource = 1023;
+    far_line = 1;
+    spread.uz[far_line] = 0;
+    check(valid_config(spread), "spread geometry is not a valid configuration");
+    for (int g = 0; g < spread.groups; g++) begin
+      group_samples(spread, g, far_line, earliest, latest);
+      note($sformatf("spread: group %0d due at period %0d, line %0d samples %0d to %0d periods old", g,
+                     release_period(spread, g), far_line, release_period(spread, g) - latest,
+                     release_period(spread, g) - earliest));
+    end
+    configure(spread);
+    set_enable(1'b1);
+    strobe_after(5);
+    set_enable(1'b0);
+    drain();
+    check(intervals_done == 3, $sformatf("spread: %0d of 3 intervals complete", intervals_done));
+    expect_late_reads("spread");
+
+    // The widest aperture at its least depth with the steepest lines: the margin for the one far
+    // element holds the group until the samples of the central ones are older than the history.
+    steep = sunflower_config(lanes, 2.0);
+    steep.x[127] = -256;
+    steep.y[127] = -256;
+    steep.aperture = 363;
+    steep.first_depth = 193;
+    steep.groups = 1;
+    steep.step = 13;
+    for (int l = 0; l < MAX_LINES; l++) begin
+      steep.ux[l] = 2047;
+      steep.uy[l] = 2047;
+      steep.uz[l] = 64505;
+    end
+    check(valid_config(steep), "steep geometry is not a valid configuration");
+    group_samples(steep, 0, -1, earliest, latest);
+    note($sformatf("steep: group 0 due at period %0d, samples %0d to %0d periods old", release_period(steep, 0),
+                   release_period(steep, 0) - latest, release_period(steep, 0) - earliest));
+    configure(steep);
+    set_enable(1'b1);
+    strobe_after(5);
+    set_enable(1'b0);
+    drain();
+    check(intervals_done == 4, $sformatf("steep: %0d of 4 intervals complete", intervals_done));
+    expect_late_reads("steep");
+
+    // the spread geometry with every line alike reads no old sample and leaves STATUS.OVERRUN clear
+    spread.uz[far_line] = 65535;
+    configure(spread);
+    set_enable(1'b1);
+    strobe_after(5);
+    set_enable(1'b0);
+    drain();
+    check(intervals_done == 5, $sformatf("%0d of 5 intervals complete", intervals_done));
+    check(late_words == 0, $sformatf("%0d words of the clean interval differ from the model", late_words));
+    final_checks();
+  endtask
+
+  // Lines whose x and y directions differ in sign. The strobe two intervals later comes two periods
+  // after the first interval's last group is due, so that interval must be formed in full.
+  task automatic release_pass(bf_config_t c, string name);
+    int due;
+    int done;
+    int dropped;
+    logic [31:0] status;
+    due = release_period(c, c.groups - 1);
+    note($sformatf("%s: A = %0d, last group due at period %0d", name, projection_bound(c), due));
+    check(valid_config(c), $sformatf("%s: not a valid configuration", name));
+    done = intervals_done;
+    dropped = intervals_dropped;
+    set_enable(1'b1);
+    strobe_after(5);
+    strobe_following(256);
+    strobe_following(due + 2 - 256);
+    set_enable(1'b0);
+    drain();
+    check(intervals_dropped == dropped,
+          $sformatf("%s: an interval was cut short, although its last group was due 2 periods before the strobe two intervals later",
+                    name));
+    check(intervals_done == done + 3, $sformatf("%s: %0d of 3 intervals complete", name, intervals_done - done));
+    check(late_words == 0, $sformatf("%s: %0d words differ from the model", name, late_words));
+    read_status(status);
+    check(!status[STATUS_SEQ_OVERRUN], $sformatf("%s: STATUS.SEQ_OVERRUN set, STATUS %h", name, status));
+    reg_write(ADDR_STATUS, 32'h3F);
+  endtask
+
+  task automatic test_release_signs();
+    bf_config_t c;
+    power_on();
+    allow_drop = 1'b1;
+    c = sunflower_config(lanes, 150.0);
+    c.aperture = 151;
+    c.first_depth = 700;
+    c.groups = 2;
+    c.vsource = 200;
+    for (int l = 0; l < MAX_LINES; l++) begin
+      c.ux[l] = -300;
+    end
+    configure(c);
+    release_pass(c, "lines at (-300, 0)");
+    for (int l = 0; l < MAX_LINES; l++) begin
+      c.ux[l] = 300;
+      c.uy[l] = -100;
+    end
+    configure(c, 1'b0);
+    release_pass(c, "lines at (300, -100)");
+    allow_drop = 1'b0;
     final_checks();
   endtask
 
@@ -2065,6 +2254,132 @@ module malatyar_bf_tb;
     final_checks();
   endtask
 
+  // strobes in the first cycles after a core reset
+  longint core_release_cycle = 0;
+
+  function automatic int first_slot(bit valid);
+    for (int s = 0; s < 6; s++) begin
+      if (pattern[s] == valid) begin
+        return s;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A core reset of exactly 16 cycles, released so that the given clk edge after the release takes
+  // the given slot of the source. The delay after the falling edge lets the source drive that edge first.
+  task automatic core_reset_before_slot(int edge_count, int target_slot);
+    strobe_spacing = 0;
+    next_strobe = -1;
+    @(negedge clk);
+    #0.1;
+    while ((slot + 16 + edge_count - 1) % 6 != target_slot) begin
+      @(negedge clk);
+      #0.1;
+    end
+    assert_core_reset();
+    repeat (16) @(negedge clk);
+    #0.1;
+    release_core_reset();
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic check_strobe_edge(int edge_count, string text);
+    check(last_strobe_cycle + 1 - core_release_cycle == edge_count,
+          $sformatf("%s: strobe on clk edge %0d after the release, expected %0d", text,
+                    last_strobe_cycle + 1 - core_release_cycle, edge_count));
+  endtask
+
+  task automatic expect_intervals(string text);
+    logic [31:0] data;
+    reg_read(ADDR_INTERVALS, data);
+    check(data == 32'(strobes_since_reset), $sformatf("%s: INTERVALS %0d, expected %0d", text, data,
+                                                     strobes_since_reset));
+  endtask
+
+  task automatic test_reset_strobe();
+    int count;
+    string text;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    longint handshake;
+    longint okay_edge;
+    longint refused_edge;
+    power_on();
+
+    // a strobe with beat 0 on edges 3 to 12 after the release is the first strobe since the reset
+    for (int edge_count = 3; edge_count <= 12; edge_count++) begin
+      text = $sformatf("strobe on edge %0d after a core reset", edge_count);
+      core_reset_before_slot(edge_count, first_slot(1'b1));
+      count = strobe_total;
+      next_strobe = sample_period + (slot + edge_count - 1) / 6;
+      wait (strobe_total > count);
+      check_strobe_edge(edge_count, text);
+      wait_cycles(30);
+      expect_intervals(text);
+      expect_status(32'h3F, 32'h0, text);
+
+      // a strobe on beat 2 of the count that the first one started
+      if (edge_count == 5) begin
+        wait (sample_period >= strobe_periods[strobe_total - 1] + 256);
+        bad_strobe = 1;
+        wait (bad_strobe == 0);
+        wait_cycles(30);
+        expect_status(32'h1 << STATUS_STROBE_ERR, 32'h1 << STATUS_STROBE_ERR,
+                      "strobe on beat 2 after a first strobe on edge 5");
+        expect_intervals("strobe on beat 2 after a first strobe on edge 5");
+      end
+    end
+
+    // a first strobe with no valid
+    for (int edge_count = 6; edge_count <= 9; edge_count += 3) begin
+      text = $sformatf("strobe with no valid on edge %0d after a core reset", edge_count);
+      core_reset_before_slot(edge_count, first_slot(1'b0));
+      idle_strobe_cycle = core_release_cycle + edge_count;
+      wait (cycle > idle_strobe_cycle);
+      idle_strobe_cycle = -1;
+      check_strobe_edge(edge_count, text);
+      wait_cycles(30);
+      expect_status(32'h3F, 32'h1 << STATUS_STROBE_ERR, text);
+      expect_intervals(text);
+    end
+
+    // Both resets as at power-on, then a read started on each clk edge after the release. The edge
+    // of the first read answered OKAY is printed, not checked.
+    okay_edge = -1;
+    refused_edge = -1;
+    text = "";
+    for (int start = 0; start <= 20; start++) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      axi_aresetn = 1'b0;
+      note_core_reset();
+      repeat (20) @(negedge clk);
+      rst_n = 1'b1;
+      axi_aresetn = 1'b1;
+      core_in_reset = 1'b0;
+      core_release_cycle = cycle;
+      repeat (start) @(negedge clk);
+      read_phases(ADDR_ID, data, response, completed);
+      handshake = read_taken_clk - core_release_cycle;
+      check(completed, $sformatf("read started on edge %0d after both resets did not complete", start));
+      if (response == RESP_OKAY) begin
+        check(data == id_value(), $sformatf("read of ID after both resets returned %h", data));
+        okay_edge = (okay_edge < 0 || handshake < okay_edge) ? handshake : okay_edge;
+      end else begin
+        refused_edge = (handshake > refused_edge) ? handshake : refused_edge;
+      end
+      text = {text, $sformatf(" %0d/%0d%s", start, handshake, (response == RESP_OKAY) ? "" : "E")};
+      wait_cycles(20);
+    end
+    note({"reads after both resets, start/handshake edge (E for SLVERR):", text});
+    check(okay_edge > 0, "no read after both resets was answered OKAY");
+    $display("NOTE first read answered OKAY after a core and AXI reset: handshake on clk edge %0d after rst_n rises, last refused on edge %0d",
+             okay_edge, refused_edge);
+    final_checks();
+  endtask
+
   // AXI reset, asserted at once and released after the given number of axi_aclk edges
   task automatic axi_reset(int cycles);
     axi_aresetn = 1'b0;
@@ -2596,6 +2911,9 @@ module malatyar_bf_tb;
     if (name == "reset_core") return pattern_from_text("111100");
     if (name == "reset_axi") return pattern_from_text("001111");
     if (name == "capture") return pattern_from_text("011011");
+    if (name == "overrun_late") return pattern_from_text("110101");
+    if (name == "release_signs") return pattern_from_text("101110");
+    if (name == "reset_strobe") return pattern_from_text("011101");
     return pattern_from_text("101011");
   endfunction
 
@@ -2655,6 +2973,9 @@ module malatyar_bf_tb;
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
       "capture": test_capture();
+      "overrun_late": test_overrun_late();
+      "release_signs": test_release_signs();
+      "reset_strobe": test_reset_strobe();
       "shift": test_shift();
       default: error($sformatf("unknown test %s", test_name));
     endcase
