@@ -81,10 +81,7 @@
       "+test=reset_axi",
       "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_both +seed=4 +verilator+rand+reset+1",
-      "+test=capture",
-      "+test=overrun_late",
-      "+test=release_signs",
-      "+test=reset_strobe"
+      "+test=capture"
     ],
     "defines": []
   },

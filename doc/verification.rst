@@ -55,8 +55,8 @@ run's valid pattern (six characters, slot 0 first).
      - Every word while the partitions drift apart; late words only with ``STATUS.OVERRUN``
    * - ``overrun``
      - 111001
-     - Strobes 256 periods apart on the workload geometry; an interval whose ``APERTURE`` bound of 340 delays every group until its oldest samples are overwritten; a clean interval after clearing ``STATUS``
-     - Intervals cut short only at the strobe two intervals later and at group boundaries; ``STATUS.SEQ_OVERRUN``; all four ``STATUS.OVERRUN`` bits for the late reads; clearing by writing 1; exact words afterwards
+     - Strobes 256 periods apart on the workload geometry. Then a spiral of radius 150 (``rmax`` = 151, ``d0`` = 700, ``S`` = 15, ``G`` = 2, ``zv`` = 200) with every line at (-300, 0) and then at (300, -100), strobed at period ``P``, at ``P + 256`` and two periods after the first interval's last group is due by the release rule. Then three valid geometries whose groups are released after some of their samples are overwritten. The first is a 20-group interval on a spiral of radius 100 (``rmax`` = 101, ``d0`` = 210, lines on the axis, ``zv`` = 0) with a 2-group interval strobed 914 periods later, which waits for the first one's last group at period 1,399. The second has elements on a spiral of radius 5, ``zv`` = 1023, ``d0`` = 500, ``G`` = 2 and ``uz`` = 0 on line 1 alone, so that line's samples are 207 to 256 periods old at release. The third has 127 elements within 3 units of the centre and one at (-256, -256), ``rmax`` = 363, ``d0`` = 193, ``S`` = 13, ``G`` = 1 and every line at (2047, 2047). Last, the second geometry with every line alike and a clean interval of 6 groups at ``FIRST_DEPTH`` = 400 on the workload elements
+     - Intervals cut short only at the strobe two intervals later and at group boundaries, and ``STATUS.SEQ_OVERRUN`` set by the close strobes. Every interval of the radius-150 spiral formed in full with exact words and ``SEQ_OVERRUN`` clear. For each of the three late geometries, the first interval exact, late words only where a sample is more than 190 periods old and at least one of them, and ``STATUS.OVERRUN`` = 1111 with ``SEQ_OVERRUN`` clear. Clearing by writing 1, then exact words and a clear ``STATUS.OVERRUN`` in the last two intervals
    * - ``bist``
      - 010111
      - BIST from ``bist_start`` and from ``CTRL.BIST_START``; starts while ``CTRL.ENABLE`` is 1 and while ``STATUS.BUSY`` is 1; an interval after BIST
@@ -71,8 +71,8 @@ run's valid pattern (six characters, slot 0 first).
      - Each interval formed with the values of its strobe; SLVERR and no change for element writes; an interval formed in full after ``ENABLE`` falls; no interval when disabled; ``STATUS.BUSY``; every word of the extreme and deep geometries exact, with no overrun; prints the age of the deep interval's oldest sample when its word left
    * - ``reset_core``
      - 111100
-     - ``rst_n`` for 16 cycles in mid-traffic, released after the first valid beat of a period while the source streams on; an access in the first cycle after; ``rst_n`` for 16 cycles asserted 1, 2, 3 and 4 cycles after the strobe of an enabled interval, while that strobe is on its way through the west input register, the spine stage and the partitions' port registers, each followed by an interval; a reset released in the cycle after a strobe; 300 cycles with AXI transfers; ``rst_n`` swept over every core cycle of a write and of a read
-     - No word of the old intervals; every register and the element table at reset values; SLVERR during the reset; ``axi_aclk`` running, low on the fourth ``clk`` edge after the release and rising on the fifth, seventh and ninth; a strobe inside the reset, or just before it, not counted in ``INTERVALS`` and the history started by the next one; responses per the AXI table; exact words afterwards
+     - ``rst_n`` for 16 cycles in mid-traffic, released after the first valid beat of a period while the source streams on; an access in the first cycle after; ``rst_n`` for 16 cycles asserted 1, 2, 3 and 4 cycles after the strobe of an enabled interval, while that strobe is on its way through the west input register, the spine stage and the partitions' port registers, each followed by an interval; a reset released in the cycle after a strobe; 300 cycles with AXI transfers; ``rst_n`` swept over every core cycle of a write and of a read. Then a 16-cycle core reset before each step, timed so that the strobe falls on a chosen ``clk`` edge counted from the release of ``rst_n``: a strobe with beat 0 on each of edges 3 to 12 (after the one on edge 5, a strobe on beat 2 256 periods later) and a strobe with no valid on edge 6 and on edge 9. Last, reads of ``ID`` around core resets of 16 and 17 cycles, started from 5 edges before to 9 edges after the release, and after both resets together for 20 and 21 cycles, started on each of edges 0 to 20
+     - No word of the old intervals; every register and the element table at reset values; SLVERR during the reset; ``axi_aclk`` running, low on the fourth ``clk`` edge after the release and rising on the fifth, seventh and ninth; a strobe inside the reset, or just before it, not counted in ``INTERVALS`` and the history started by the next one; responses per the AXI table; exact words afterwards. ``INTERVALS`` of 1 after each first strobe and 2 after the strobe on beat 2, and ``STATUS.STROBE_ERR`` set by the strobe on beat 2 and by each strobe with no valid and clear otherwise. The responses around the release given in the table below, with both phases of ``axi_aclk`` seen and reads handshaken on edges 1, 2, 3 and 5. Prints these responses as ``NOTE`` lines
    * - ``reset_axi``
      - 001111
      - ``axi_aresetn`` for 8 ``axi_aclk`` cycles in mid-traffic with an access in the first cycle after; ``axi_aresetn`` swept over every core cycle of a write and of a read; both resets together
@@ -85,19 +85,6 @@ run's valid pattern (six characters, slot 0 first).
      - 011011
      - Tight geometry with 6 groups and ``FIRST_DEPTH`` = 400, in which partition 2 sends the last partial sum of most groups. Two intervals from the first strobe after a reset in functional mode; then a core reset, the same configuration written and enabled, ``test_mode`` high and ``scan_en`` low, switched while ``clk`` and ``test_clk`` are both low, the same two intervals on ``test_clk`` alone with the same samples, and back to functional mode
      - Every word of all four intervals; every east word of capture mode equal to its functional counterpart and on the same edge, counted from its interval's strobe; prints the edge of each group's last word in both modes; ``test_phase`` advancing by one on every ``test_clk`` edge; ``axi_aclk`` low throughout; afterwards every register kept, ``INTERVALS`` counting the strobes of capture mode, and a clean ``STATUS``
-   * - ``overrun_late``
-     - 110101
-     - Three valid geometries whose groups are released after some of their samples are overwritten. A 20-group interval on a spiral of radius 100 (``rmax`` = 101, ``d0`` = 210, lines on the axis, ``zv`` = 0) with a 2-group interval strobed 914 periods later, which waits for the first one's last group at period 1,399. Elements on a spiral of radius 5, ``zv`` = 1023, ``d0`` = 500, ``G`` = 2 and ``uz`` = 0 on line 1 alone, so that line's samples are 207 to 256 periods old at release. 127 elements within 3 units of the centre and one at (-256, -256), ``rmax`` = 363, ``d0`` = 193, ``S`` = 13, ``G`` = 1 and every line at (2047, 2047). Last, the second geometry with every line alike
-     - The first interval exact, and late words only where a sample is more than 190 periods old. ``STATUS.OVERRUN`` = 1111 and ``SEQ_OVERRUN`` clear after each of the three, then exact words and a clear ``STATUS.OVERRUN`` after the last interval
-   * - ``release_signs``
-     - 101110
-     - Spiral of radius 150 (``rmax`` = 151, ``d0`` = 700, ``S`` = 15, ``G`` = 2, ``zv`` = 200) with every line at (-300, 0), then at (300, -100). Strobes at period ``P``, ``P + 256`` and two periods after the first interval's last group is due by the release rule
-     - All three intervals formed in full with every word exact, and ``STATUS.SEQ_OVERRUN`` clear after each pass
-   * - ``reset_strobe``
-     - 011101
-     - A 16-cycle core reset before each step, timed so that the strobe falls on a chosen ``clk`` edge counted from the release of ``rst_n``. A strobe with beat 0 on each of edges 3 to 12, and after the one on edge 5 a strobe on beat 2 256 periods later. A strobe with no valid on edge 6 and on edge 9. Last, both resets as at power-on and a read started on each of the 21 edges after the release
-     - ``INTERVALS`` of 1 after each first strobe and 2 after the strobe on beat 2, ``STATUS.STROBE_ERR`` set by the strobe on beat 2 and by each strobe with no valid and clear otherwise. Prints the handshake edge of the first read answered OKAY
-
    * - ``shift``
      - 101011
      - Power-on in functional mode; then ``test_mode`` and ``scan_en`` high with ``clk`` held low and ``rst_n`` pulsed, and 3,072 shifts of every phase (``+shifts=N``) with a random bit into every chain after each edge of its phase; ``+shift_chains=partitions`` or ``top`` limits the run to the chains of one level

@@ -781,9 +781,10 @@ module malatyar_bf_tb;
       end
     end
     read_taken_cycle = axi_cycle + 1;
-    read_taken_clk = cycle + 2;
     delay = (ready_delay_max > 0) ? $urandom_range(ready_delay_max, 0) : 0;
     @(negedge axi_aclk);
+    // taken from the edge itself, since the low phase after a core reset can be stretched
+    read_taken_clk = cycle;
     s_axi_arvalid = 1'b0;
     s_axi_araddr = 12'($urandom);
     if (delay == 0) begin
@@ -1294,30 +1295,17 @@ module malatyar_bf_tb;
     check(status[3:0] == 4'h0, $sformatf("partition overrun with no late group, STATUS %h", status));
     reg_write(ADDR_STATUS, 32'h3F);
     expect_status(32'h3F, 32'h0, "STATUS after clearing");
+
+    // lines whose x and y directions differ in sign
+    release_signs();
     allow_drop = 1'b0;
 
-    // a valid aperture bound so loose that the oldest samples are overwritten before they are read
-    c = short_config(base, 6, 400);
-    c.aperture = 340;
-    configure(c, 1'b0);
-    reg_write(ADDR_GROUPS, 32'(c.groups));
-    set_enable(1'b1);
-    strobe_after(5);
-    set_enable(1'b0);
-    drain();
-    note($sformatf("late-read interval: %0d of %0d words differ from the model", late_words,
-                   4 * lines * c.groups));
-    check(late_words > 0, "no word of the late-read interval differs from the model");
-    late_words = 0;
-    read_status(status);
-    check(status[3:0] == 4'hF, $sformatf("STATUS.OVERRUN %b, expected 1111", status[3:0]));
-    check(!status[STATUS_SEQ_OVERRUN], "STATUS.SEQ_OVERRUN set by late reads");
-    reg_write(ADDR_STATUS, 32'hF);
-    expect_status(32'h3F, 32'h0, "STATUS after clearing");
+    // groups released after some of their samples are overwritten
+    late_reads();
 
     // clean interval afterwards
-    c.aperture = base.aperture;
-    reg_write(ADDR_APERTURE, 32'(c.aperture));
+    c = short_config(base, 6, 400);
+    configure(c);
     set_enable(1'b1);
     strobe_after(5);
     set_enable(1'b0);
@@ -1349,6 +1337,7 @@ module malatyar_bf_tb;
   task automatic expect_late_reads(string name);
     logic [31:0] status;
     note($sformatf("%s: %0d words differ from the model", name, late_words));
+    check(late_words > 0, $sformatf("%s: no word differs from the model", name));
     late_words = 0;
     read_status(status);
     check(status[3:0] == 4'hF, $sformatf("%s: STATUS.OVERRUN %b, expected 1111", name, status[3:0]));
@@ -1357,15 +1346,15 @@ module malatyar_bf_tb;
     expect_status(32'h3F, 32'h0, $sformatf("%s: STATUS after clearing", name));
   endtask
 
-  task automatic test_overrun_late();
+  task automatic late_reads();
     bf_config_t deep;
     bf_config_t spread;
     bf_config_t steep;
     int earliest;
     int latest;
     int due;
+    int done;
     int far_line;
-    power_on();
 
     // A shallow interval behind a deep one waits for the deep one's last group, so its samples
     // are 200 to 300 periods old when it is released.
@@ -1380,6 +1369,7 @@ module malatyar_bf_tb;
     note($sformatf("late interval: the first interval's last group is due at period %0d, when the second's group 0 samples are %0d to %0d periods old",
                    due, due - 914 - latest, due - 914 - earliest));
     deep.groups = 20;
+    done = intervals_done;
     configure(deep);
     set_enable(1'b1);
     strobe_after(5);
@@ -1387,7 +1377,7 @@ module malatyar_bf_tb;
     strobe_following(914);
     set_enable(1'b0);
     drain();
-    check(intervals_done == 2, $sformatf("late interval: %0d of 2 intervals complete", intervals_done));
+    check(intervals_done == done + 2, $sformatf("late interval: %0d of 2 intervals complete", intervals_done - done));
     expect_late_reads("late interval");
 
     // One line's transmit distance far below the others', so that its samples are far older than
@@ -1405,12 +1395,13 @@ module malatyar_bf_tb;
                      release_period(spread, g), far_line, release_period(spread, g) - latest,
                      release_period(spread, g) - earliest));
     end
+    done = intervals_done;
     configure(spread);
     set_enable(1'b1);
     strobe_after(5);
     set_enable(1'b0);
     drain();
-    check(intervals_done == 3, $sformatf("spread: %0d of 3 intervals complete", intervals_done));
+    check(intervals_done == done + 1, "spread: interval incomplete");
     expect_late_reads("spread");
 
     // The widest aperture at its least depth with the steepest lines: the margin for the one far
@@ -1431,24 +1422,27 @@ module malatyar_bf_tb;
     group_samples(steep, 0, -1, earliest, latest);
     note($sformatf("steep: group 0 due at period %0d, samples %0d to %0d periods old", release_period(steep, 0),
                    release_period(steep, 0) - latest, release_period(steep, 0) - earliest));
+    done = intervals_done;
     configure(steep);
     set_enable(1'b1);
     strobe_after(5);
     set_enable(1'b0);
     drain();
-    check(intervals_done == 4, $sformatf("steep: %0d of 4 intervals complete", intervals_done));
+    check(intervals_done == done + 1, "steep: interval incomplete");
     expect_late_reads("steep");
 
     // the spread geometry with every line alike reads no old sample and leaves STATUS.OVERRUN clear
     spread.uz[far_line] = 65535;
+    done = intervals_done;
     configure(spread);
     set_enable(1'b1);
     strobe_after(5);
     set_enable(1'b0);
     drain();
-    check(intervals_done == 5, $sformatf("%0d of 5 intervals complete", intervals_done));
-    check(late_words == 0, $sformatf("%0d words of the clean interval differ from the model", late_words));
-    final_checks();
+    check(intervals_done == done + 1, "spread with lines alike: interval incomplete");
+    check(late_words == 0, $sformatf("%0d words of the spread geometry with lines alike differ from the model",
+                                     late_words));
+    expect_status(32'hF, 32'h0, "spread with lines alike");
   endtask
 
   // Lines whose x and y directions differ in sign. The strobe two intervals later comes two periods
@@ -1479,10 +1473,8 @@ module malatyar_bf_tb;
     reg_write(ADDR_STATUS, 32'h3F);
   endtask
 
-  task automatic test_release_signs();
+  task automatic release_signs();
     bf_config_t c;
-    power_on();
-    allow_drop = 1'b1;
     c = sunflower_config(lanes, 150.0);
     c.aperture = 151;
     c.first_depth = 700;
@@ -1499,8 +1491,6 @@ module malatyar_bf_tb;
     end
     configure(c, 1'b0);
     release_pass(c, "lines at (300, -100)");
-    allow_drop = 1'b0;
-    final_checks();
   endtask
 
   // memory BIST
@@ -1942,8 +1932,20 @@ module malatyar_bf_tb;
   int phase_failures = 0;
   int phase_edges [9] = '{default: 0};
 
+  // clk edges are counted from the release of rst_n, the first edge after it being edge 1
+  longint core_release_cycle = 0;
+  bit [12:1] axi_rises = '0;
+
+  always @(negedge axi_aclk) begin
+    if (rst_n && cycle - core_release_cycle >= 1 && cycle - core_release_cycle <= 12) begin
+      axi_rises[cycle - core_release_cycle] = 1'b1;
+    end
+  end
+
   always @(posedge rst_n) begin
     release_axi_cycle = axi_cycle;
+    core_release_cycle = cycle;
+    axi_rises = '0;
     if (seen_core_reset && phase_checks) begin
       check_axi_phase();
     end
@@ -2245,6 +2247,13 @@ module malatyar_bf_tb;
     end
     note("core reset sweep over a read done");
 
+    // first strobes after a core reset
+    first_strobes_after_core_reset();
+
+    // responses around the release of a core reset alone and of both resets
+    axi_after_core_reset();
+    axi_after_both_resets();
+
     // beamforming after all of it
     configure(c);
     set_enable(1'b1);
@@ -2255,8 +2264,6 @@ module malatyar_bf_tb;
   endtask
 
   // strobes in the first cycles after a core reset
-  longint core_release_cycle = 0;
-
   function automatic int first_slot(bit valid);
     for (int s = 0; s < 6; s++) begin
       if (pattern[s] == valid) begin
@@ -2297,16 +2304,9 @@ module malatyar_bf_tb;
                                                      strobes_since_reset));
   endtask
 
-  task automatic test_reset_strobe();
+  task automatic first_strobes_after_core_reset();
     int count;
     string text;
-    logic [31:0] data;
-    logic [1:0] response;
-    bit completed;
-    longint handshake;
-    longint okay_edge;
-    longint refused_edge;
-    power_on();
 
     // a strobe with beat 0 on edges 3 to 12 after the release is the first strobe since the reset
     for (int edge_count = 3; edge_count <= 12; edge_count++) begin
@@ -2344,40 +2344,162 @@ module malatyar_bf_tb;
       expect_status(32'h3F, 32'h1 << STATUS_STROBE_ERR, text);
       expect_intervals(text);
     end
+  endtask
 
-    // Both resets as at power-on, then a read started on each clk edge after the release. The edge
-    // of the first read answered OKAY is printed, not checked.
-    okay_edge = -1;
-    refused_edge = -1;
-    text = "";
-    for (int start = 0; start <= 20; start++) begin
-      @(negedge clk);
-      rst_n = 1'b0;
-      axi_aresetn = 1'b0;
-      note_core_reset();
-      repeat (20) @(negedge clk);
-      rst_n = 1'b1;
-      axi_aresetn = 1'b1;
-      core_in_reset = 1'b0;
-      core_release_cycle = cycle;
-      repeat (start) @(negedge clk);
-      read_phases(ADDR_ID, data, response, completed);
-      handshake = read_taken_clk - core_release_cycle;
-      check(completed, $sformatf("read started on edge %0d after both resets did not complete", start));
-      if (response == RESP_OKAY) begin
-        check(data == id_value(), $sformatf("read of ID after both resets returned %h", data));
-        okay_edge = (okay_edge < 0 || handshake < okay_edge) ? handshake : okay_edge;
-      end else begin
-        refused_edge = (handshake > refused_edge) ? handshake : refused_edge;
-      end
-      text = {text, $sformatf(" %0d/%0d%s", start, handshake, (response == RESP_OKAY) ? "" : "E")};
-      wait_cycles(20);
+  // which phase axi_aclk kept through the reset: 1 when it rose on edge 1 or 3, 2 when on edge 2
+  function automatic int release_phase();
+    if (axi_rises[2] && !axi_rises[1] && !axi_rises[3]) return 2;
+    if (!axi_rises[2] && (axi_rises[1] || axi_rises[3])) return 1;
+    return 0;
+  endfunction
+
+  // a read of ID whose handshake edge, counted from the release, is returned
+  task automatic timed_read(input string text, output longint handshake, output logic [1:0] response);
+    logic [31:0] data;
+    bit completed;
+    read_phases(ADDR_ID, data, response, completed);
+    handshake = read_taken_clk - core_release_cycle;
+    check(completed, $sformatf("%s: read did not complete", text));
+    if (response == RESP_OKAY) begin
+      check(data == id_value(), $sformatf("%s: ID read as %h", text, data));
+    end else begin
+      check(response == RESP_SLVERR && data == 32'h0, $sformatf("%s: response %b data %h", text, response, data));
     end
-    note({"reads after both resets, start/handshake edge (E for SLVERR):", text});
-    check(okay_edge > 0, "no read after both resets was answered OKAY");
-    $display("NOTE first read answered OKAY after a core and AXI reset: handshake on clk edge %0d after rst_n rises, last refused on edge %0d",
-             okay_edge, refused_edge);
-    final_checks();
+  endtask
+
+  // A read after a core reset alone is answered OKAY when its handshake falls on clk edge 2 or
+  // later after the release, with either phase of axi_aclk, and SLVERR on edge 1 and before.
+  localparam int CORE_RESET_OKAY_EDGE = 2;
+  // After both resets together the first handshake falls on the fourth axi_aclk edge after the
+  // release, edge 7 or 9 by its phase, and is answered OKAY.
+  localparam int BOTH_RESETS_FIRST_EDGE [1:2] = '{7, 9};
+
+  // the handshake edges of one axi_aclk phase, each with its response
+  function automatic string edge_table(bit [13:0] taken, bit [13:0] okay);
+    string text;
+    string answer;
+    text = "";
+    for (int edge_count = 0; edge_count <= 13; edge_count++) begin
+      if (taken[edge_count]) begin
+        if (okay[edge_count]) begin
+          answer = "OKAY";
+        end else begin
+          answer = "SLVERR";
+        end
+        if (text != "") begin
+          text = {text, ","};
+        end
+        text = {text, $sformatf(" %0d %s", edge_count, answer)};
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic axi_after_core_reset();
+    string text;
+    longint handshake;
+    logic [1:0] response;
+    int phase;
+    int seen [1:2];
+    bit [13:0] taken [1:2];
+    bit [13:0] okay [1:2];
+    seen = '{0, 0};
+    taken = '{default: '0};
+    okay = '{default: '0};
+
+    // a reset one cycle longer moves the phase that axi_aclk keeps through it
+    for (int length = 16; length <= 17; length++) begin
+      for (int start = -5; start <= 9; start++) begin
+        @(negedge axi_aclk);
+        fork
+          begin
+            assert_core_reset();
+            repeat (length) @(negedge clk);
+            release_core_reset();
+          end
+          begin
+            repeat (length + start) @(negedge clk);
+            text = $sformatf("core reset of %0d cycles, read started on edge %0d", length, start);
+            timed_read(text, handshake, response);
+          end
+        join
+        wait_cycles(12);
+        phase = release_phase();
+        check(phase != 0, $sformatf("%s: axi_aclk rose on edges %b after the release", text, axi_rises[3:1]));
+        if (phase == 0) begin
+          continue;
+        end
+        seen[phase]++;
+        if (handshake >= 0 && handshake <= 13) begin
+          taken[phase][handshake] = 1'b1;
+          okay[phase][handshake] = (response == RESP_OKAY);
+        end
+        check(response == ((handshake >= CORE_RESET_OKAY_EDGE) ? RESP_OKAY : RESP_SLVERR),
+              $sformatf("%s: handshake on edge %0d answered %b", text, handshake, response));
+      end
+    end
+    check(seen[1] > 0 && seen[2] > 0, $sformatf("axi_aclk phases after a core reset: %0d with edge 1, %0d with edge 2",
+                                                seen[1], seen[2]));
+    check(taken[1][1] && taken[1][3] && taken[2][2] && taken[2][5],
+          "reads after a core reset did not fall on every early axi_aclk edge");
+    $display("NOTE read after a core reset alone, axi_aclk from edge 1, handshake on edge%s",
+             edge_table(taken[1], okay[1]));
+    $display("NOTE read after a core reset alone, axi_aclk from edge 2, handshake on edge%s",
+             edge_table(taken[2], okay[2]));
+  endtask
+
+  // both resets as at power-on, then a read started on each clk edge after the release
+  task automatic axi_after_both_resets();
+    string text;
+    string table_text [1:2];
+    longint handshake;
+    logic [1:0] response;
+    int phase;
+    longint first_edge [1:2];
+    string first_answer [1:2];
+    table_text = '{"", ""};
+    first_edge = '{-1, -1};
+    first_answer = '{"none", "none"};
+    for (int length = 20; length <= 21; length++) begin
+      for (int start = 0; start <= 20; start++) begin
+        @(negedge axi_aclk);
+        rst_n = 1'b0;
+        axi_aresetn = 1'b0;
+        note_core_reset();
+        repeat (length) @(negedge clk);
+        rst_n = 1'b1;
+        axi_aresetn = 1'b1;
+        core_in_reset = 1'b0;
+        repeat (start) @(negedge clk);
+        text = $sformatf("both resets of %0d cycles, read started on edge %0d", length, start);
+        timed_read(text, handshake, response);
+        wait_cycles(12);
+        phase = release_phase();
+        check(phase != 0, $sformatf("%s: axi_aclk rose on edges %b after the release", text, axi_rises[3:1]));
+        if (phase == 0) begin
+          continue;
+        end
+        check(response == RESP_OKAY, $sformatf("%s: handshake on edge %0d answered %b", text, handshake, response));
+        if (first_edge[phase] < 0 || handshake < first_edge[phase]) begin
+          first_edge[phase] = handshake;
+          first_answer[phase] = (response == RESP_OKAY) ? "OKAY" : "SLVERR";
+        end
+        if (start <= 8) begin
+          table_text[phase] = {table_text[phase], $sformatf(" %0d/%0d", start, handshake)};
+        end
+      end
+    end
+    for (int phase_index = 1; phase_index <= 2; phase_index++) begin
+      check(first_edge[phase_index] == BOTH_RESETS_FIRST_EDGE[phase_index],
+            $sformatf("first read after both resets with axi_aclk from edge %0d taken on edge %0d, expected %0d",
+                      phase_index, first_edge[phase_index], BOTH_RESETS_FIRST_EDGE[phase_index]));
+    end
+    $display("NOTE read after a core and AXI reset, axi_aclk from edge 1, read started on edge/handshake edge:%s",
+             table_text[1]);
+    $display("NOTE read after a core and AXI reset, axi_aclk from edge 2, read started on edge/handshake edge:%s",
+             table_text[2]);
+    $display("NOTE first read after a core and AXI reset: handshake on edge %0d answered %s with axi_aclk from edge 1, on edge %0d answered %s with axi_aclk from edge 2",
+             first_edge[1], first_answer[1], first_edge[2], first_answer[2]);
   endtask
 
   // AXI reset, asserted at once and released after the given number of axi_aclk edges
@@ -2911,9 +3033,6 @@ module malatyar_bf_tb;
     if (name == "reset_core") return pattern_from_text("111100");
     if (name == "reset_axi") return pattern_from_text("001111");
     if (name == "capture") return pattern_from_text("011011");
-    if (name == "overrun_late") return pattern_from_text("110101");
-    if (name == "release_signs") return pattern_from_text("101110");
-    if (name == "reset_strobe") return pattern_from_text("011101");
     return pattern_from_text("101011");
   endfunction
 
@@ -2921,6 +3040,7 @@ module malatyar_bf_tb;
     if (name == "workload") return 140000;
     if (name == "tight") return 100000;
     if (name == "config") return 120000;
+    if (name == "overrun") return 120000;
     if (name == "reset_core") return 100000;
     return 80000;
   endfunction
@@ -2973,9 +3093,6 @@ module malatyar_bf_tb;
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
       "capture": test_capture();
-      "overrun_late": test_overrun_late();
-      "release_signs": test_release_signs();
-      "reset_strobe": test_reset_strobe();
       "shift": test_shift();
       default: error($sformatf("unknown test %s", test_name));
     endcase
