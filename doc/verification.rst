@@ -98,6 +98,31 @@ must give the same words on the same edges (:doc:`interface`, section "North
 edge"). Which partition delivers last is not seen at the ports, so the run
 prints only the edge of each group's last word.
 
+The ``reset_core`` run reads ``ID`` around the release of ``rst_n`` and judges
+each response by the ``clk`` edge of the read's handshake, counted from the
+release as in :doc:`interface`, section "Resets". Core resets of 16 and of 17
+cycles leave ``axi_aclk`` in its two phases, rising first on edge 1 or on edge
+2. After a core reset alone the run requires the responses below, which its
+``NOTE`` lines gave in the bench check of commit 87a6e2d. No ``axi_aclk`` edge
+falls where the table says "none".
+
+==================  =========================  =========================
+Handshake edge      ``axi_aclk`` from edge 1   ``axi_aclk`` from edge 2
+==================  =========================  =========================
+0 or earlier        SLVERR                     SLVERR
+1                   SLVERR                     none
+2                   none                       OKAY
+3                   OKAY                       none
+4                   none                       none
+5 to 13             OKAY                       OKAY
+==================  =========================  =========================
+
+After both resets together, released in the same cycle as at power-on, the
+slave takes no access until its reset synchronizer releases. The first
+handshake then falls on the fourth ``axi_aclk`` edge after the release, edge 7
+from edge 1 and edge 9 from edge 2, and is answered OKAY. The run requires
+exactly these edges and an OKAY for every read started on edges 0 to 20.
+
 Every run also checks that ``bf_data`` holds while ``bf_valid`` is low, that
 ``scan_out`` and ``test_phase`` stay low outside test mode, the AXI4-Lite
 handshake rules of :doc:`interface` (ready signals together and for one cycle,
@@ -109,11 +134,11 @@ The signoff configuration runs ``workload``, ``tight``, ``collision``,
 ``overrun``, ``bist``, ``axi``, ``config``, ``reset_core``, ``reset_axi``,
 ``reset_both`` twice, with ``+seed=3 +verilator+rand+reset+2
 +verilator+seed+3`` (random initial state) and with ``+seed=4
-+verilator+rand+reset+1`` (all ones), ``capture``, ``overrun_late``,
-``release_signs`` and ``reset_strobe``. The runs up to ``capture`` took 37
-seconds of simulation in the last bench check of the top, and 29 in the
-partition's, on a shared machine, against a budget of 40. The last three came
-later and have not yet been timed in a bench check.
++verilator+rand+reset+1`` (all ones), and ``capture``. In the bench check of
+commit 87a6e2d these twelve runs took 26.8 seconds of simulation together
+(``rtl_simulation_s``), against a budget of 40, and the whole check took 39.8
+seconds with the build, at four jobs. The partition's runs took 29 seconds in
+its last bench check.
 
 Netlist checks
 --------------
