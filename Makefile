@@ -42,6 +42,7 @@ help:
 	@echo "make reset-x          four-state reset of both final netlists from an unknown state"
 	@echo "make reset-x-bf_partition, make reset-x-malatyar_bf  the same for one level"
 	@echo "make reset-x-broken   the same on a partition with a register left without reset, which must fail"
+	@echo "make reset-x-axi-unknown  the same on the top with its AXI clock enable left unknown, which must fail"
 	@echo "make bist-fail        memory BIST with a stuck cell in a bank and in a delay-state memory"
 	@echo "make bist-fail-broken the bank case with two fail bits swapped at the top, which must fail"
 	@echo "make handoff          GDS, LEF, Liberty, netlists, SPEF and SDC of both routed levels for integration"

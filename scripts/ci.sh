@@ -51,8 +51,8 @@ group layout_checks check-floorplan check-floorplan-demo early-bf_partition earl
 layout_pid=$!
 group scan_checks scan-shift scan-shift-broken shift-run shift-run-broken &
 scan_pid=$!
-group netlist_checks latency latency-broken reset-x-bf_partition reset-x-malatyar_bf reset-x-broken bist-fail \
-  bist-fail-broken &
+group netlist_checks latency latency-broken reset-x-bf_partition reset-x-malatyar_bf reset-x-broken \
+  reset-x-axi-unknown bist-fail bist-fail-broken &
 netlist_pid=$!
 wait "$layout_pid" "$scan_pid" "$netlist_pid"
 for name in layout_checks scan_checks netlist_checks; do

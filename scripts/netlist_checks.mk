@@ -11,9 +11,9 @@ EAST_EDGES := 4
 LATENCY_LIMIT := 6
 CORE_RESET_CYCLES := 16
 AXI_RESET_CYCLES := 8
-AXI_CLOCK_EDGE := 4
 
-.PHONY: latency latency-broken reset-x reset-x-$(PARTITION) reset-x-$(TOP) reset-x-broken bist-fail bist-fail-broken
+.PHONY: latency latency-broken reset-x reset-x-$(PARTITION) reset-x-$(TOP) reset-x-broken reset-x-axi-unknown bist-fail \
+  bist-fail-broken
 
 # sample from the west port to its bank write, and last partial sum to the east port, for every partition
 LATENCY = scripts/netlist_latency.py --top $(TOP) --partition $(PARTITION) \
@@ -46,9 +46,11 @@ latency-broken: $(PARTITION_NETLIST) $(TOP_NETLIST)
 	@echo "extra stages and a short limit caught, as they should be"
 
 # From an unknown state, both resets at their minimum lengths, in the functional and the test mode. The
-# partition runs alone, the top with its four partitions.
+# partition runs alone, the top with its four partitions and once from each start value of the AXI clock
+# gate's enable register, which has no reset.
 RESET_X = scripts/netlist_reset.py --core-reset-cycles $(CORE_RESET_CYCLES) --axi-reset-cycles $(AXI_RESET_CYCLES) \
-  --axi-clock-edge $(AXI_CLOCK_EDGE) --simulator '$(call NETLIST_SIMULATOR,reset_tb)'
+  --simulator '$(call NETLIST_SIMULATOR,reset_tb)'
+AXI_ENABLE_STARTS := 0 1
 
 reset-x: reset-x-$(PARTITION) reset-x-$(TOP)
 
@@ -59,11 +61,11 @@ reset-x-$(PARTITION): $(PARTITION_NETLIST)
 	done; exit $$status
 
 reset-x-$(TOP): $(PARTITION_NETLIST) $(TOP_NETLIST)
-	@status=0; for mode in func test; do \
+	@status=0; for mode in func test; do for start in $(AXI_ENABLE_STARTS); do \
 	  $(RESET_X) --top $(TOP) --netlist $(TOP_NETLIST) --partition $(PARTITION) \
-	    --partition-netlist $(PARTITION_NETLIST) --mode $$mode --out $(NETLIST_CHECKS_DIR)/reset_x/$(TOP)_$$mode \
-	    || status=1; \
-	done; exit $$status
+	    --partition-netlist $(PARTITION_NETLIST) --mode $$mode --axi-enable-start $$start \
+	    --out $(NETLIST_CHECKS_DIR)/reset_x/$(TOP)_$${mode}_enable$$start || status=1; \
+	done; done; exit $$status
 
 # the same on a partition whose sticky overrun flag keeps its state through reset, which has to fail
 RESET_X_BROKEN := $(NETLIST_CHECKS_DIR)/reset_x_broken
@@ -76,6 +78,17 @@ reset-x-broken: $(PARTITION_NETLIST)
 	@grep -q 'unknown .*: stat_overrun = ' $(RESET_X_BROKEN)/results.txt \
 	  || { echo "stat_overrun was not the unknown output"; exit 1; }
 	@echo "register without reset caught, as it should be"
+
+# the top with its AXI clock enable left unknown, whose AXI clock is then unknown until the core reset's
+# release, which has to fail
+RESET_X_AXI_UNKNOWN := $(NETLIST_CHECKS_DIR)/reset_x_axi_unknown
+reset-x-axi-unknown: $(PARTITION_NETLIST) $(TOP_NETLIST)
+	@if $(RESET_X) --top $(TOP) --netlist $(TOP_NETLIST) --partition $(PARTITION) \
+	  --partition-netlist $(PARTITION_NETLIST) --mode func --axi-enable-start x --out $(RESET_X_AXI_UNKNOWN); \
+	  then echo "the unknown AXI clock enable passed"; exit 1; fi
+	@grep -q 'unknown .* (axi): s_axi_' $(RESET_X_AXI_UNKNOWN)/results.txt \
+	  || { echo "no AXI output was unknown"; exit 1; }
+	@echo "unknown AXI clock enable caught, as it should be"
 
 # memory BIST with the kit's models, then with a stuck cell in one bank and in one delay-state memory
 BIST_STUCK := tests/cases/bist_stuck_bit.toml

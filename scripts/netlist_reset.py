@@ -14,6 +14,9 @@ PARTITION_CONTROL_INPUTS = ["rst_n", "smp_valid", "smp_strobe", "cmd_valid", "ps
 RUN_CYCLES = 200
 # STATUS and BIST_RESULT
 READ_ADDRESSES = ["12'h008", "12'h00C"]
+# a register model's active-high reset and its state, inside the cell
+RESET_NET = "int_fwire_r"
+STATE_NET = "int_fwire_IQ"
 
 
 def fan_in_gates(module, net, outputs, depth=16):
@@ -71,7 +74,56 @@ def signal_groups(module, partition, partitions, outputs, test_mode):
     return groups, axi_gate
 
 
-def bench(module, groups, axi_gate, sdf, args):
+def model_nets(master):
+    with open(netlist_sim.CELL_MODELS[0]) as models:
+        text = models.read()
+    match = re.search(rf"\bmodule\s+{re.escape(master)}\b(.*?)\bendmodule", text, re.S)
+    return set(re.findall(r"\w+", match.group(1))) if match else set()
+
+
+def enable_register(module, gate, outputs, depth=8):
+    """The register whose output drives a clock gate's enable, through buffers and inverters."""
+    net = gate.pins["GATE"][0]
+    for _ in range(depth):
+        driver = module.find_driver(net, outputs)
+        if driver is None:
+            break
+        instance, pin = driver
+        if instance is None:
+            net = pin
+            continue
+        if "CLK" in instance.pins and "D" in instance.pins:
+            nets = model_nets(instance.master)
+            missing = [name for name in (RESET_NET, STATE_NET) if name not in nets]
+            if missing:
+                raise SystemExit(f"the model of {instance.master} has no {' or '.join(missing)}")
+            return instance
+        inputs = [name for name in instance.pins if name not in outputs.get(instance.master, ())]
+        if len(inputs) != 1:
+            break
+        net = instance.pins[inputs[0]][0]
+    raise SystemExit(f"no register found behind the enable of {gate.name}")
+
+
+def start_value(register, value):
+    """A process that gives a register without reset its power-up value."""
+    # The force goes onto the cell's own nets, since a force on its pins reaches every register on
+    # the same tie net. With its state held at 1 up to the first falling edge, the register takes
+    # at the first rising edge what it would take from a power-up value of 1.
+    lines = [f"  // AXI clock enable starting at {value}", "  initial begin"]
+    if value == "0":
+        lines += [f"    force {register}.{RESET_NET} = 1'b1;",
+                  "    #0.001;",
+                  f"    release {register}.{RESET_NET};"]
+    else:
+        lines += [f"    force {register}.{STATE_NET} = 1'b1;",
+                  f"    @(posedge {register}.CLK);",
+                  f"    @(negedge {register}.CLK);",
+                  f"    release {register}.{STATE_NET};"]
+    return lines + ["  end", ""]
+
+
+def bench(module, groups, axi_gate, enable, sdf, args):
     test_mode = args.mode == "test"
     top = axi_gate is not None
     inputs = [name for direction, _, name in module.ports if direction == "input"]
@@ -110,6 +162,8 @@ def bench(module, groups, axi_gate, sdf, args):
         lines.append(netlist_sim.AXI_TASKS)
     for label, expressions in groups.items():
         lines += netlist_sim.unknown_check(label, expressions, f"{label}_from")
+    if top and args.axi_enable_start != "x":
+        lines += start_value(enable.path("dut"), args.axi_enable_start)
     lines += ["  // samples in the middle of every phase of the reference clock",
               "  initial begin",
               f"    @(posedge {reference});",
@@ -121,7 +175,7 @@ def bench(module, groups, axi_gate, sdf, args):
               "  end",
               "",
               "  initial begin",
-              f"    #({args.core_reset_cycles + args.axi_clock_edge + 4 * args.axi_reset_cycles + RUN_CYCLES + 100}"
+              f"    #({args.core_reset_cycles + 4 * args.axi_reset_cycles + RUN_CYCLES + 100}"
               " * REFERENCE_PERIOD);",
               '    $display("end watchdog");',
               "    $finish;",
@@ -132,23 +186,37 @@ def bench(module, groups, axi_gate, sdf, args):
     lines.append(f"    test_mode = 1'b{int(test_mode)};")
     if top:
         lines.append("    axi_idle();")
-    lines += ["",
-              f"    repeat ({args.core_reset_cycles}) @(posedge {reference});",
-              f"    @(negedge {reference});",
-              "    rst_n = 1'b1;",
-              "    core_from = $realtime;"]
-    if top:
+    core_release = [f"    repeat ({args.core_reset_cycles}) @(posedge {reference});",
+                    f"    @(negedge {reference});",
+                    "    rst_n = 1'b1;",
+                    "    core_from = $realtime;"]
+    if not top:
+        lines += [""] + core_release
+    else:
         axi_clock = f"{axi_gate.path('dut')}.GCLK"
         lines += ["",
-                  "    // the AXI clock starts at the core reset's release, and its reset counts from then",
-                  f"    repeat ({args.axi_clock_edge}) @(posedge {reference});",
                   "    axi_clock_from = $realtime;",
-                  f"    repeat ({args.axi_reset_cycles}) @(posedge {axi_clock});",
-                  f"    @(negedge {axi_clock});",
-                  "    axi_aresetn = 1'b1;",
-                  "    axi_from = $realtime;"]
+                  "",
+                  "    // both resets from power-up, each at its minimum length",
+                  "    fork",
+                  "      begin"]
+        lines += ["    " + line for line in core_release]
+        lines += ["      end",
+                  "      begin",
+                  f"        repeat ({args.axi_reset_cycles}) @(posedge {axi_clock});",
+                  f"        @(negedge {axi_clock});",
+                  "        axi_aresetn = 1'b1;",
+                  "        axi_from = $realtime;",
+                  "      end",
+                  "    join",
+                  '    $display("released rst_n at %0.1f ns and axi_aresetn at %0.1f ns", core_from, axi_from);']
         if not test_mode:
-            lines += [""] + [f"    axi_read({address}, value);" for address in READ_ADDRESSES]
+            lines += ["",
+                      "    // the register file leaves its clear on the fourth clk edge after rst_n rises",
+                      f"    repeat (4) @(posedge {reference});"]
+            for address in READ_ADDRESSES:
+                lines += [f"    axi_read({address}, value);",
+                          f'    $display("read %h %h", {address}, value);']
     lines += ["",
               f"    repeat ({RUN_CYCLES}) @(posedge {reference});",
               '    $display("end %0d unknown, %0d core, %0d axi clock and %0d axi samples", unknowns, samples_core,'
@@ -169,8 +237,8 @@ def main():
     parser.add_argument("--mode", choices=["func", "test"], required=True)
     parser.add_argument("--core-reset-cycles", type=int, required=True, help="minimum low time of rst_n")
     parser.add_argument("--axi-reset-cycles", type=int, required=True, help="minimum low time of axi_aresetn")
-    parser.add_argument("--axi-clock-edge", type=int, required=True,
-                        help="clk edge after the core reset's release from which axi_aclk is known")
+    parser.add_argument("--axi-enable-start", choices=["0", "1", "x"],
+                        help="start value of the AXI clock gate's enable register, at the top")
     parser.add_argument("--out", required=True, help="folder for the bench and the log")
     parser.add_argument("--simulator", required=True, help="command that compiles and runs the file list it is given")
     args = parser.parse_args()
@@ -188,6 +256,11 @@ def main():
         text += partition_text
     outputs = netlist_sim.model_outputs()
     groups, axi_gate = signal_groups(module, partition, partitions, outputs, args.mode == "test")
+    enable = None
+    if axi_gate is not None:
+        if args.axi_enable_start is None:
+            raise SystemExit("the top needs the start value of its AXI clock enable")
+        enable = enable_register(module, axi_gate, outputs)
 
     os.makedirs(args.out, exist_ok=True)
     cells = netlist_sim.masters(text)
@@ -195,13 +268,16 @@ def main():
     netlist_sim.write_register_sdf(sdf, args.top, cells)
     status, log, log_path = netlist_sim.run(args.simulator, args.out, "reset_tb",
                                             netlist_sim.model_files(cells) + sources,
-                                            bench(module, groups, axi_gate, sdf, args))
+                                            bench(module, groups, axi_gate, enable, sdf, args))
 
     unknown = [line for line in log.splitlines() if line.startswith("unknown ")]
     ended = [line for line in log.splitlines() if line.startswith("end ")]
     checked = {label: len(expressions) for label, expressions in groups.items() if expressions}
     summary = ", ".join(f"{count} {label.replace('_', ' ')}" for label, count in checked.items())
     report = [f"{args.top}, {args.mode} mode: {summary} signals checked"]
+    if enable is not None:
+        report.append(f"  AXI clock enable {enable.master} {enable.name.strip()}, start value {args.axi_enable_start}")
+    report += [f"  {line}" for line in log.splitlines() if line.startswith(("released ", "read "))]
     for line in unknown[:30]:
         _, time, label, value, name = line.split(maxsplit=4)
         report.append(f"  unknown at {float(time):.1f} ns ({label}): {name} = {value}")
