@@ -176,18 +176,20 @@ on other names inside the top.
        "Latencies")
    * - ``reset-x``
      - From an unknown state, ``rst_n`` low for 16 cycles (of ``test_clk`` at
-       the top in test mode), and ``axi_aresetn`` low until 8 cycles of the
-       AXI clock have passed after the AXI clock starts. The partition alone
-       and the top run in the functional mode and in test mode
-       (``scan_en`` low). Every phase of the clock is sampled for 200 cycles.
+       the top in test mode). The partition alone and the top run in the
+       functional mode and in test mode (``scan_en`` low). The top runs once
+       from each start value of the AXI clock enable register, with
+       ``axi_aresetn`` low from time zero for 8 cycles of the AXI clock, and
+       in the functional mode reads ``STATUS`` and ``BIST_RESULT`` after both
+       releases. Every phase of the clock is sampled for 200 cycles.
      - From the release of ``rst_n`` on, no unknown value at a top output
        other than the AXI ones, at the partitions' ``cmd_free``,
        ``psum_valid``, ``stat_busy``, ``stat_overrun`` and
        ``stat_bist_fail``, at the reset, valid, credit, clear and BIST pins
        that the top drives into every partition, at the enable of every
-       clock gate, and in test mode at ``scan_out`` of both levels. None at ``axi_aclk`` and the
-       enable of its gate from the fourth ``clk`` edge after the release, and
-       none at the AXI outputs from the release of ``axi_aresetn``
+       clock gate, and in test mode at ``scan_out`` of both levels. None at
+       ``axi_aclk`` and the enable of its gate from time zero, and none at
+       the AXI outputs from the release of ``axi_aresetn``
    * - ``bist-fail``
      - BIST from ``bist_start``, three times: with the kit's models, with bit
        17 of address 90 of bank 3 of ``u_part2`` stuck at 0, and with bit 30
@@ -202,11 +204,19 @@ run writes into the build folder, as ``tests/cases/bist_stuck_bit.toml``
 describes. Only the faulty instance gets the copy, through a renamed copy of
 its partition, so the other 27 macros keep the kit's model.
 
-The AXI clock runs only once the first core reset is released, so the AXI
-slave holds an unknown state until its first clear, three ``axi_aclk`` edges
-later. ``reset-x`` resets once, as the specification allows, and shows that the
-register file's longer clear keeps that state out of the core. The latency and
-BIST benches reset the core twice.
+The enable register of the AXI clock gate has no reset (:doc:`interface`,
+section "Resets"). On silicon it toggles from either power-up value, so
+``axi_aclk`` runs during the first core reset. In a four-state simulation it
+stays unknown until the core reset's release clears it, and ``axi_aclk`` with
+it. ``reset-x`` therefore sets the register to 0 or to 1 at time zero and
+asserts both resets from then on, as at power-up. The value is forced onto the
+nets inside the cell model, because the register's pins share a tie net with
+other registers that a force on a pin would also reach. For 0 the model's
+internal reset is pulsed for 1 ps. For 1 its state is held at 1 up to the
+first falling edge of its clock, so that the first rising edge loads the 0 that
+a register starting at 1 would load. The register is found as the one that
+drives the enable of the gate behind ``axi_aclk``. The latency and BIST
+benches leave it unknown and reset the core twice.
 
 Each check has a target with a bad input that it must catch:
 
@@ -226,13 +236,17 @@ Each check has a target with a bad input that it must catch:
      - A copy of the partition in which the register behind ``stat_overrun``
        has its reset pin tied inactive
      - ``stat_overrun`` unknown after reset
+   * - ``reset-x-axi-unknown``
+     - The top in the functional mode with the AXI clock enable register
+       left unknown
+     - AXI outputs unknown after the release of ``axi_aresetn``
    * - ``bist-fail-broken``
      - The bank case on a copy of the top in which bits 3 and 4 of
        ``u_part2``'s ``stat_bist_fail`` connection are swapped
      - ``BIST_RESULT`` bit 18 instead of 17
 
-``make ci`` runs all of these except ``reset-x-malatyar_bf``, which fails on
-the current top netlist. ``make reset-x`` runs both levels.
+``make ci`` runs all of these. ``make reset-x`` runs both levels.
+
 Scan shift
 ----------
 

@@ -126,6 +126,95 @@ reset reaches the slave directly, and the slave is cleared within the register
 file's 10 cycles. ``reset-x-malatyar_bf`` now runs in CI and in
 ``make signoff``. Its bad input stays the partition's (``reset-x-broken``).
 
+Four-state reset from both start values of the AXI clock enable
+---------------------------------------------------------------
+
+The register file's clear now follows the core synchronizer by 2 cycles and is
+released on the 4th ``clk`` edge after ``rst_n`` rises (specification, section
+"Resets"). The previous top bench left the AXI clock enable register unknown
+and released ``axi_aresetn`` only once ``axi_aclk`` was known, from the 4th
+edge after that release, so on the new top netlist the slave's unknown request
+reached the register file again. The top now runs once from each start value
+of the register, with both resets asserted from time zero, and
+``reset-x-axi-unknown`` is its bad input.
+
+The runs were made on 2026-12-26 between 00:28 and 00:30 UTC at commit
+``f90f81a``. ``scripts/netlist_reset.py`` was called directly with the
+arguments that ``make reset-x``, ``make reset-x-axi-unknown`` and ``make
+reset-x-broken`` give it, with three simulator threads, on the final netlists
+that ``make netlists`` wrote from the new layouts:
+
+============  ===============================================  =================  ================
+Level         Netlist                                          SHA-256, first 12  Layout, first 12
+============  ===============================================  =================  ================
+bf_partition  ``build/eqflat/bf_partition/netlist/netlist.v``  9dbb155204d1       a32a3c5487bc
+malatyar_bf   ``build/eqflat/malatyar_bf/netlist/netlist.v``   3a335bce4e33       8aa0aeb52050
+============  ===============================================  =================  ================
+
+================  ====  =====  ============================  ============  ==================  =======  ======  =========
+Level             Mode  Start  Signals checked               ``rst_n`` up  ``axi_aresetn`` up  Unknown  Result  Wall time
+================  ====  =====  ============================  ============  ==================  =======  ======  =========
+``bf_partition``  func         57                                                              0        pass    1.9 s
+``bf_partition``  test         58                                                              0        pass    2.7 s
+``malatyar_bf``   func  0      290 core, 2 AXI clock, 8 AXI  106.7 ns      106.7 ns            0        pass    6.5 s
+``malatyar_bf``   func  1      290 core, 2 AXI clock, 8 AXI  106.7 ns      100.0 ns            0        pass    5.7 s
+``malatyar_bf``   test  0      294 core, 2 AXI clock, 8 AXI  323.1 ns      323.1 ns            0        pass    4.7 s
+``malatyar_bf``   test  1      294 core, 2 AXI clock, 8 AXI  323.1 ns      303.1 ns            0        pass    4.1 s
+``malatyar_bf``   func  x      290 core, 2 AXI clock, 8 AXI  106.7 ns      53.3 ns             176      fail    6.1 s
+================  ====  =====  ============================  ============  ==================  =======  ======  =========
+
+The register is ``u_clock_reset.axi_enable`` (an ``sg13g2_sdfrbpq_1``). Its
+``RESET_B`` pin is on the same buffered tie net as both flip-flops of the AXI
+reset synchronizer and of the register file's clear synchronizer, so the start
+value is set on the nets inside the cell model, where it reaches no other
+register. From 1 the AXI clock runs one ``clk`` cycle ahead of its phase from
+0, and ``axi_aresetn`` rises one ``clk`` cycle earlier. Both functional runs
+read 0 from ``STATUS`` and ``BIST_RESULT`` with an OKAY response:
+
+::
+
+    AXI clock enable sg13g2_sdfrbpq_1 \u_clock_reset.axi_enable$_DFF_P_, start value 1
+    released rst_n at 106.7 ns and axi_aresetn at 100.0 ns
+    read 008 00000000
+    read 00c 00000000
+    malatyar_bf: four-state reset passed (end 0 unknown, 445 core, 476 axi clock and 447 axi samples, simulator exit 0)
+
+With the register left unknown, every ``clk`` edge takes the gated clock from 0
+to an unknown value, which the bench counts as an AXI clock edge, so
+``axi_aresetn`` rises after 8 ``clk`` cycles, before ``axi_aclk`` is known. The
+slave is never cleared and its outputs stay unknown. Its request reaches the
+register file, whose unknown outputs reach ``cfg_valid`` and ``stat_clear`` of
+every partition on the 6th ``clk`` edge after the release of ``rst_n``, as in
+the first run of this record. The run ends at the watchdog, since both reads
+wait out their limit of 64 cycles for a handshake:
+
+::
+
+    unknown at 5.0 ns (axi_clock): axi_aclk = x
+    unknown at 55.0 ns (axi): s_axi_arready = x
+    unknown at 145.0 ns (core): dut.u_part0.cfg_valid = x
+    malatyar_bf: four-state reset failed (end watchdog, simulator exit 0)
+
+Of its 176 unknown signals, 2 are the AXI clock and its gate's enable, 8 the
+AXI outputs and 166 in the core. The previous bench, run at its parent commit
+``c9b4344`` on the same netlists, fails the functional mode in the same way:
+
+=========================================  ====  =======  ======
+Bench                                      Mode  Unknown  Result
+=========================================  ====  =======  ======
+AXI reset from the 4th edge after release  func  167      fail
+AXI reset from the 4th edge after release  test  0        pass
+Both resets from time zero, start 0 and 1  func  0 and 0  pass
+Both resets from time zero, start 0 and 1  test  0 and 0  pass
+=========================================  ====  =======  ======
+
+The partition's bad input still fails as before
+(``unknown at 108.4 ns (core): stat_overrun = x``). The start values rest on
+the nets ``int_fwire_r`` and ``int_fwire_IQ`` of the kit's register models,
+and the script stops with an error on a model that lacks them. The response of
+the two reads is printed, not checked. The other registers without reset, the
+synchronizers among them, still start unknown.
+
 Memory BIST
 -----------
 
