@@ -212,3 +212,32 @@ same terms.
      - The specification states that it does not: the start synchronizer is
        set high by the reset.
      - not covered by a test; the start synchronizer's reset value in the RTL
+
+Changes during layout
+---------------------
+
+One change to the plan was forced by the layout after the reviews. It is
+given in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With all 196 north pins in the north stub, the stub's mouth held 34 to
+       37 vertical wires per gcell against 19 to 21 free tracks, and global
+       route of the top left 54 gcell edges with more wires than tracks.
+     - serious
+     - ``test_clk``, ``test_mode``, ``scan_en``, ``test_phase[1:0]``,
+       ``scan_in[35:0]`` and ``scan_out[35:0]`` (77 pins) stand on the south
+       edge under the south stub. This misses the requirement that test pins
+       stand on the north edge with AXI4-Lite and BIST, and the README lists
+       it as a miss.
+     - global route of ``make layout`` (no edge short of tracks);
+       ``make check-floorplan`` holds the pins to the flow's edges, not to
+       the requirement's

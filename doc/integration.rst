@@ -251,9 +251,10 @@ may start in the first ``axi_aclk`` cycle after either reset ends. With
 ``test_mode`` high the synchronizers are bypassed, and ``rst_n`` clears every
 register with an asynchronous reset directly, so the tester changes both
 resets only while ``test_clk`` is stopped. The register file's clear passes
-its synchronizer in every mode and leaves its clear 12 ``clk`` edges after
-the release of ``rst_n``, so AXI transfers are answered with SLVERR until
-then.
+its synchronizer in every mode and ends on the 4th ``clk`` edge after the
+release of ``rst_n``. A transfer whose handshake is on edge 1 or earlier is
+answered with SLVERR, one on edge 2 or later OKAY. At power-up both resets
+are given together, so the slave is cleared while the core is in reset.
 
 Port timing
 -----------

@@ -295,8 +295,12 @@ An AXI reset alone leaves the core running; the register contents are kept.
 An access may start in the first ``axi_aclk`` cycle after either reset ends.
 After an AXI reset, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
 stay low until the slave's synchronizer releases (2 cycles), so the access is
-taken then. After a core reset the access is taken at once and answered with
-SLVERR until the register file's clear ends.
+taken then. After a core reset alone the access is taken at once. Counting
+``clk`` rising edges from the release of ``rst_n``, one whose handshake is on
+edge 1 or earlier is answered with SLVERR, and one whose handshake is on edge 2
+or later is answered OKAY. After both resets released together at their
+minimum lengths, the first handshake falls on edge 7 or 9, the fourth
+``axi_aclk`` edge after the release, and is answered OKAY.
 
 Memory BIST
 -----------

@@ -477,8 +477,8 @@ whole middle row of memories, since Metal4 is closed over a memory and Metal5
 runs east to west. The bank columns therefore stand 30 um apart and 30 um from
 the east edge, and these channels hold no rows. Row pieces under 25 um are
 dropped, since their rails met the vias of the memories' Metal5 straps. The
-partition's outline is 1,700 x 940 um, at 62% utilization of the core outside
-the macros.
+partition's outline is 1,700 x 940 um, at 64.2% utilization of the core outside
+the macros (62.0% before the repairs that followed the RTL freeze).
 
 A partition's pins lie on its spine-facing edge in data-flow order from west to
 east: sample bus, clock and test, commands, configuration and BIST, partial
@@ -544,8 +544,15 @@ The RTL was frozen at commit ``709141f``. One change to the top followed: the
 command, configuration and BIST buses to the partitions became one register set
 each (see the floorplan section), because the top's routing report showed the
 spine short of tracks between the halves at the utilization target and the die
-over its area goal. Every port and register stays as specified. A later RTL
-change needs a reason from a report, a review or a failing test.
+over its area goal. A later RTL change needs a reason from a report, a review or
+a failing test. Three faults that the bench showed at the ports were repaired
+together after the freeze: reads more than a history old that set no overrun
+flag (see "Overrun", which added the partition port ``cmd_interval``), a
+release margin about ``rmax / 4`` too large for lines whose ``ux`` and ``uy``
+differ in sign, and strobes lost from ``INTERVALS`` and ``STROBE_ERR`` in the
+first cycles after a core reset (see "Resets" in :doc:`interface`). The
+partition's outline stayed as built, since the die is at its area goal, and
+holds the larger logic at a higher utilization (last rows of the table).
 
 ==============================  ==================  =========================
 Figure                          ``bf_partition``    ``malatyar_bf``
@@ -559,6 +566,9 @@ Area at the target              1,578,953 um2 core  766,819 um2 of rows
 Outline at the target           1,641 x 962 um      3,510 x 2,134 um at 61.0%
 Outline built                   1,700 x 940 um      3,510 x 2,166 um
 Utilization built               62.0% of the core   63.0% of the rows
+Cells after the repairs         29,651              23,360
+Area with scan, after repairs   678,526 um2         491,238 um2
+Utilization after the repairs   64.2% of the core   62.9% of the rows
 ==============================  ==================  =========================
 
 The partition's area at the target is the memories' area plus the standard
