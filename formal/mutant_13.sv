@@ -32,6 +32,7 @@ module mutant_13
   logic                        original_cmd_first;
   logic [6:0]                  original_cmd_group;
   logic [7:0]                  original_cmd_base;
+  logic [1:0]                  original_cmd_interval;
   logic [13:0]                 original_cmd_depth;
   logic [3:0]                  original_cmd_step;
   logic [11:0]                 original_cmd_dir_x;
@@ -52,6 +53,7 @@ module mutant_13
   logic                        mutant_cmd_first;
   logic [6:0]                  mutant_cmd_group;
   logic [7:0]                  mutant_cmd_base;
+  logic [1:0]                  mutant_cmd_interval;
   logic [13:0]                 mutant_cmd_depth;
   logic [3:0]                  mutant_cmd_step;
   logic [11:0]                 mutant_cmd_dir_x;
@@ -75,6 +77,7 @@ module mutant_13
     .cmd_first     (original_cmd_first),
     .cmd_group     (original_cmd_group),
     .cmd_base      (original_cmd_base),
+    .cmd_interval  (original_cmd_interval),
     .cmd_depth     (original_cmd_depth),
     .cmd_step      (original_cmd_step),
     .cmd_dir_x     (original_cmd_dir_x),
@@ -99,6 +102,7 @@ module mutant_13
     .cmd_first     (mutant_cmd_first),
     .cmd_group     (mutant_cmd_group),
     .cmd_base      (mutant_cmd_base),
+    .cmd_interval  (mutant_cmd_interval),
     .cmd_depth     (mutant_cmd_depth),
     .cmd_step      (mutant_cmd_step),
     .cmd_dir_x     (mutant_cmd_dir_x),
@@ -157,6 +161,7 @@ module mutant_13
     assert (mutant_cmd_first == original_cmd_first);
     assert (mutant_cmd_group == original_cmd_group);
     assert (mutant_cmd_base == original_cmd_base);
+    assert (mutant_cmd_interval == original_cmd_interval);
     assert (mutant_cmd_depth == original_cmd_depth);
     assert (mutant_cmd_step == original_cmd_step);
     assert (mutant_cmd_dir_x == original_cmd_dir_x);
@@ -174,6 +179,7 @@ module mutant_13
   always_comb begin
     assert (mutant.active_aperture == original.active_aperture);
     assert (mutant.active_base == original.active_base);
+    assert (mutant.active_interval == original.active_interval);
     assert (mutant.active_depth == original.active_depth);
     assert (mutant.active_dir_x == original.active_dir_x);
     assert (mutant.active_dir_y == original.active_dir_y);
@@ -212,6 +218,7 @@ module mutant_13
     assert (mutant.margin_done == original.margin_done);
     assert (mutant.pending_aperture == original.pending_aperture);
     assert (mutant.pending_base == original.pending_base);
+    assert (mutant.pending_interval == original.pending_interval);
     assert (mutant.pending_depth == original.pending_depth);
     assert (mutant.pending_dir_x == original.pending_dir_x);
     assert (mutant.pending_dir_y == original.pending_dir_y);
@@ -224,6 +231,7 @@ module mutant_13
     assert (mutant.pending_step == original.pending_step);
     assert (mutant.ready_delay == original.ready_delay);
     assert (mutant.send_base == original.send_base);
+    assert (mutant.send_interval == original.send_interval);
     assert (mutant.send_depth == original.send_depth);
     assert (mutant.send_dir_y == original.send_dir_y);
     assert (mutant.send_first == original.send_first);
@@ -233,6 +241,7 @@ module mutant_13
     assert (mutant.span_reg == original.span_reg);
     assert (mutant.start_request == original.start_request);
     assert (mutant.started == original.started);
+    assert (mutant.strobe_count == original.strobe_count);
     assert (mutant.threshold == original.threshold);
     assert (mutant.threshold_valid == original.threshold_valid);
     assert (((mutant.send_dir_x ^ original.send_dir_x) & ~(72'd1 << 66)) == '0);

@@ -13,43 +13,43 @@ module mutant_91
   logic [BANKS-1:0]       original_write_wait;
   logic [BANKS-1:0][7:0]  original_write_addr;
   logic [BANKS-1:0][47:0] original_write_data;
-  logic [7:0]             original_period_now;
-  logic [7:0]             original_period_after;
+  logic [8:0]             original_period_position;
+  logic [3:0][13:0]       original_interval_periods;
   logic [BANKS-1:0]       mutant_write_new;
   logic [BANKS-1:0]       mutant_write_wait;
   logic [BANKS-1:0][7:0]  mutant_write_addr;
   logic [BANKS-1:0][47:0] mutant_write_data;
-  logic [7:0]             mutant_period_now;
-  logic [7:0]             mutant_period_after;
+  logic [8:0]             mutant_period_position;
+  logic [3:0][13:0]       mutant_interval_periods;
 
   sample_writer original (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .smp_valid    (smp_valid),
-    .smp_strobe   (smp_strobe),
-    .smp_data     (smp_data),
-    .write_lost   (write_lost),
-    .write_new    (original_write_new),
-    .write_wait   (original_write_wait),
-    .write_addr   (original_write_addr),
-    .write_data   (original_write_data),
-    .period_now   (original_period_now),
-    .period_after (original_period_after)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .smp_valid        (smp_valid),
+    .smp_strobe       (smp_strobe),
+    .smp_data         (smp_data),
+    .write_lost       (write_lost),
+    .write_new        (original_write_new),
+    .write_wait       (original_write_wait),
+    .write_addr       (original_write_addr),
+    .write_data       (original_write_data),
+    .period_position  (original_period_position),
+    .interval_periods (original_interval_periods)
   );
 
   sample_writer_mutant mutant (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .smp_valid    (smp_valid),
-    .smp_strobe   (smp_strobe),
-    .smp_data     (smp_data),
-    .write_lost   (write_lost),
-    .write_new    (mutant_write_new),
-    .write_wait   (mutant_write_wait),
-    .write_addr   (mutant_write_addr),
-    .write_data   (mutant_write_data),
-    .period_now   (mutant_period_now),
-    .period_after (mutant_period_after)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .smp_valid        (smp_valid),
+    .smp_strobe       (smp_strobe),
+    .smp_data         (smp_data),
+    .write_lost       (write_lost),
+    .write_new        (mutant_write_new),
+    .write_wait       (mutant_write_wait),
+    .write_addr       (mutant_write_addr),
+    .write_data       (mutant_write_data),
+    .period_position  (mutant_period_position),
+    .interval_periods (mutant_interval_periods)
   );
 
   // first step
@@ -72,8 +72,8 @@ module mutant_91
     assert (mutant_write_wait == original_write_wait);
     assert (mutant_write_addr == original_write_addr);
     assert (mutant_write_data == original_write_data);
-    assert (mutant_period_now == original_period_now);
-    assert (mutant_period_after == original_period_after);
+    assert (mutant_period_position == original_period_position);
+    assert (mutant_interval_periods == original_interval_periods);
   end
 
   // state, which the induction needs
@@ -85,7 +85,9 @@ module mutant_91
     assert (mutant.started == original.started);
     assert (mutant.beat == original.beat);
     assert (mutant.period == original.period);
-    assert (mutant.period_after_q == original.period_after_q);
+    assert (mutant.period_position == original.period_position);
+    assert (mutant.interval_index == original.interval_index);
+    assert (mutant.interval_periods == original.interval_periods);
     assert (mutant.follow_beat == original.follow_beat);
     assert (mutant.follow_period == original.follow_period);
     assert (mutant.restart_period == original.restart_period);
