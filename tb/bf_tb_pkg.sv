@@ -229,6 +229,22 @@ package bf_tb_pkg;
     return c;
   endfunction
 
+  // the sunflower spiral dealt from the outside in, one element to each partition in turn, so that
+  // every partition starts its groups on one of the outermost elements
+  function automatic bf_config_t outside_in_config(int lanes, real radius);
+    bf_config_t spiral;
+    bf_config_t c;
+    int source;
+    spiral = sunflower_config(lanes, radius);
+    c = spiral;
+    for (int e = 0; e < 128; e++) begin
+      source = 127 - 4 * (e % 32) - e / 32;
+      c.x[e] = spiral.x[source];
+      c.y[e] = spiral.y[source];
+    end
+    return c;
+  endfunction
+
   // the rules of a valid configuration
   function automatic bit valid_config(bf_config_t c);
     int largest;

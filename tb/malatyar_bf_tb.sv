@@ -303,6 +303,8 @@ module malatyar_bf_tb;
   int strobe_total = 0;
   int strobes_since_reset = 0;
   longint last_strobe_cycle = -1000000;
+  // the first strobe after a core reset starts the history position h from 0
+  longint history_origin = 0;
   longint strobe_periods [$];
   real strobe_times [$];
   longint words_at_strobe [$];
@@ -373,6 +375,7 @@ module malatyar_bf_tb;
     int position;
     int words;
     int bad_words;
+    bit valid;
   } interval_t;
 
   interval_t pending [$];
@@ -389,6 +392,9 @@ module malatyar_bf_tb;
   bit allow_drop = 1'b0;
   bit overrun_allowed = 1'b0;
   int late_words = 0;
+  // an invalid configuration gives wrong sums, so while this is set its words are held to their tags
+  bit tags_only = 1'b0;
+  int wrong_sums = 0;
   longint group_cycles [$];
   longint words_total = 0;
   longint words_checked = 0;
@@ -410,6 +416,9 @@ module malatyar_bf_tb;
     last_strobe_cycle = cycle;
     if (!core_in_reset) begin
       strobes_since_reset++;
+      if (strobes_since_reset == 1) begin
+        history_origin = sample_period;
+      end
       if (mirror_enable()) begin
         interval.setup = snapshot();
         interval.base = sample_period;
@@ -420,6 +429,7 @@ module malatyar_bf_tb;
         interval.position = 0;
         interval.words = 0;
         interval.bad_words = 0;
+        interval.valid = valid_config(interval.setup);
         pending.push_back(interval);
         intervals_formed++;
       end
@@ -471,6 +481,12 @@ module malatyar_bf_tb;
           checks++;
           late_words++;
           pending[0].bad_words++;
+          advance_word(word);
+          done = 1'b1;
+        end else if (tags_only && !pending[0].valid && word[31:20] == expected[31:20]) begin
+          words_checked++;
+          checks++;
+          wrong_sums++;
           advance_word(word);
           done = 1'b1;
         end else if (pending[0].position == 0 && drop_allowed(pending[0])) begin
@@ -1303,6 +1319,10 @@ module malatyar_bf_tb;
     // groups released after some of their samples are overwritten
     late_reads();
 
+    // groups released before some of their samples are written
+    early_reads();
+    early_read_window();
+
     // clean interval afterwards
     c = short_config(base, 6, 400);
     configure(c);
@@ -1443,6 +1463,130 @@ module malatyar_bf_tb;
     check(late_words == 0, $sformatf("%0d words of the spread geometry with lines alike differ from the model",
                                      late_words));
     expect_status(32'hF, 32'h0, "spread with lines alike");
+  endtask
+
+  // An aperture far below the outermost radius gives too small a release margin, so groups are
+  // released before their outer samples are written. Every read is less than 64 periods ahead when
+  // its request is formed, so only the check at the grant can see it.
+  task automatic early_reads();
+    bf_config_t c;
+    int due;
+    int newest;
+    int lead;
+    int most;
+    int done;
+    logic [31:0] status;
+    c = outside_in_config(lanes, 150.0);
+    c.aperture = 60;
+    c.first_depth = 128;
+    c.groups = 2;
+    check(!valid_config(c), "early geometry is a valid configuration");
+    most = 0;
+    for (int g = 0; g < c.groups; g++) begin
+      due = release_period(c, g);
+      for (int p = 0; p < 4; p++) begin
+        newest = 0;
+        for (int l = 0; l < lines; l++) begin
+          for (int k = 4 * g; k < 4 * g + 4; k++) begin
+            for (int e = 32 * p; e < 32 * p + 32; e++) begin
+              most = max_int(most, sample_index(c, e, l, k) - due);
+            end
+            newest = max_int(newest, sample_index(c, 32 * p, l, k));
+          end
+        end
+        lead = newest - due;
+        note($sformatf("early: group %0d due at period %0d, the last sample of partition %0d's first element %0d periods later",
+                       g, due, p, lead));
+        check(lead >= 8, $sformatf("early: group %0d of partition %0d reads only %0d periods ahead of its release", g, p,
+                                   lead));
+      end
+    end
+    check(most < 64, $sformatf("early: a read %0d periods ahead of its release", most));
+    done = intervals_done;
+    wrong_sums = 0;
+    tags_only = 1'b1;
+    configure(c);
+    set_enable(1'b1);
+    strobe_after(5);
+    set_enable(1'b0);
+    drain();
+    tags_only = 1'b0;
+    check(intervals_done == done + 1, "early: interval incomplete");
+    note($sformatf("early: %0d of %0d words differ from the model", wrong_sums, 4 * lines * c.groups));
+    check(wrong_sums > 0, "early: every word equals the model, so no read came before its sample");
+    check(late_words == 0, $sformatf("early: %0d words of old samples", late_words));
+    read_status(status);
+    check(status[3:0] == 4'hF, $sformatf("early: STATUS.OVERRUN %b, expected 1111", status[3:0]));
+    check(!status[STATUS_SEQ_OVERRUN], $sformatf("early: STATUS.SEQ_OVERRUN set, STATUS %h", status));
+    reg_write(ADDR_STATUS, 32'h3F);
+    expect_status(32'h3F, 32'h0, "early: STATUS after clearing");
+  endtask
+
+  // One element of every partition, the first of element group 1, far outside a small aperture, so
+  // that of the whole group only its deepest focal point reads ahead of the writer: 12 periods at
+  // the release and a few at the grant. The strobe puts that read at h mod 6 = 5, which the
+  // crossbar recovers from the bank and element group 1. Taken with element group 0, the position
+  // would come out five periods earlier and the read would pass as written.
+  task automatic early_read_window();
+    bf_config_t c;
+    int due;
+    int far;
+    int t;
+    int behind;
+    int wait_periods;
+    int done;
+    logic [31:0] status;
+    c = sunflower_config(lanes, 5.0);
+    c.aperture = 8;
+    c.first_depth = 128;
+    c.groups = 1;
+    for (int p = 0; p < 4; p++) begin
+      c.x[32 * p + 4] = 108;
+      c.y[32 * p + 4] = 0;
+    end
+    check(!valid_config(c), "early window geometry is a valid configuration");
+    due = release_period(c, 0);
+    far = sample_index(c, 4, 0, 3);
+    behind = -1000;
+    for (int l = 0; l < lines; l++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int e = 0; e < 128; e++) begin
+          t = sample_index(c, e, l, k);
+          if (e % 32 != 4 || k != 3) begin
+            behind = max_int(behind, t - due);
+          end
+        end
+      end
+    end
+    note($sformatf("early window: group 0 due at period %0d, the far elements' last sample %0d periods later", due,
+                   far - due));
+    check(far - due == 12, $sformatf("early window: the far read lies %0d periods ahead of its release, not 12",
+                                     far - due));
+    check(behind < 0, $sformatf("early window: another read lies %0d periods ahead of its release", behind));
+    done = intervals_done;
+    wrong_sums = 0;
+    tags_only = 1'b1;
+    configure(c);
+    set_enable(1'b1);
+    wait_periods = 5;
+    while ((sample_period + wait_periods - history_origin + far) % 6 != 5) begin
+      wait_periods++;
+    end
+    strobe_after(wait_periods);
+    check((strobe_periods[strobe_total - 1] - history_origin + far) % 6 == 5,
+          "early window: the far read is not at h mod 6 = 5");
+    set_enable(1'b0);
+    drain();
+    tags_only = 1'b0;
+    check(intervals_done == done + 1, "early window: interval incomplete");
+    note($sformatf("early window: %0d of %0d words differ from the model", wrong_sums, 4 * lines));
+    check(wrong_sums > 0, "early window: every word equals the model, so the far read came after its sample");
+    check(late_words == 0, $sformatf("early window: %0d words of old samples", late_words));
+    read_status(status);
+    check(status[3:0] == 4'hF, $sformatf("early window: STATUS.OVERRUN %b, expected 1111", status[3:0]));
+    check(!status[STATUS_SEQ_OVERRUN], $sformatf("early window: STATUS.SEQ_OVERRUN set, STATUS %h", status));
+    reg_write(ADDR_STATUS, 32'h3F);
+    expect_status(32'h3F, 32'h0, "early window: STATUS after clearing");
   endtask
 
   // Lines whose x and y directions differ in sign. The strobe two intervals later comes two periods
