@@ -20,7 +20,9 @@ effect at the wrong time shows as a wrong word.
 A word may differ from the model only when one of its samples was more than
 190 periods old when the word left the block, since such a sample can have been
 overwritten (see :doc:`plan`, section "Overrun"). The tag must still match, and
-the run then requires a ``STATUS.OVERRUN`` bit. Every other difference fails.
+the run then requires a ``STATUS.OVERRUN`` bit. An invalid configuration gives
+wrong sums, so in the two cases of the ``overrun`` run that use one, words are
+checked by their tags alone. Every other difference fails.
 
 Each sample period lasts six ``clk`` cycles with four valid beats in the
 same slots on all buses. Runs use different slot patterns, several of which
@@ -55,8 +57,8 @@ run's valid pattern (six characters, slot 0 first).
      - Every word while the partitions drift apart; late words only with ``STATUS.OVERRUN``
    * - ``overrun``
      - 111001
-     - Strobes 256 periods apart on the workload geometry. Then a spiral of radius 150 (``rmax`` = 151, ``d0`` = 700, ``S`` = 15, ``G`` = 2, ``zv`` = 200) with every line at (-300, 0) and then at (300, -100), strobed at period ``P``, at ``P + 256`` and two periods after the first interval's last group is due by the release rule. Then three valid geometries whose groups are released after some of their samples are overwritten. The first is a 20-group interval on a spiral of radius 100 (``rmax`` = 101, ``d0`` = 210, lines on the axis, ``zv`` = 0) with a 2-group interval strobed 914 periods later, which waits for the first one's last group at period 1,399. The second has elements on a spiral of radius 5, ``zv`` = 1023, ``d0`` = 500, ``G`` = 2 and ``uz`` = 0 on line 1 alone, so that line's samples are 207 to 256 periods old at release. The third has 127 elements within 3 units of the centre and one at (-256, -256), ``rmax`` = 363, ``d0`` = 193, ``S`` = 13, ``G`` = 1 and every line at (2047, 2047). Last, the second geometry with every line alike and a clean interval of 6 groups at ``FIRST_DEPTH`` = 400 on the workload elements
-     - Intervals cut short only at the strobe two intervals later and at group boundaries, and ``STATUS.SEQ_OVERRUN`` set by the close strobes. Every interval of the radius-150 spiral formed in full with exact words and ``SEQ_OVERRUN`` clear. For each of the three late geometries, the first interval exact, late words only where a sample is more than 190 periods old and at least one of them, and ``STATUS.OVERRUN`` = 1111 with ``SEQ_OVERRUN`` clear. Clearing by writing 1, then exact words and a clear ``STATUS.OVERRUN`` in the last two intervals
+     - Strobes 256 periods apart on the workload geometry. Then a spiral of radius 150 (``rmax`` = 151, ``d0`` = 700, ``S`` = 15, ``G`` = 2, ``zv`` = 200) with every line at (-300, 0) and then at (300, -100), strobed at period ``P``, at ``P + 256`` and two periods after the first interval's last group is due by the release rule. Then three valid geometries whose groups are released after some of their samples are overwritten. The first is a 20-group interval on a spiral of radius 100 (``rmax`` = 101, ``d0`` = 210, lines on the axis, ``zv`` = 0) with a 2-group interval strobed 914 periods later, which waits for the first one's last group at period 1,399. The second has elements on a spiral of radius 5, ``zv`` = 1023, ``d0`` = 500, ``G`` = 2 and ``uz`` = 0 on line 1 alone, so that line's samples are 207 to 256 periods old at release. The third has 127 elements within 3 units of the centre and one at (-256, -256), ``rmax`` = 363, ``d0`` = 193, ``S`` = 13, ``G`` = 1 and every line at (2047, 2047). Then two invalid geometries whose groups are released before their outer samples are written, every read less than 64 periods ahead of its release. The first is a spiral of radius 150 dealt from the outside in, one element to each partition in turn, with ``rmax`` = 60, ``d0`` = 128, ``S`` = 15, ``G`` = 2 and lines on the axis, so that the first element of every partition reads 16 to 20 periods ahead of its group's release. The second has elements on a spiral of radius 5 with ``rmax`` = 8, ``d0`` = 128, ``S`` = 15 and ``G`` = 1, and element 4 of every partition at (108, 0). Its deepest focal point is the only read ahead of the release, by 12 periods, and the strobe is placed so that this read falls at ``h mod 6`` = 5. Last, the second geometry with every line alike and a clean interval of 6 groups at ``FIRST_DEPTH`` = 400 on the workload elements
+     - Intervals cut short only at the strobe two intervals later and at group boundaries, and ``STATUS.SEQ_OVERRUN`` set by the close strobes. Every interval of the radius-150 spiral formed in full with exact words and ``SEQ_OVERRUN`` clear. For each of the three late geometries, the first interval exact, late words only where a sample is more than 190 periods old and at least one of them, and ``STATUS.OVERRUN`` = 1111 with ``SEQ_OVERRUN`` clear. For each of the two early geometries, every word with its tag, at least one sum that differs from the model, no late word, and ``STATUS.OVERRUN`` = 1111 with ``SEQ_OVERRUN`` clear. Clearing by writing 1, then exact words and a clear ``STATUS.OVERRUN`` in the last two intervals
    * - ``bist``
      - 010111
      - BIST from ``bist_start`` and from ``CTRL.BIST_START``; starts while ``CTRL.ENABLE`` is 1 and while ``STATUS.BUSY`` is 1; an interval after BIST
@@ -98,6 +100,22 @@ must give the same words on the same edges (:doc:`interface`, section "North
 edge"). Which partition delivers last is not seen at the ports, so the run
 prints only the edge of each group's last word.
 
+The reads of the two early geometries in the ``overrun`` run are less than 64
+periods ahead when their requests are formed, so the engines leave them to the
+crossbar, and only the check at the grant sets ``STATUS.OVERRUN``. In the
+run's other overrun cases every flagged read was more than 190 periods old when
+its request was formed, as a trial run that counted them inside the partitions
+showed. In the second geometry the one early read lies in element
+group 1 at ``h mod 6`` = 5. The crossbar takes ``h mod 6`` back from the bank
+and the element group, and with the group taken one off that read would come
+out five periods earlier and pass as written. The bench of commit ec68b2e was
+run on two copies of the RTL: with the flag from the grant's check held at 0,
+both early geometries ended with ``STATUS.OVERRUN`` 0000, and with bit 0 of the
+crossbar's registered element group inverted, the second did. In trial runs of
+the second geometry alone, leads of 10 to 14 periods at the release gave the
+same two results and a lead of 9 left the flag clear on the RTL as it is, which
+leaves the case about two periods of margin either way.
+
 The ``reset_core`` run reads ``ID`` around the release of ``rst_n`` and judges
 each response by the ``clk`` edge of the read's handshake, counted from the
 release as in :doc:`interface`, section "Resets". Core resets of 16 and of 17
@@ -138,7 +156,12 @@ The signoff configuration runs ``workload``, ``tight``, ``collision``,
 commit 87a6e2d these twelve runs took 26.8 seconds of simulation together
 (``rtl_simulation_s``), against a budget of 40, and the whole check took 39.8
 seconds with the build, at four jobs. The partition's runs took 29 seconds in
-its last bench check.
+its last bench check. The two early geometries of commit ec68b2e lengthen the
+``overrun`` run from 447 to 491 us of simulated time. In bench checks of commit
+ae2f11b and of commit ec68b2e run one after the other, on a machine that other
+jobs loaded, that run took 3.5 and 3.6 seconds and all twelve runs 32.5 and
+37.0 seconds. The other runs keep their stimulus and checks, and the rest of the
+difference came from the load.
 
 Netlist checks
 --------------
