@@ -241,8 +241,12 @@ in a few cycles, since a new write loses to a read and then blocks its bank for
 one cycle, and a bank takes at most two writes a period. In the bench's
 ``workload``, ``tight`` and ``collision`` runs, with a monitor on the request
 queues added to the simulation, no request waited more than 53 cycles from its
-queue to its grant. A count saturates only where every read of a valid
-configuration is over 190 periods old (``t`` is at most 8,447 there). An
+queue to its grant. No read is more than 179 periods ahead when its request is
+formed: a group is released only once the count reaches its threshold, which is
+at least ``(T + d + 5) / 2`` for the largest ``T`` and depth ``d`` of the
+group, while ``R`` is at most ``d + 362`` for any element. A count saturates
+only where every read of a valid configuration is over 190 periods old (``t``
+is at most 8,447 there). An
 interval's count is needed until its commands' requests are formed. The last
 group of interval ``N`` is released before the strobe of ``N + 2``, a
 partition then holds at most two of its commands (its credits), and the count
