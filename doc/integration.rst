@@ -49,9 +49,9 @@ read from DEF with the technology LEF, and the capacitance scaled by 1.12 at
 the slow corner and 0.88 at the fast one. The partition's three timing models
 are the only ones that the project writes: the top's synthesis and layout, the
 top's sign-off and the top's own timing models read the same files. On the
-signed-off layouts (``route/final.odb`` starting ``6bb4aa1d009d`` for the
-partition and ``0e2fc1edb517`` for the top) the SPEF of every corner equals
-that of the record run of release 1.4 but for its date line.
+signed-off layouts (``route/final.odb`` starting ``2673ef5355f9`` for the
+partition and ``3719834b53d3`` for the top) the SPEF of every corner equals
+that of the make signoff of release 1.5 but for its date line.
 
 ``make handoff`` holds each abstract to the layout (size, every port as a pin,
 ``VDD`` and ``VSS`` on TopMetal1, every layer up to TopMetal1 closed but for
@@ -124,23 +124,24 @@ and GatPoly fill those to Activ, GatPoly, Cont, pSD, nSD:block, SalBlock,
 NWell, nBuLay and TRANS (GFil.d, e and f). GatPoly fill keeps 1.1 um from
 Activ fill too, so that no dummy gate is formed.
 
-The figures of the kit's density rules and the timing with fill are in the
-run record "Fill keep-away and base-layer fill", with ``make fill-timing`` and
-the kit's density deck on the signed-off layouts d3. There Activ is at 38.53%
-in the partition and 38.67% at the top, Metal1 to Metal5 lie between 35.43%
-and 43.00%, and setup with the fill counted as grounded metal holds by
-+0.058 ns in the partition and +0.017 ns at the top, with hold positive in
-every mode and corner. Metal3 is the layer nearest its minimum at both
-levels. TopMetal2 stays at 0% against the minimum of 25% (TM2.c), which
-only the chip's ring and fill can meet. It is an open item of the density
-variants in ``signoff/pending``.
+The run record "Fill keep-away and base-layer fill" gives the kit's density
+rules and the timing with fill on layouts d3. On the signed-off layouts d4,
+setup with the fill counted as grounded metal holds by +0.113 ns in the
+partition and +0.030 ns at the top, with hold positive in every mode and
+corner (``make fill-timing``). The kit's density deck in the top's density
+variant of the ``make signoff`` of release 1.5 puts the top's Activ at 39.04%
+and its Metal1 to Metal5 between 35.64% and 41.51%, with Metal3 the layer
+nearest its minimum. For the partition the verdict of its own density variant
+stands. TopMetal2 stays at 0% against the minimum of 25% (TM2.c), which only
+the chip's ring and fill can meet. It is an open item of the density variants
+in ``signoff/pending``.
 
 Spare cells
 -----------
 
 Each level holds groups of spare cells for a later change in metal alone,
 placed by the plan in the specification's floorplan section. The partition
-has 31 groups (620 cells, 8,831 um2, 0.8 points of its utilization) and the
+has 30 groups (600 cells, 8,546 um2, 0.8 points of its utilization) and the
 top 42 (840 cells, 12,040 um2, 1.3 points). A group holds two
 ``sg13g2_sdfrbpq_1``, two each of ``sg13g2_inv_1``, ``sg13g2_nand2_1`` and
 ``sg13g2_nor2_1``, one each of ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``,
@@ -181,19 +182,21 @@ sources, so the chip's own drop from the pads to the taps is not included.
 ==================  =======  =========================  =========================
 Level               Share    Workload, measured         Shift, measured
 ==================  =======  =========================  =========================
-``malatyar_bf``     1.0%     VDD 0.360%, VSS 0.565%     VDD 0.073%, VSS 0.108%
-``bf_partition``    0.6%     VDD 0.231%, VSS 0.338%     VDD 0.035%, VSS 0.033%
-In all              1.6%     VDD 0.591%, VSS 0.903%     VDD 0.108%, VSS 0.141%
+``malatyar_bf``     1.0%     VDD 0.407%, VSS 0.592%     VDD 0.063%, VSS 0.121%
+``bf_partition``    0.6%     VDD 0.339%, VSS 0.301%     VDD 0.041%, VSS 0.035%
+In all              1.6%     VDD 0.746%, VSS 0.893%     VDD 0.104%, VSS 0.156%
 ==================  =======  =========================  =========================
 
-The figures are sign-off's ``ir`` check at the measured power, in the record
-run of release 1.4 (run record "Sign-off and release runs of release 1.4"):
-the workload at 340.1 mW for the top with each partition at its own 71.2 mW,
-and shift at 72.2 mW with each partition at 15.73 mW, from the bench's shift
-run through every chain. At 1.25 times the power the worst rail is 1.13% in
-the workload and 0.18% in shift, within the 2% limit, and each level stays
-within its share. The generated integration figures list the taps with their
-coordinates and the drop of the build that they were made from.
+The figures are sign-off's ``ir`` check at the measured power on layouts d4
+(run record "Sign-off and release runs of release 1.5"), the partition's in
+the record run of release 1.5, the top's workload in the ``make signoff`` of
+release 1.5 and the top's shift in its ``make release``: the workload at
+351.9 mW for the top with each partition at its own 74.0 mW, and shift at
+74.9 mW with each partition at 16.36 mW, from the bench's shift run through
+every chain. At 1.25 times the power the worst rail is 1.12% in the workload
+and 0.19% in shift, within the 2% limit, and each level stays within its
+share. The generated integration figures list the taps with their coordinates
+and the drop of the build that they were made from.
 
 Clocks
 ------
@@ -391,12 +394,12 @@ and memory libraries, at the top the partition's timing models, the SPEF and
 the generated SDC, one session a mode and corner. The target times the slow and
 fast corners, and it was also run with ``HANDOFF_TIMING_CORNERS='slow typ
 fast'`` for the table below. Sign-off's figures are those of its ``slack``
-check in the record run of release 1.4 (the record "Sign-off and release runs
-of release 1.4"), on the partition's ``final.def`` starting ``056b1797ae5f``
-and the top's starting ``91c57440812d``, with the kit's libraries at every
-corner. The top's views agree with sign-off within 2.3 ps and the partition's
-within 9 ps, where the views read the partition's slow setup 8 ps better and
-its typical and fast hold up to 9 ps worse. The generated SDC names one
+check in the record run of release 1.5 (the record "Sign-off and release runs
+of release 1.5"), on the partition's ``final.def`` starting ``a32a3c5487bc``
+and the top's starting ``8aa0aeb52050``, with the kit's libraries at every
+corner. The top's views agree with sign-off within 2.1 ps and the partition's
+within 3.2 ps, where the views read the partition's slow setup 3 ps better and
+its fast setup 2 ps worse. The generated SDC names one
 reference register for all three corners, while sign-off counts each corner
 from the mean arrival at that corner. That was the cause of the top's 8 ps at
 its typical corner in release 1.3, and it was not traced for the partition's
@@ -407,24 +410,24 @@ slack in ns:
 Level             Mode     Corner  Setup,       Setup,       Hold,       Hold,
                                    views        sign-off     views       sign-off
 ================  =======  ======  ===========  ===========  ==========  ==========
-``bf_partition``  func     slow    +0.059       +0.051       +0.292      +0.292
-``bf_partition``  func     typ     +0.944       +0.950       +0.166      +0.175
-``bf_partition``  func     fast    +1.455       +1.460       +0.091      +0.097
-``bf_partition``  shift    slow    +68.342      +68.350      +0.292      +0.292
-``bf_partition``  shift    typ     +69.832      +69.825      +0.166      +0.175
-``bf_partition``  shift    fast    +70.654      +70.648      +0.091      +0.097
-``bf_partition``  capture  slow    +8.342       +8.350       +0.292      +0.292
-``bf_partition``  capture  typ     +9.832       +9.825       +0.166      +0.175
-``bf_partition``  capture  fast    +10.654      +10.648      +0.091      +0.097
-``malatyar_bf``   func     slow    +0.049       +0.047       +0.241      +0.241
-``malatyar_bf``   func     typ     +2.007       +2.009       +0.135      +0.135
-``malatyar_bf``   func     fast    +2.907       +2.909       +0.073      +0.073
-``malatyar_bf``   shift    slow    +9.762       +9.762       +0.241      +0.241
-``malatyar_bf``   shift    typ     +10.575      +10.575      +0.135      +0.135
-``malatyar_bf``   shift    fast    +11.058      +11.058      +0.073      +0.073
-``malatyar_bf``   capture  slow    +4.547       +4.549       +0.241      +0.241
-``malatyar_bf``   capture  typ     +7.620       +7.621       +0.135      +0.135
-``malatyar_bf``   capture  fast    +9.358       +9.357       +0.073      +0.073
+``bf_partition``  func     slow    +0.124       +0.121       +0.257      +0.258
+``bf_partition``  func     typ     +0.976       +0.976       +0.136      +0.137
+``bf_partition``  func     fast    +1.434       +1.436       +0.059      +0.059
+``bf_partition``  shift    slow    +69.457      +69.454      +0.257      +0.258
+``bf_partition``  shift    typ     +70.309      +70.309      +0.136      +0.137
+``bf_partition``  shift    fast    +70.767      +70.769      +0.059      +0.059
+``bf_partition``  capture  slow    +9.457       +9.454       +0.257      +0.258
+``bf_partition``  capture  typ     +10.309      +10.309      +0.136      +0.137
+``bf_partition``  capture  fast    +10.767      +10.769      +0.059      +0.059
+``malatyar_bf``   func     slow    +0.080       +0.082       +0.241      +0.241
+``malatyar_bf``   func     typ     +2.056       +2.056       +0.135      +0.135
+``malatyar_bf``   func     fast    +2.942       +2.941       +0.072      +0.072
+``malatyar_bf``   shift    slow    +9.725       +9.725       +0.241      +0.241
+``malatyar_bf``   shift    typ     +10.549      +10.549      +0.135      +0.135
+``malatyar_bf``   shift    fast    +11.036      +11.036      +0.072      +0.072
+``malatyar_bf``   capture  slow    +5.584       +5.586       +0.241      +0.241
+``malatyar_bf``   capture  typ     +8.154       +8.155       +0.135      +0.135
+``malatyar_bf``   capture  fast    +9.638       +9.640       +0.072      +0.072
 ================  =======  ======  ===========  ===========  ==========  ==========
 
 The flow, the views and sign-off all time the cells and memories with the
@@ -440,13 +443,13 @@ hold. Against revision 0.1.3 this costs the partition 71 ps of setup and 36 ps
 of hold (+0.150 ns and +0.086 ns at worst in the run record "Sign-off and
 release runs of release 1.0"), and the top 50 ps of setup (+0.435 ns).
 
-The top's views time within 2.3 ps of sign-off and the partition's within
-9 ps. The top's sign-off, the top's layout and the views read the same three
+The top's views time within 2.1 ps of sign-off and the partition's within
+3.2 ps. The top's sign-off, the top's layout and the views read the same three
 timing models of the partition; in release 1.1, when sign-off read the flow's
 own models, its setup differed by up to 62 ps. In the record run of release
-1.4 the partition's worst setup path is the recovery of ``rst_n`` at
-``g_lane[0].u_queue.store[7][6]``, and its worst hold path is the removal of
-``rst_n`` at ``u_elements.g_entry[22].row[9]``.
+1.5 the partition's worst setup path is the recovery of ``rst_n`` at
+``g_lane[1].u_engine.hold_offset[13]``, and its worst hold path runs from
+``psum_credit`` to ``u_output.credit_q``.
 
 The partition's model against flat timing
 -----------------------------------------
@@ -462,49 +465,49 @@ the phase gate's output. The pins are chosen with the same SDC. Both sides
 therefore count every port budget from the same pin, and
 ``scripts/model_compare.py`` compares the slacks as they stand. It also fails
 where the two sides were timed from different constraints. The limit is 5 ps.
-Figures of ``make partition-models`` in the ``make signoff`` of release 1.4
-on layouts d3, in ps (the method in the run record "The partition's model
-against flat timing from one reference", which was made on layouts d2):
+Figures of ``make partition-models`` on layouts d4, in ps (the method in the
+run record "The partition's model against flat timing from one reference",
+which was made on layouts d2):
 
 =======  ======  ========  ==========  ==========================
 Mode     Corner  Checks    Worst       Checks left out
                  compared  difference
 =======  ======  ========  ==========  ==========================
-func     slow    48        1.2         none
-func     fast    48        0.7         none
-shift    slow    40        0.7         4 known, 4 with no path
-shift    fast    40        0.6         4 known, 4 with no path
-capture  slow    48        3.9         none
-capture  fast    48        0.9         none
+func     slow    48        4.7         none
+func     fast    48        1.8         none
+shift    slow    40        2.0         4 known, 4 with no path
+shift    fast    40        1.3         4 known, 4 with no path
+capture  slow    48        4.7         none
+capture  fast    48        1.4         none
 =======  ======  ========  ==========  ==========================
 
 * Each of the 24 pins of a mode is checked for setup and for hold. Every
-  check agrees with flat timing within 3.9 ps, in all three modes at both
+  check agrees with flat timing within 4.7 ps, in all three modes at both
   corners, with no reference offset taken out.
 * In shift, 8 of the 24 pins are scan inputs of ``u_part1`` to ``u_part3``.
-  They agree within 0.7 ps, which is nothing against their 8 ns budget on
-  the 80 ns shift phase. Their hold slack is 0.67 to 0.92 ns at the slow
-  corner and 0.15 to 0.18 ns at the fast one.
+  They agree within 2.0 ps, which is nothing against their 8 ns budget on
+  the 80 ns shift phase. Their hold slack is 0.67 to 1.04 ns at the slow
+  corner and 0.17 to 0.20 ns at the fast one.
 * The committed SDC does not serve the side through the model. That session
   runs in OpenSTA without a database, where the committed SDC can't tell a
   partition's timing model from a register, so it takes the four partitions'
   clock pins into the mean. In shift the partitions' clock pins are the only
   such sinks of ``shift_ph1`` to ``shift_ph3``, so it counts ``scan_in[8]``
-  to ``scan_in[31]`` from ``u_partp/clk``, at the slow corner 0.38 ns after
-  the phase gate's output in ``u_part2`` and ``u_part3`` and 0.70 ns after it
-  in ``u_part1``. Through the model those inputs then read that much less
-  setup slack and about as much more hold slack. ``make
+  to ``scan_in[31]`` from ``u_partp/clk``, at the slow corner 0.36 to
+  0.38 ns after the phase gate's output in ``u_part2`` and ``u_part3`` and
+  0.71 ns after it in ``u_part1``. Through the model those inputs then read
+  that much less setup slack and about as much more hold slack. ``make
   partition-models-broken`` keeps such a session as a bad case and sees it
   fail on the scan inputs and on the constraints' names.
 * The four pins left out are ``rst_n`` of each partition in shift, whose
-  setup reads 1.50 ns better through the model at the slow corner and
-  0.62 ns at the fast one (hold has no path in either timing). In the test
+  setup reads 1.51 to 1.52 ns better through the model at the slow corner
+  and 0.64 ns at the fast one (hold has no path in either timing). In the test
   modes the top bounds ``rst_n`` by a ``set_max_delay`` of 20 ns with
   ``-ignore_clock_latency``. The model's recovery arc at the pin was written
   against the partition's clock pin, with the partition's own clock latency
   taken off, and that latency is what the difference is. It was the same
   when the side through the model counted from its own references, so it
-  owes nothing to them. The bound holds by 10.71 ns flat at the slow corner,
+  owes nothing to them. The bound holds by 10.51 ns flat at the slow corner,
   so the model's error does not hide a miss. ``make partition-models`` lists
   these as known and fails on any other difference over 5 ps. ``make
   partition-models-broken`` also shows it failing on a model of the other
