@@ -9,7 +9,7 @@ team needs for that. The figures that follow the top's floorplan (outline, pin
 positions, taps, drop, chain lengths, clock latency and wire use by layer) are
 generated from each routed build by ``make integration-tables`` into
 ``runs/integration_tables.rst``, which names the layouts that it was made
-from. Figures given here are those of the signed-off layouts.
+from. Figures given here are those of layouts d4, the layouts of release 1.5.
 
 Views
 -----
@@ -48,10 +48,10 @@ extracted as sign-off extracts them: the kit's nominal rules on the layout as
 read from DEF with the technology LEF, and the capacitance scaled by 1.12 at
 the slow corner and 0.88 at the fast one. The partition's three timing models
 are the only ones that the project writes: the top's synthesis and layout, the
-top's sign-off and the top's own timing models read the same files. On the
-signed-off layouts (``route/final.odb`` starting ``2673ef5355f9`` for the
+top's sign-off and the top's own timing models read the same files. On layouts
+d4 (``route/final.odb`` starting ``2673ef5355f9`` for the
 partition and ``3719834b53d3`` for the top) the SPEF of every corner equals
-that of the make signoff of release 1.5 but for its date line.
+that of the ``make signoff`` of release 1.5 but for its date line.
 
 ``make handoff`` holds each abstract to the layout (size, every port as a pin,
 ``VDD`` and ``VSS`` on TopMetal1, every layer up to TopMetal1 closed but for
@@ -125,7 +125,7 @@ NWell, nBuLay and TRANS (GFil.d, e and f). GatPoly fill keeps 1.1 um from
 Activ fill too, so that no dummy gate is formed.
 
 The run record "Fill keep-away and base-layer fill" gives the kit's density
-rules and the timing with fill on layouts d3. On the signed-off layouts d4,
+rules and the timing with fill on layouts d3. On layouts d4,
 setup with the fill counted as grounded metal holds by +0.113 ns in the
 partition and +0.030 ns at the top, with hold positive in every mode and
 corner (``make fill-timing``). The kit's density deck in the top's density
@@ -538,7 +538,7 @@ What is not checked
   by the spread of arrival between those registers.
 * ``make handoff-timing`` prints the slack of the views but judges nothing.
 * The netlist with supply pins is not simulated, since the kit's cell models
-  have no supply pins. Both netlists are written from the signed-off layout
+  have no supply pins. Both netlists are written from the routed layout
   that sign-off's equivalence and LVS checks passed.
 * Coupling to the chip's wires on TopMetal2 above the block is not in the
   SPEF, and the chip's drop from its pads to the taps and electromigration in
@@ -546,5 +546,5 @@ What is not checked
 * The GDS is not checked again after the copy. Its DRC and LVS are those of
   sign-off.
 * Sign-off and the hand-off extract the parasitics from the routed DEF, which
-  does not carry the GDS's fill, so no delivered SPEF and no signed-off slack
+  does not carry the GDS's fill, so no delivered SPEF and no sign-off slack
   counts it. The change that fill makes is given under "Metal fill".
