@@ -128,11 +128,11 @@ The run record "Fill keep-away and base-layer fill" gives the kit's density
 rules and the timing with fill on layouts d3. On layouts d4,
 setup with the fill counted as grounded metal holds by +0.113 ns in the
 partition and +0.030 ns at the top, with hold positive in every mode and
-corner (``make fill-timing``). The kit's density deck in the top's density
-variant of the ``make signoff`` of release 1.5 puts the top's Activ at 39.04%
-and its Metal1 to Metal5 between 35.64% and 41.51%, with Metal3 the layer
-nearest its minimum. For the partition the verdict of its own density variant
-stands. TopMetal2 stays at 0% against the minimum of 25% (TM2.c), which only
+corner (``make fill-timing``). The kit's density deck in the density
+variants of the ``make signoff`` of release 1.5 puts Activ at 38.96% in the
+partition and 39.04% at the top, and Metal1 to Metal5 between 35.64% and
+41.93%, with Metal3 the layer nearest its minimum (35.84% and 35.64%).
+TopMetal2 stays at 0% against the minimum of 25% (TM2.c), which only
 the chip's ring and fill can meet. It is an open item of the density variants
 in ``signoff/pending``.
 

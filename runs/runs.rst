@@ -718,3 +718,23 @@ figures use ideal clocks with the planned 1.1 ns SRAM clock lead.
      - 0
      - 743,626 / 580,494
      - :doc:`signoff_7`
+   * - repairs-1 (d4)
+     - partition / top
+     - routed, RTL repairs after the freeze, partition outline fixed at 1,700 x 940 um
+     - +0.119 / +0.081
+     - 0 / 0
+     - +0.055 / +0.072
+     - none
+     - 0
+     - 780,653 / 583,409
+     - :doc:`repairs_1`
+   * - record-1.5
+     - partition / top
+     - sign-off of d4: whole runs of the partition's functional and shift variants, figure checks of the others with --record
+     - +0.121 / +0.082
+     - 0 / 0
+     - +0.059 / +0.072
+     - none
+     - 0
+     - 780,650 / 592,090
+     - :doc:`signoff_8`

@@ -14,93 +14,86 @@ and memory BIST.
 
 ## Status
 
-Release 1.4 is commit `d134089`. Its verdicts come from one `make signoff`
-and one `make release`, each run from a clean checkout of that commit on
-2026-12-25 (`runs/signoff_7.rst`). Both levels are signed off: SIGNOFF PASS
-for `bf_partition` and for `malatyar_bf`, each in the functional and the
-shift variant, in `make signoff` and at the release bars of `make release`,
-with DRC and LVS on the GDS that carries metal, Activ and GatPoly fill and
-the spare cells. The density variants of both levels gave SIGNOFF OPEN in
-`make signoff`, judged against their record rows, with only TM2.c failing, as
-listed below. The project's own checks all passed in the same `make signoff`.
-Both clean builds began as `make layout` on `3465777`, whose flow differs from
-`d134089` in nothing that a stage reads, and gave the record run's layouts
-byte for byte. The commits after `d134089` change only documents, run records,
-the README and `tools/README.rst`. CI passed on a clean checkout of `3465777`
-in 25 min 40 s, beside the record run.
+Release 1.5 is commit `61de0cd`. Its verdicts come from one `make signoff` and
+one `make release`, each run from a clean checkout of that commit on
+2026-12-26 (`runs/signoff_8.rst`). `bf_partition` is signed off: SIGNOFF PASS
+in the functional and the shift variant, in `make signoff` and at the release
+bars of `make release`, with DRC and LVS on the filled GDS. `malatyar_bf` is
+not: every check passes but `mutants`, whose draw on the repaired RTL caught
+24 of 30 against a bar of 85%, so its functional, shift and density variants
+gave SIGNOFF FAIL in `make signoff` and its functional and shift variants at
+the release bars. The density variants' DRC fails on TM2.c alone, as listed.
+The commits after `61de0cd` change only documents, run records, the README,
+the tools notes and `signoff/pending`, where the top's mutant item is now
+listed (below).
 
-Changes from release 1.3 to 1.4, with the runs that measured them:
+Release 1.5 repairs three faults of the RTL that the bench showed at the
+ports, lays out both levels once more with the repairs (layouts d4), and runs
+the whole sign-off again (`runs/repairs_1.rst`):
 
-- Timing with the fill counted is closed. Sign-off and the hand-off extract
-  from the routed DEF, which does not carry the GDS fill, so `make
-  fill-timing` takes each level's fill into a copy of its routed database as
-  grounded metal, an upper bound, and times every mode at both corners. The
-  fill keeps further from the wires of every net on a path with less setup
-  slack than the most that fill took from any endpoint (0.25 ns in the
-  partition, 0.15 ns at the top), beside them and over and under them
-  (`flow/fill_keepaway.tcl`). Both levels then meet setup and hold with fill
-  in every mode and corner, at worst +0.058 ns (partition) and
-  +0.017 ns (top) of setup at the slow corner. `make fill-timing-check`
-  holds this, and `make signoff` runs it (`runs/fill_2.rst`).
-- Activ and GatPoly fill lie outside the rows, the memories and the
-  partitions' outlines, by the kit's AFil and GFil rules. The kit's density
-  deck gives Activ 38.5% in the partition and 38.7% at the top (34.0%
-  before), GatPoly 18.1% and 17.2%, and marks only TM2.c at either
-  level. Metal3 has the least headroom, 35.55% in the partition and
-  35.43% at the top (`runs/fill_2.rst`).
-- Spare cells for a metal-only change: 31 groups in the partition and 42 at
-  the top, each of two scan flops, the eight most used gates, a buffer and the
-  level's hold delay cell, with every input tied low and every output open.
-  They are placed in free sites after placement repair, so no placed cell
-  moves for them. Every standard cell lies within 300 um of a spare of each
-  kind (276 um and 262 um measured). The plan and the reason for each count
-  are in the specification's floorplan section, and the hand-off lists the
-  spares by name and place (`LEVEL.spares.txt`, `runs/spares_1.rst`).
-- `make signoff` runs the density variants against their record rows, starts
-  a sign-off run only once its memory share fits beside the runs already on
-  the machine from any checkout (`scripts/peak_memory.py`), records each
-  run's peak memory (`make signoff-memory`), and runs the project's own checks
-  whatever the variants gave, the model comparison and the fill timing
-  included.
-- The model comparison reads the hand-off SDC on both sides, so both count
-  every port budget from the register that it names, or from the phase gate's
-  output, and it compares with no offset taken out. Every check agrees within
-  3.9 ps on layouts d3, the shift scan inputs within 0.7 ps (`make
-  partition-models` in `make signoff`; method in `runs/models_1.rst`).
+- Every read of a sample more than 190 periods old now sets its partition's
+  `STATUS.OVERRUN`, whatever held its group back. Before, the check saw ages
+  modulo the 192-period history, so an interval held behind a deep one, a line
+  with a far transmit distance, or the widest aperture at its least depth with
+  the steepest steering gave wrong sums with no flag. Each partition counts
+  the periods since each of the last four strobes, the commands carry the
+  interval's number (new partition port `cmd_interval[1:0]`), and a read's
+  age is judged when its request is formed and again at its grant.
+- Lines whose `ux` and `uy` differ in sign got a release margin about
+  `rmax / 4` too large, since a magnitude was taken at the wrong width; their
+  intervals could be dropped with `STATUS.SEQ_OVERRUN`.
+- A strobe taken in the first cycles after a core reset is counted in
+  `INTERVALS` and flagged in `STATUS.STROBE_ERR`: the register file now leaves
+  its clear two cycles after the core reset (edge 4), not ten. The four-state
+  reset check starts the AXI clock gate's enable register from each value,
+  as silicon does, and a run with it left unknown must fail.
+- The partition's outline stays at the frozen 1,700 x 940 um, since the die
+  is at its area goal, and holds the larger logic at 64.2% of its core (65.0%
+  with the spares, the edge of the target).
+- The documents close twelve gaps in what the ports show, among them the
+  interval that a write meets at a strobe, `BUSY`, the AXI response latency
+  and the first AXI transfer answered OKAY after a reset.
 
 Open:
 
+- The test and scan pins stand on the south edge, where the requirements
+  place them on the north edge with AXI4-Lite and BIST. With all 196 north
+  pins in the north stub, the stub's mouth held more wires than tracks at
+  global route (54 gcell edges short), so `test_clk`, `test_mode`, `scan_en`,
+  `test_phase[1:0]`, `scan_in[35:0]` and `scan_out[35:0]` (77 pins) were
+  moved under the south stub. The chip must bring its test access to the
+  block's south edge, 2,166 um from the AXI4-Lite and BIST pins, and route
+  those wires round the block or under it. The floorplan check holds the pins
+  to the flow's edges, not to the requirement's (design review, "Changes
+  during layout").
+- Metal3 is within 0.9 points of its density minimum at both levels (35.84%
+  and 35.64%), so a later layout can fall under it.
 - The density variants' verdict is SIGNOFF OPEN on TM2.c alone, TopMetal2 at
   0% against 25%, which only the chip's TopMetal2 can meet
   (`signoff/pending`).
-- Setup margins are thin: +0.051 ns in the partition and +0.047 ns at the top
-  at sign-off, and +0.017 ns at the top with fill counted. The top's worst
+- The partition holds its logic at 64.2% of the frozen core and 65.0% with
+  the spares, at the upper edge of the target's 3 points; a further RTL change
+  that adds cells needs a larger die than the area goal allows, or fewer
+  spares.
+- Setup margins are thin: +0.121 ns in the partition and +0.082 ns at the
+  top at sign-off, and +0.030 ns at the top with fill counted. The top's worst
   path is a scan input of `u_part1`'s chains in the functional mode, through
   the shift mode's hold buffers.
-- Metal3 is within 0.6 points of its density minimum at both levels, so a
-  later layout can fall under it; `make signoff`'s density variants would show
-  it.
-- The spine's middle is still 73% full on Metal3 and 84% on Metal5, so a metal
-  ECO across it has little room (`runs/spine_1.rst`). The spares there share
-  that room.
-- Four of the top's 30 drawn mutants and two of its 20 in control survive,
-  and one of the partition's 30 and one of its 20 in control. 13, 20 and 91
-  are proved equal at the ports and 8 has a bounded check; 11, 100 and 103
-  rest on written arguments (`runs/mutants_5.rst`, `runs/mutants_6.rst`). The
-  scores pass.
+- The spine's middle is about 73% full on Metal3 and 84% on Metal5 (measured
+  on layouts d2, `runs/spine_1.rst`), so a metal ECO across it has little
+  room. The spares there share that room.
+- The top's mutant check misses its bar: sign-off's draw on the repaired RTL catches 24 of 30 (80%, bar 85%), and sign-off proved none of the six survivors equivalent. Two of them are proved equal at the ports by `make mutant-proofs`, and with them set aside 24 of 28 are caught (85.7%); survivor 1 is equal at the ports by the bound in the specification's section "Overrun", unproved, and 9, 12 and 29 rest on written arguments (`runs/mutants_7.rst`). The row in `signoff/pending` came after the release commit, so its runs read FAIL where they would now read OPEN. One of the partition's 30 and one of its 20 in control survive.
 
-Release 1.3 is built from its own commit: `git checkout 508ee89`, then
+Release 1.4 is built from its own commit: `git checkout d134089`, then
 `make signoff` or `make release`, with the tools of `tools/README.rst`.
-Release 1.2 is `e32a415`.
+Release 1.3 is `508ee89`.
 
 The RTL was frozen at `709141f`. Two changes to the top followed: the
 partitions' command, configuration and BIST buses come from one register set
-each (`b1a14b9`), and the register file's clear is released 10 cycles after
-the core reset, so that at power-up it takes no request from the AXI slave
-before the slave's first clear (`2c47f09`). The top is 3,510 x 2,166 um,
-7,602,660 um2 at an aspect ratio of 1.620.
+each (`b1a14b9`), and the repairs of release 1.5 (`facd621`, `20e5948`). The
+top is 3,510 x 2,166 um, 7,602,660 um2 at an aspect ratio of 1.620.
 
-The table gives release 1.4's figures, from the runs of `runs/signoff_7.rst`
+The table gives release 1.5's figures, from the runs of `runs/signoff_8.rst`
 unless a row names another run.
 
 | Target | Limit | Measured | Run |
@@ -108,35 +101,36 @@ unless a row names another run.
 | Lanes per partition | 2 to 4 | 3 | bench `workload` |
 | Focal points per lane and interval | at least 640 | 640 (1,920 per interval) | bench `workload` |
 | Workload cycles per 30,000-cycle interval | about 27,000 | 24,839 busy (model, worst partition) | `make model` |
-| Cells per partition / top (synthesized) | 50,000 / 40,000 at most, ceilings at twice the specification's estimates of 25,000 / 20,000 | 28,089 / 23,375, 12% / 17% above the estimates | sign-off `size` |
+| Cells per partition / top (synthesized) | 50,000 / 40,000 at most, ceilings at twice the specification's estimates of 25,000 / 20,000 | 29,644 / 23,356, 19% / 17% above the estimates | sign-off `size` |
 | Die area, partition / top | 1,600,000 / 7,610,000 um2 | 1,598,000 / 7,602,660 um2 | sign-off `goals` |
 | Top aspect ratio | 1.55 to 1.65 | 1.620 | sign-off `goals` |
-| Utilization, partition core / top rows | 62% / 64%, within 3 points | 62.0% / 63.0% as sized, 62.8% / 64.5% with the spares | `make check-floorplan` |
+| Edges of the block's pins | west: sample buses, valids, strobe; east: output stream; north: AXI4-Lite, test and BIST | west and east as asked; north: AXI4-Lite, `clk`, resets and BIST; the 77 test and scan pins on the south edge (missed) | floorplan of `make layout` |
+| Utilization, partition core / top rows | 62% / 64%, within 3 points | 64.2% / 62.9% as sized, 65.0% / 64.5% with the spares | `make check-floorplan` |
 | Plain channels | at most 30 um | 30 um at both levels (the edge gaps) | `make check-floorplan` |
-| Setup slack, slow corner, partition / top | 0 | +0.051 / +0.047 ns, every mode | sign-off `slack` |
-| Hold slack, every corner and mode, partition / top | 0 | +0.097 / +0.073 ns | sign-off `slack` |
+| Setup slack, slow corner, partition / top | 0 | +0.121 / +0.082 ns, every mode | sign-off `slack` |
+| Hold slack, every corner and mode, partition / top | 0 | +0.059 / +0.072 ns | sign-off `slack` |
 | The flow's slack against sign-off's on the same layout | within 10 ps | within 2 ps on every register and input path, both levels, every mode and corner; output paths up to 0.31 ns worse in the flow | `runs/parasitics_1.rst` |
-| The partition's model against flat timing | within 5 ps | within 3.9 ps on 24 pins a mode, all three modes, both corners, both sides counted from the hand-off's named references with no offset taken out, but for `rst_n` in the test modes | `make partition-models` in `make signoff` (`runs/models_1.rst`) |
-| Flat timing, top with four partition netlists, from the hand-off's named references | 0 | setup +0.048 ns, hold +0.073 ns at worst, every mode and corner | `make flat-timing` in `make signoff` |
+| The partition's model against flat timing | within 5 ps | within 4.7 ps on 24 pins a mode, all three modes, both corners, both sides counted from the hand-off's named references with no offset taken out, but for `rst_n` in the test modes | `make partition-models` in `make signoff` (`runs/models_1.rst`) |
+| Flat timing, top with four partition netlists, from the hand-off's named references | 0 | setup +0.078 ns, hold +0.072 ns at worst, every mode and corner | `make flat-timing` in `make signoff` |
 | West port to bank write / last partial sum to east port | at most 6 cycles | 4 (5 after a write wait) / 4 cycles, every partition instance | `make latency` |
-| SRAM clock lead, partition | about 1.1 ns | 1.06 ns slow, 0.42 ns fast corner | `make layout` timing |
-| Static IR at the workload's power, partition / top share (the memories' array supply is on VDD) | 0.6% / 1.0% (1.6% in all, 2% at 1.25 times) | partition VDD 0.231%, VSS 0.338%; top VDD 0.360%, VSS 0.565%; worst rail 0.903% in all, 1.13% at 1.25 times | sign-off `ir` |
-| Static IR in shift mode, partition / top share | 0.6% / 1.0% (2% in all at 1.25 times) | partition VDD 0.035%, VSS 0.033%; top VDD 0.073%, VSS 0.108%, with each partition at its 15.73 mW; worst rail 0.141% in all, 0.18% at 1.25 times | sign-off `ir`, shift variant |
-| Scan chains | 8 per partition, 4 in the top, within 10% | 8 of 902 to 905, 4 of 1,302 to 1,303 | `make check-floorplan` |
-| Scan shift on the final netlists | every chain, staggered phases | all 36 chains through the phase generator: 30,266 bits, 0 mismatches; 31,519 output changes on the own phase and 0 on another; at the capture edge 34,083 flops equal to a functional edge, 32 unknown in both, 0 differ | `make scan-shift` |
-| Hold buffers | under 2% of cell area | 0.60% partition, 1.52% top | route and ECO figures of layouts d3 (`runs/spares_1.rst`) |
-| Spare cells | a group of each kind within a stated distance of every standard cell, inputs tied, outputs open | 31 / 42 groups of 15 spares, every cell within 276 / 262 um of each kind (at most 300 um), 8,831 / 12,040 um2 | `make check-floorplan` (`runs/spares_1.rst`) |
-| Global route of the top | no gcell edge over its tracks | 0 edges short of tracks in every pass (54 in release 1.2) | `make layout` of layouts d3 (`runs/spine_1.rst`) |
-| Density, filled GDS | the kit's AFil.g, GFil.g, M1.j/k, Mn.j/k, MFil.h/k, TM1.c/d | Activ 38.5% / 38.7%, GatPoly 18.1% / 17.2%, Metal1 to Metal5 35.4% to 43.0%, TopMetal1 60.0% / 61.4%, no window marker; only TM2.c (0%) open | kit's density deck (`runs/fill_2.rst`), sign-off's density variants |
-| Setup and hold with the fill counted as grounded metal, every mode and corner | 0 | partition setup +0.058 ns, hold +0.088 ns; top setup +0.017 ns, hold +0.073 ns at worst (an upper bound; sign-off does not count fill) | `make fill-timing-check` in `make signoff` (`runs/fill_2.rst`) |
+| SRAM clock lead, partition | about 1.1 ns | 1.08 ns slow, 0.42 ns fast corner | `make layout` timing |
+| Static IR at the workload's power, partition / top share (the memories' array supply is on VDD) | 0.6% / 1.0% (1.6% in all, 2% at 1.25 times) | partition VDD 0.339%, VSS 0.301%; top VDD 0.407%, VSS 0.592%; worst rail 0.893% in all, 1.12% at 1.25 times | sign-off `ir` |
+| Static IR in shift mode, partition / top share | 0.6% / 1.0% (2% in all at 1.25 times) | partition VDD 0.041%, VSS 0.035%; top VDD 0.063%, VSS 0.121%, with each partition at its 16.36 mW; worst rail 0.156% in all, 0.20% at 1.25 times | sign-off `ir`, shift variant |
+| Scan chains | 8 per partition, 4 in the top, within 10% | 8 of 922 to 928, 4 of 1,303 to 1,304 | `make check-floorplan` |
+| Scan shift on the final netlists | every chain, staggered phases | all 36 chains through the phase generator: 28,934 bits, 0 mismatches; 31,230 output changes on the own phase and 0 on another; at the capture edge 34,817 flops equal to a functional edge, 0 unknown, 0 differ | `make scan-shift` |
+| Hold buffers | under 2% of cell area | 0.71% partition, 1.45% top | route and ECO figures of layouts d4 (`runs/repairs_1.rst`) |
+| Spare cells | a group of each kind within a stated distance of every standard cell, inputs tied, outputs open | 30 / 42 groups of 15 spares, every cell within 285 / 254 um of each kind (at most 300 um), 8,546 / 12,040 um2 | `make check-floorplan` (`runs/spares_1.rst`) |
+| Global route of the top | no gcell edge over its tracks | 0 edges short of tracks in every pass (54 in release 1.2) | `make layout` of layouts d4 (`runs/spine_1.rst`) |
+| Density, filled GDS | the kit's AFil.g, GFil.g, M1.j/k, Mn.j/k, MFil.h/k, TM1.c/d | Activ 39.0% / 39.0%, GatPoly 17.7% / 16.9%, Metal1 to Metal5 35.6% to 41.9%, TopMetal1 60.0% / 61.8%, no window marker; only TM2.c (0%) open | kit's density deck in sign-off's density variants |
+| Setup and hold with the fill counted as grounded metal, every mode and corner | 0 | partition setup +0.113 ns, hold +0.066 ns; top setup +0.030 ns, hold +0.072 ns at worst (an upper bound; sign-off does not count fill) | `make fill-timing-check` in `make signoff` (`runs/fill_2.rst` for the method) |
 | Memory BIST on the final netlist | all 28 macros pass, a stuck cell found | bench `bist` passes; a stuck bank bit and a stuck delay-state bit each set exactly their `BIST_RESULT` bit | sign-off `gatesim`, `make bist-fail` |
-| Four-state reset of the final netlists | no control output unknown | 0 unknown at both levels, functional and test mode | `make reset-x` |
-| Line and branch coverage | 90% | 99.6% of lines, 99.2% of branches (100% of both in the partition's run) | sign-off `coverage` |
-| Mutants caught, partition / top | 85% of 30, 70% of 20 in control | partition 96.7% (29 of 30, survivor 20), 95% (19 of 20) in control; top 86.7% (26 of 30), 90% (18 of 20) in control | sign-off `mutants` |
-| Proofs of surviving mutants | proved, with a case that must fail | top 13, 20 and control 91 by k-induction, partition 8 by a bounded check; every non-vacuity case fails | `make mutant-proofs` (`runs/mutants_6.rst`) |
+| Four-state reset of the final netlists | no control output unknown | 0 unknown at both levels, functional and test mode, the top from both start values of the AXI clock's enable register | `make reset-x` |
+| Line and branch coverage | 90% | 99.8% of lines, 99.6% of branches (100% of both in the partition's run) | sign-off `coverage` |
+| Mutants caught, partition / top | 85% of 30, 70% of 20 in control | partition 96.7% (29 of 30, survivor 21), 95% (19 of 20) in control; top 80% (24 of 30, survivors 1, 9, 12, 14, 21 and 29), missed and listed in `signoff/pending`, 90% (18 of 20) in control | sign-off `mutants` |
+| Proofs of surviving mutants | proved, with a case that must fail | top 13, 20 and control 91 of release 1.4's draw by k-induction, partition 8 by a bounded check, on the repaired RTL; every non-vacuity case fails | `make mutant-proofs` (`runs/mutants_6.rst`) |
 | Equivalence of the routed netlists with the RTL | proved | proved at both levels | sign-off `equiv`, `make equiv` |
 | Router DRC, antennas, unrouted nets | 0 | 0 at both levels | `make check-layout`, sign-off `drc`, `antenna` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, in the functional and shift variants and at the release bars; density variants SIGNOFF OPEN on TM2.c alone | `make signoff`, `make release`, `runs/signoff_7.rst` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for `bf_partition` in both variants and at the release bars; `malatyar_bf` SIGNOFF FAIL on `mutants` alone (24 of 30 caught) in every variant and at the release bars, open in `signoff/pending` since; density variants' DRC open on TM2.c alone | `make signoff`, `make release`, `runs/signoff_8.rst` |
 
 ## Use
 
