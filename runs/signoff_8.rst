@@ -85,4 +85,19 @@ within the record check's 2% of the rows in every run.
 Project checks
 --------------
 
-<<OWN>>
+``make signoff`` ran the project's own checks after the variants, three at a
+time, and every one passed::
+
+    bf_partition: 0 check(s) failed, 0 open on the pending list
+    malatyar_bf: 0 check(s) failed, 0 open on the pending list
+    layout checks: 70 passed, 0 pending, 0 failed, 0 inputs unread
+    malatyar_bf: four-state reset passed (end 0 unknown, 445 core, 476 axi clock and 445 axi samples, simulator exit 0), log build/netlist_checks/reset_x/malatyar_bf_func_enable0/reset_tb.log
+    malatyar_bf: four-state reset passed (end 0 unknown, 445 core, 476 axi clock and 447 axi samples, simulator exit 0), log build/netlist_checks/reset_x/malatyar_bf_func_enable1/reset_tb.log
+    latency passed: west specified 4 cycles and 1 wait, east 4, limit 6
+    malatyar_bf: scan shift passed, logs in build/scan_shift/malatyar_bf
+    fill timing: passed, 0 fault(s)
+    PASS the model agrees with flat timing on every path but the 8 known ones
+
+Both levels' equivalence proofs ended EQUIVALENT, and the BIST cases found
+exactly their stuck bits. ``make integration-tables`` was run on that build
+afterwards.

@@ -23,6 +23,7 @@ not: every check passes but `mutants`, whose draw on the repaired RTL caught
 24 of 30 against a bar of 85%, so its functional, shift and density variants
 gave SIGNOFF FAIL in `make signoff` and its functional and shift variants at
 the release bars. The density variants' DRC fails on TM2.c alone, as listed.
+The project's own checks all passed in the same `make signoff`.
 The commits after `61de0cd` change only documents, run records, the README,
 the tools notes and `signoff/pending`, where the top's mutant item is now
 listed (below).
@@ -150,7 +151,8 @@ unless a row names another run.
 | `make check-floorplan-demo` | the floorplan check on a wrong utilization, on a channel over 30 um and on spares with an untied input and out of reach, each of which must be caught |
 | `make shift-run` | the bench's shift run on both final netlists, which is sign-off's shift workload |
 | `make latency` | west port to bank write and last partial sum to east port on the final netlists, for every partition instance |
-| `make reset-x` | four-state reset of both final netlists from an unknown state, at the resets' minimum lengths |
+| `make reset-x` | four-state reset of both final netlists from an unknown state, at the resets' minimum lengths, the top's from both start values of the AXI clock's enable register |
+| `make reset-x-axi-unknown` | the top's four-state reset with the AXI clock's enable register left unknown, which must fail |
 | `make bist-fail` | memory BIST on the final netlists with a stuck cell in a bank and in a delay-state memory |
 | `make handoff` | views of both routed levels in `build/handoff/<level>/`: GDS, LEF closed through TopMetal1 but for the pins, Liberty at slow, typ and fast, netlists with and without supply pins, SPEF per corner as sign-off extracts it, the SDC of every mode, the spare cells by name and place, and a manifest |
 | `make handoff-broken` | the hand-off checks on bad views, each of which must be caught |
