@@ -83,7 +83,16 @@ Open:
 - The spine's middle is about 73% full on Metal3 and 84% on Metal5 (measured
   on layouts d2, `runs/spine_1.rst`), so a metal ECO across it has little
   room. The spares there share that room.
-- The top's mutant check misses its bar: sign-off's draw on the repaired RTL catches 24 of 30 (80%, bar 85%), and sign-off proved none of the six survivors equivalent. Two of them are proved equal at the ports by `make mutant-proofs`, and with them set aside 24 of 28 are caught (85.7%); survivor 1 is equal at the ports by the bound in the specification's section "Overrun", unproved, and 9, 12 and 29 rest on written arguments (`runs/mutants_7.rst`). The row in `signoff/pending` came after the release commit, so its runs read FAIL where they would now read OPEN. One of the partition's 30 and one of its 20 in control survive.
+- The top's mutant check misses its bar: sign-off's draw on the repaired RTL
+  catches 24 of 30 (80%, bar 85%), and sign-off proved none of the six
+  survivors equivalent. Two of them are proved equal at the ports by `make
+  mutant-proofs`, and with them set aside 24 of 28 are caught (85.7%);
+  survivor 1 is equal at the ports by the bound in the specification's section
+  "Overrun", unproved, and 9, 12 and 29 rest on written arguments
+  (`runs/mutants_7.rst`). The row in `signoff/pending` came after the release
+  commit, so the release runs read FAIL; with it, the function checks of the
+  CI run of `3cb833a` read the item as open. One of the partition's 30 and one
+  of its 20 in control survive.
 
 Release 1.4 is built from its own commit: `git checkout d134089`, then
 `make signoff` or `make release`, with the tools of `tools/README.rst`.
