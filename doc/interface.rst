@@ -154,7 +154,9 @@ The slave handles one transfer at a time. A write is taken when both
 ``s_axi_wready`` rise together for one cycle. A read is taken when
 ``s_axi_arvalid`` is high. ``s_axi_bvalid`` or ``s_axi_rvalid`` rises on the
 first ``axi_aclk`` edge after the handshake edge, in every case of the table
-below, and the next transfer is taken only after the response handshake.
+below, except after a core reset, where a handshake on ``clk`` edge 2 or 3
+after the release of ``rst_n`` is answered on edge 7. The next transfer is
+taken only after the response handshake.
 
 =============================================  =========================================
 Case                                           Outcome
@@ -269,8 +271,10 @@ register file's synchronizer is never bypassed, since a synchronous clear needs
 no bypass for test. In capture mode the core's clock is ``test_clk``, so the
 minimum low time of ``rst_n`` counts ``test_clk`` cycles, with ``test_clk``
 running: a reset with ``test_clk`` stopped leaves the register file as it was.
-Leaving test mode after ``rst_n`` was pulsed in it acts as a core reset, which
-also clears the register file.
+Leaving test mode acts as a core reset, which also clears the register file,
+when ``rst_n`` was pulsed in test mode and the core's clock (``test_clk`` in
+capture, the first shift phase in shift) has risen fewer than two times since
+``rst_n`` rose. Otherwise the register file keeps its values.
 
 The AXI clock gate's enable flip-flop is never cleared by ``axi_aresetn``. It
 toggles in every ``clk`` cycle, also during a core reset, and is cleared for

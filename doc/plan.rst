@@ -443,15 +443,15 @@ north stub's mouth held more wires than tracks at global route. The north and so
 edge gaps hold the two supply bars of each edge, and the west and east gaps
 only the partitions' halos.
 
-The top's cells (490,764 um2 with scan flops at synthesis) would fill 64% of
-the rows outside the partitions with a spine of 183 um, but the die's aspect
+The top's cells (491,238 um2 with scan flops at synthesis) would fill 64% of
+the rows outside the partitions with a spine of 181 um, but the die's aspect
 ratio then exceeds 1.65. The lowest spine in the flow's aspect window is
-194 um, at 61.0%. Global routing overflowed there and at
+194 um, at 61.1%. Global routing overflowed there and at
 210 um, because the spine's wires between the west and east halves run only on
 Metal3 and Metal5 over dense logic. The spine is therefore 226 um tall, where
 the die just meets its area goal, and on its own the top's logic would fill
-53.3% of its rows. Two plain channels of seven rows (26.5 um) take out the rows
-that the target leaves empty, which brings the rows to 63.0%. They run one row
+53.2% of its rows. Two plain channels of seven rows (26.5 um) take out the rows
+that the target leaves empty, which brings the rows to 62.9%. They run one row
 off the partitions' halos, where the partitions' pin wires fan out, and stop
 350 um short of the stubs on either side, so that the register file, the
 clock and reset unit and the stubs' mouths keep every row. Channels across the
@@ -482,7 +482,7 @@ runs east to west. The bank columns therefore stand 30 um apart and 30 um from
 the east edge, and these channels hold no rows. Row pieces under 25 um are
 dropped, since their rails met the vias of the memories' Metal5 straps. The
 partition's outline is 1,700 x 940 um, at 64.2% utilization of the core outside
-the macros (62.0% before the repairs that followed the RTL freeze).
+the macros.
 
 A partition's pins lie on its spine-facing edge in data-flow order from west to
 east: sample bus, clock and test, commands, configuration and BIST, partial
@@ -544,48 +544,59 @@ Activ and GatPoly fill lies outside the rows, so it never covers a spare.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``709141f``. One change to the top followed: the
-command, configuration and BIST buses to the partitions became one register set
-each (see the floorplan section), because the top's routing report showed the
-spine short of tracks between the halves at the utilization target and the die
-over its area goal. A later RTL change needs a reason from a report, a review or
-a failing test. Three faults that the bench showed at the ports were repaired
-together after the freeze: reads more than a history old that set no overrun
-flag (see "Overrun", which added the partition port ``cmd_interval``), a
-release margin about ``rmax / 4`` too large for lines whose ``ux`` and ``uy``
-differ in sign, and strobes lost from ``INTERVALS`` and ``STROBE_ERR`` in the
-first cycles after a core reset (see "Resets" in :doc:`interface`). The
-partition's outline stayed as built, since the die is at its area goal, and
-holds the larger logic at a higher utilization (last rows of the table).
+The RTL was frozen at commit ``709141f``. A later RTL change needs a reason
+from a report, a review or a failing test. These changes followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - One register set each for the partitions' command, configuration and
+       BIST buses (see "Floorplan")
+     - The top's routing report showed the spine short of tracks between the
+       halves, and the die was over its area goal.
+   * - Reads judged by their exact age, with the partition port
+       ``cmd_interval`` (see "Overrun")
+     - The bench showed reads more than a history old that set no overrun
+       flag.
+   * - The release margin's magnitudes taken in 12 bits
+     - The bench showed a margin about ``rmax / 4`` too large for lines whose
+       ``ux`` and ``uy`` differ in sign.
+   * - The register file's clear ends on edge 4 after the core reset (see
+       "Resets" in :doc:`interface`)
+     - The bench showed strobes after a core reset missing from ``INTERVALS``
+       and ``STATUS.STROBE_ERR``.
+
+The sizes of both levels at synthesis and as built are these:
 
 ==============================  ==================  =========================
 Figure                          ``bf_partition``    ``malatyar_bf``
 ==============================  ==================  =========================
-Cells at synthesis              28,096              23,321
+Standard cells at synthesis     29,644              23,356
 Memory area                     521,366 um2         in the partitions
-Standard-cell area, synthesis   550,662 um2         415,053 um2
-Standard-cell area, scan flops  655,704 um2         490,764 um2
+Standard-cell area, synthesis   570,923 um2         415,377 um2
+Standard-cell area, scan flops  678,526 um2         491,238 um2
 Utilization target              62%                 64%
-Area at the target              1,578,953 um2 core  766,819 um2 of rows
-Outline at the target           1,641 x 962 um      3,510 x 2,134 um at 61.0%
+Area at the target              1,615,762 um2 core  767,559 um2 of rows
+Outline at the target           1,660 x 974 um      3,510 x 2,134 um at 61.1%
 Outline built                   1,700 x 940 um      3,510 x 2,166 um
-Utilization built               62.0% of the core   63.0% of the rows
-Cells after the repairs         29,651              23,360
-Area with scan, after repairs   678,526 um2         491,238 um2
-Utilization after the repairs   64.2% of the core   62.9% of the rows
+Utilization built               64.2% of the core   62.9% of the rows
 ==============================  ==================  =========================
 
 The partition's area at the target is the memories' area plus the standard
 cells with scan flops at 62%, at the aspect ratio of the first floorplan
 (1,500 : 880). The built outline is wider and lower, since the memory columns
-and their 30 um channels set its width, and it holds the logic at 62.0% of the
-core outside the macros. The top's cells would need a spine of 183 um at 64%
-with 100 um stubs, which puts the die above the outline goals' highest aspect
-ratio, so the outline at the target is the lowest die that the aspect window
-(1.645 in the flow) allows. The built top has a taller spine, as the floorplan
-section says, and two plain channels along the spine take out the rows that its
-logic leaves empty. The figures come from the synthesis and floorplan reports
-of ``make layout``.
+and their 30 um channels set its width, and smaller, since the partition's die
+area goal is 1,600,000 um2. It holds the logic at 64.2% of the core outside
+the macros, within the target's 3 points. The top's cells would need a spine
+of 181 um at 64% with 100 um stubs, which puts the die above the outline
+goals' highest aspect ratio, so the outline at the target is the lowest die
+that the aspect window (1.645 in the flow) allows. The built top has a taller
+spine, as the floorplan section says, and two plain channels along the spine
+take out the rows that its logic leaves empty. The figures come from the
+synthesis and floorplan reports of ``make layout`` for layouts d4.
 
 Power
 -----

@@ -19,7 +19,7 @@ one `make release`, each run from a clean checkout of that commit on
 2026-12-26 (`runs/signoff_8.rst`). `bf_partition` is signed off: SIGNOFF PASS
 in the functional and the shift variant, in `make signoff` and at the release
 bars of `make release`, with DRC and LVS on the filled GDS. `malatyar_bf` is
-not: every check passes but `mutants`, whose draw on the repaired RTL caught
+not: every check passes but `mutants`, whose draw on release 1.5's RTL caught
 24 of 30 against a bar of 85%, so its functional, shift and density variants
 gave SIGNOFF FAIL in `make signoff` and its functional and shift variants at
 the release bars. The density variants' DRC fails on TM2.c alone, as listed.
@@ -28,32 +28,25 @@ The commits after `61de0cd` change only documents, run records, the README,
 the tools notes and `signoff/pending`, where the top's mutant item is now
 listed (below).
 
-Release 1.5 repairs three faults of the RTL that the bench showed at the
-ports, lays out both levels once more with the repairs (layouts d4), and runs
-the whole sign-off again (`runs/repairs_1.rst`):
+Release 1.5 holds layouts d4 of both levels and these changes of the RTL and
+the documents (`runs/repairs_1.rst`):
 
-- Every read of a sample more than 190 periods old now sets its partition's
-  `STATUS.OVERRUN`, whatever held its group back. Before, the check saw ages
-  modulo the 192-period history, so an interval held behind a deep one, a line
-  with a far transmit distance, or the widest aperture at its least depth with
-  the steepest steering gave wrong sums with no flag. Each partition counts
-  the periods since each of the last four strobes, the commands carry the
-  interval's number (new partition port `cmd_interval[1:0]`), and a read's
-  age is judged when its request is formed and again at its grant.
-- Lines whose `ux` and `uy` differ in sign got a release margin about
-  `rmax / 4` too large, since a magnitude was taken at the wrong width; their
-  intervals could be dropped with `STATUS.SEQ_OVERRUN`.
-- A strobe taken in the first cycles after a core reset is counted in
-  `INTERVALS` and flagged in `STATUS.STROBE_ERR`: the register file now leaves
-  its clear two cycles after the core reset (edge 4), not ten. The four-state
-  reset check starts the AXI clock gate's enable register from each value,
-  as silicon does, and a run with it left unknown must fail.
-- The partition's outline stays at the frozen 1,700 x 940 um, since the die
-  is at its area goal, and holds the larger logic at 64.2% of its core (65.0%
-  with the spares, the edge of the target).
-- The documents close twelve gaps in what the ports show, among them the
-  interval that a write meets at a strobe, `BUSY`, the AXI response latency
-  and the first AXI transfer answered OKAY after a reset.
+- Every read of a sample more than 190 periods old sets its partition's
+  `STATUS.OVERRUN`. Each partition counts the periods since each of the last
+  four strobes, the commands carry the interval's number (partition port
+  `cmd_interval[1:0]`), and a read's age is judged when its request is formed
+  and again at its grant.
+- The release margin takes a line's magnitudes in 12 bits, so lines whose
+  `ux` and `uy` differ in sign are released by the rule of the
+  specification's section "Group release".
+- The register file leaves its clear on the 4th `clk` edge after the release
+  of `rst_n`, so every strobe that the core takes after a core reset is
+  counted in `INTERVALS` and `STATUS.STROBE_ERR`. The four-state reset check
+  starts the AXI clock gate's enable register from each value, and a run with
+  it left unknown must fail.
+- The interface document gives the interval that a write meets at a strobe,
+  `BUSY`, the AXI response latency and the first AXI transfer answered OKAY
+  after a reset.
 
 Open:
 
@@ -83,7 +76,7 @@ Open:
 - The spine's middle is about 73% full on Metal3 and 84% on Metal5 (measured
   on layouts d2, `runs/spine_1.rst`), so a metal ECO across it has little
   room. The spares there share that room.
-- The top's mutant check misses its bar: sign-off's draw on the repaired RTL
+- The top's mutant check misses its bar: sign-off's draw on release 1.5's RTL
   catches 24 of 30 (80%, bar 85%), and sign-off proved none of the six
   survivors equivalent. Two of them are proved equal at the ports by `make
   mutant-proofs`, and with them set aside 24 of 28 are caught (85.7%);
@@ -100,7 +93,7 @@ Release 1.3 is `508ee89`.
 
 The RTL was frozen at `709141f`. Two changes to the top followed: the
 partitions' command, configuration and BIST buses come from one register set
-each (`b1a14b9`), and the repairs of release 1.5 (`facd621`, `20e5948`). The
+each (`b1a14b9`), and the changes of release 1.5 (`facd621`, `20e5948`). The
 top is 3,510 x 2,166 um, 7,602,660 um2 at an aspect ratio of 1.620.
 
 The table gives release 1.5's figures, from the runs of `runs/signoff_8.rst`
@@ -137,7 +130,7 @@ unless a row names another run.
 | Four-state reset of the final netlists | no control output unknown | 0 unknown at both levels, functional and test mode, the top from both start values of the AXI clock's enable register | `make reset-x` |
 | Line and branch coverage | 90% | 99.8% of lines, 99.6% of branches (100% of both in the partition's run) | sign-off `coverage` |
 | Mutants caught, partition / top | 85% of 30, 70% of 20 in control | partition 96.7% (29 of 30, survivor 21), 95% (19 of 20) in control; top 80% (24 of 30, survivors 1, 9, 12, 14, 21 and 29), missed and listed in `signoff/pending`, 90% (18 of 20) in control | sign-off `mutants` |
-| Proofs of surviving mutants | proved, with a case that must fail | top 13, 20 and control 91 of release 1.4's draw by k-induction, partition 8 by a bounded check, on the repaired RTL; every non-vacuity case fails | `make mutant-proofs` (`runs/mutants_6.rst`) |
+| Proofs of surviving mutants | proved, with a case that must fail | top 13, 20 and control 91 of release 1.4's draw by k-induction, partition 8 by a bounded check, on release 1.5's RTL; every non-vacuity case fails | `make mutant-proofs` (`runs/mutants_6.rst`) |
 | Equivalence of the routed netlists with the RTL | proved | proved at both levels | sign-off `equiv`, `make equiv` |
 | Router DRC, antennas, unrouted nets | 0 | 0 at both levels | `make check-layout`, sign-off `drc`, `antenna` |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for `bf_partition` in both variants and at the release bars; `malatyar_bf` SIGNOFF FAIL on `mutants` alone (24 of 30 caught) in every variant and at the release bars, open in `signoff/pending` since; density variants' DRC open on TM2.c alone | `make signoff`, `make release`, `runs/signoff_8.rst` |
